@@ -4,8 +4,6 @@
 source flow/settings.tcl
 
 set step $::env(PLACE_STEP)
-# The platform's dont-use list
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 proc report_timing_summary {label} {
   estimate_parasitics -placement
@@ -38,6 +36,43 @@ proc chain_order {port} {
     }
   }
   return $order
+}
+
+# A scan-out port that shares its net with a functional output gets a buffer of its own, so that
+# every port keeps a net of its own. Nets left empty by the stitcher go.
+proc separate_scan_outputs {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm scan_out_$chain]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      utl::error FLW 32 "scan_out_$chain is not driven after stitching"
+    }
+    if {[llength [$net getBTerms]] > 1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_out_buf_$chain]
+      set own [odb::dbNet_create $block scan_out_net_$chain]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $own
+      $bterm disconnect
+      $bterm connect $own
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "scan_out_$chain shared a net with a functional output: buffer added"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match scan_*_* [$net getName]] && [llength [$net getITerms]] == 0 \
+        && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # The reset synchronizer's first stage: a scan flop whose data input is tied high and whose reset is
@@ -90,7 +125,22 @@ if {$step eq "global"} {
     -scan_enable_name_pattern scan_en \
     -scan_in_name_pattern "scan_in_{}" \
     -scan_out_name_pattern "scan_out_{}"
+  # The scan ports are made here, so that the stitcher finds them by name. Left to itself, it
+  # takes a functional output port as a chain's scan-out where the chain's last flop drives one
+  # directly, and the chain then has no scan_out port of its own.
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    foreach direction {in out} type {INPUT OUTPUT} {
+      set name scan_${direction}_$chain
+      if {[$block findBTerm $name] ne "NULL"} {
+        utl::error FLW 31 "port $name exists before stitching"
+      }
+      set bterm [odb::dbBTerm_create [odb::dbNet_create $block $name] $name]
+      $bterm setIoType $type
+      $bterm setSigType SIGNAL
+    }
+  }
   execute_dft_plan
+  separate_scan_outputs
 
   set first_stages [synchronizer_first_stages]
   puts "reset synchronizer first stage: $first_stages"
