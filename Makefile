@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: synth floorplan scan pdn place place-global cts route route-global finish handoff clock-report image image-route flow-ci test bench model xcheck scan-shift
+.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report image image-route flow-ci test bench model xcheck scan-shift signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -30,6 +30,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 route-global: $(BUILD)/7_1_global_route.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_2_eco.odb
 finish: $(BUILD)/8_final.gds
 
 # Content stamps
@@ -87,7 +88,10 @@ $(BUILD)/7_1_global_route.odb: $(BUILD)/6_cts.odb flow/route.tcl scripts/clock_r
 $(BUILD)/7_route.odb: $(BUILD)/7_1_global_route.odb flow/route.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call stage,$(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
+
+$(BUILD)/8_final.odb: $(BUILD)/7_2_eco.odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
 
 # GDS by KLayout, from the final DEF with the kit's cell and SRAM layouts. The layer file's LEF
@@ -171,3 +175,21 @@ scan-shift: $(SCAN_DB)
 
 # Everything CI runs
 test: model bench xcheck flow-ci scan-shift
+
+# The whole sign-off, outside CI: every result rebuilt to GDS, the sign-off command's every check, and
+# our own checks on the routed design. Every step runs, and the target fails if any of them failed.
+signoff: $(BUILD)/8_final.gds
+	$(MAKE) handoff clock-report image-route
+	@status=0; \
+	signoff run signoff/cfe.toml -j 8 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	CFE_PLACED_DB=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(LOGS)/check_floorplan_final.log || status=1; \
+	SCAN_WORK=build/verif/scan_final scripts/scan_shift.sh $(BUILD)/8_final.odb 2>&1 \
+	  | tee $(LOGS)/scan_shift_final.log || status=1; \
+	scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
+	echo "sign-off report: build/signoff/cfe/report.json"; \
+	echo "GDS and views: $(HANDOFF)"; \
+	echo "clock and utilization: $(LOGS)/clock_report_slow.log, $(LOGS)/clock_report_fast.log"; \
+	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log"; \
+	exit $$status
+

@@ -5,7 +5,6 @@ source scripts/clock_report.tcl
 
 load_stage $build_dir/5_place.odb
 set block [ord::get_db_block]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
 
@@ -26,6 +25,155 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+
+# Band roots
+# The macro rows split the core into four logic bands. Without a root of its own for each band, the
+# tree builder clustered clock gates and registers from both sides of a macro row under one leaf,
+# whose wire then detoured through a gap once routed: register skew grew from 0.86 ns after the tree
+# to 1.67 ns after global routing at the slow corner (run r04). Each band's clock sinks (registers
+# and clock gates on the port's net) move to a band root buffer placed in that band, so that only
+# the four root wires cross a macro row, and the tree builder then builds and balances a subtree
+# under each root.
+proc band_of {y bands} {
+  foreach {name bottom top} $bands {
+    if {$y >= $bottom && $y < $top} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc macro_rows {} {
+  global sram_masters
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set box [$inst getBBox]
+    dict set rows [$box yMin] [$box yMax]
+  }
+  return [lsort -integer -stride 2 -index 0 $rows]
+}
+
+proc add_band_roots {clock_net} {
+  global band_root_cell
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows [macro_rows]
+  if {[llength $rows] != 6} {
+    utl::error FLW 41 "expected three macro rows, found [expr {[llength $rows] / 2}]"
+  }
+  # Band limits: each macro row's sinks (in its side gaps) go to the nearer band.
+  lassign $rows b_bottom b_top a_bottom a_top s_bottom s_top
+  set b_mid [expr {($b_bottom + $b_top) / 2}]
+  set a_mid [expr {($a_bottom + $a_top) / 2}]
+  set s_mid [expr {($s_bottom + $s_top) / 2}]
+  set bands [list south [$core yMin] $b_mid central $b_mid $a_mid lanes $a_mid $s_mid north $s_mid [expr {[$core yMax] + 1}]]
+  set limits [dict create south [list [$core yMin] $b_bottom] central [list $b_top $a_bottom] \
+    lanes [list $a_top $s_bottom] north [list $s_top [$core yMax]]]
+
+  # Sinks by band. A clock gate goes with the band that holds most of its registers, since the
+  # legalizer may leave it in a macro row's side gap, on the other side of the row's middle.
+  set sinks [dict create]
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set y [lindex [$inst getLocation] 1]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set votes [dict create]
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          dict incr votes [band_of [lindex [[$load getInst] getLocation] 1] $bands]
+        }
+      }
+      set y_band ""
+      set most 0
+      dict for {name count} $votes {
+        if {$count > $most} {
+          set most $count
+          set y_band $name
+        }
+      }
+      set band $y_band
+    } else {
+      set band [band_of $y $bands]
+    }
+    if {$band eq ""} {
+      utl::error FLW 42 "clock sink [$inst getName] lies outside the core"
+    }
+    dict lappend sinks $band $iterm
+  }
+  set total 0
+  foreach band {south central lanes north} {
+    if {![dict exists $sinks $band]} {
+      utl::error FLW 43 "band $band has no clock sinks"
+    }
+    set iterms [dict get $sinks $band]
+    set x 0.0
+    foreach iterm $iterms {
+      set x [expr {$x + [lindex [[$iterm getInst] getLocation] 0]}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    lassign [dict get $limits $band] bottom top
+    set y [expr {($bottom + $top) / 2}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $band_root_cell] clkbuf_band_$band]
+    set net [odb::dbNet_create $block clk_band_$band]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $clock_net
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "band %-8s %5d clock sinks, root at (%.1f, %.1f) um" $band [llength $iterms] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr total [llength $iterms]
+  }
+  puts "band roots: $total clock sinks in four bands"
+}
+
+# Clock gates at their registers
+# Global placement pulls a clock gate towards its enable logic, since its output's registers form
+# one high-fanout net: gates stood up to 700 um from their registers, across a macro row, and the
+# weak gate then drove that wire to its subtree's root (0.4 to 0.7 ns at the slow corner after global
+# routing, run r04). Each gate moves to the centroid of its registers; its enable has the cycle.
+proc move_clock_gates {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set distance 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+      incr count
+    }
+    if {!$count} {
+      utl::error FLW 44 "clock gate [$inst getName] drives no register"
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($x / $count)}]
+    set y [expr {round($y / $count)}]
+    set distance [expr {max($distance, hypot($x - $old_x, $y - $old_y) / 1000.0)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts [format "clock gates moved to their registers: %d, farthest move %.0f um" $moved $distance]
+}
+
+move_clock_gates
+detailed_placement
+set band_root_cell sg13g2_buf_16
+add_band_roots $clock_net
+add_supply_connections
+detailed_placement
 
 # Register tree
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -110,8 +258,12 @@ clock_report "after the tree"
 report_corner_slack "after the tree, before repair"
 
 # Setup, then hold at both corners
+# Setup is repaired with a margin of 0.6 ns, because routed wires take about that much more: after
+# the tree of the frozen RTL met by 0.06 ns, global routing read -1.78 ns, on long nets that
+# placement had buffered with its smallest buffer (a sg13g2_buf_1 into 190 fF).
+set cts_setup_margin 0.6
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint
 detailed_placement
 estimate_parasitics -placement
 set hold_start [llength [$block getInsts]]

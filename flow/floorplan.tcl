@@ -95,11 +95,15 @@ set small_width [expr {[[[lindex $grids 0] getMaster] getWidth] / double($dbu)}]
 set small_height [expr {[[[lindex $grids 0] getMaster] getHeight] / double($dbu)}]
 
 # Bands, north to south
-# The four logic bands share what the macro rows and their halos leave, in the plan's proportion of
-# about 70 : 300 : 220 : 80 um (north, lanes, central channel, south).
+# The four logic bands share what the macro rows and their halos leave, in the proportion
+# 70 : 300 : 265 : 35 (north, lanes, central channel, south). The plan's 220 : 80 for the central
+# channel and the south band left the channel full: the placer put 215 aligner flops in the south
+# band, and 479 nets crossed window row B, where about 240 were planned (global route of the frozen
+# RTL overflowed in row B's gaps). The south band holds only the BIST collar, the reset
+# synchronizer and the pin registers, so 35 serve it.
 set halo $macro_halo
 set logic_height [expr {$core_height - $small_height - 2 * $window_height - 6 * $halo}]
-set weights {north 70 lanes 300 central 220 south 80}
+set weights {north 70 lanes 300 central 265 south 35}
 set weight_sum 0.0
 foreach {band weight} $weights {
   set weight_sum [expr {$weight_sum + $weight}]

@@ -17,7 +17,6 @@ proc set_route_layers {} {
 
 if {$step eq "global"} {
   load_stage $build_dir/6_cts.odb
-  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   set_thread_count $route_threads
   set_route_layers
 
@@ -63,5 +62,8 @@ set_thread_count $route_threads
 set_route_layers
 detailed_route \
   -output_drc $build_dir/logs/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas left on the detailed wires are repaired in the ECO stage (flow/eco.tcl), which can route
+# again around the macros' pins.
 check_antennas -report_file $build_dir/logs/7_route_antenna.rpt
 save_stage 7_route

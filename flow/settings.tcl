@@ -140,9 +140,15 @@ proc add_supply_connections {} {
   global_connect
 }
 
+# Cells that repair and the tree builder must not use: the platform's list. The clock gates are
+# instantiated by name and stay.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
 proc load_stage {odb} {
+  global dont_use_cells
   read_db $odb
   read_libraries
+  set_dont_use $dont_use_cells
   set_parasitics
   read_constraints
 }

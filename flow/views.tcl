@@ -40,8 +40,23 @@ foreach master $sram_masters {
 }
 set ::clock_tree_built 1
 set cfe_scan_enable_free 0
+# The model is written without the clock port's driving cell, which would count into every arc and
+# make hold at the top look better than flat timing: set_driving_cell is wrapped while the
+# constraints are read, so that it leaves the clock port out.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_name $port] ne "clk"} {
+      lappend ports $port
+    }
+  }
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
 read_sdc constraints/cfe_func.sdc
 read_sdc constraints/cfe_scan_ports.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 read_spef $handoff_dir/cfe.spef
 
 # The constraints as read, with the port budgets resolved against this layout's clock arrival

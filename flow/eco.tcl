@@ -1,0 +1,179 @@
+# ECO on the routed database: slew, capacitance, setup and hold repaired against extracted wires,
+# then only the touched nets routed again
+#
+# One round: extract, repair inside an incremental global route, legalize with the untouched cells
+# locked, destroy the wires of every net whose pins changed or moved, route globally and in detail,
+# and repair antennas on what was routed again.
+
+source flow/settings.tcl
+source scripts/clock_report.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/7_route.odb
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+define_process_corner -ext_model_index 0 X
+
+proc extracted_timing {label} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/7_2_eco.spef
+  read_spef $build_dir/7_2_eco.spef
+  report_corner_slack $label
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# The router cannot read back its own wires at the SRAMs' pins and at the ports: a second detailed
+# route stopped on them with DRT-1010 (non-orthogonal wire), on nets that no repair had touched
+# (tie cells on SRAM mask pins, buffers into SRAM data pins, output ports). Before each detailed
+# route those nets lose their wires and are routed afresh.
+proc clear_macro_and_port_wires {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "wires cleared at SRAM pins and ports: $cleared of [dict size $nets] nets"
+}
+
+# Each cell's master, place, orientation and the nets on its pins
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+extracted_timing "routed, extracted, before the ECO"
+
+# Repair
+set before [snapshot]
+global_route -start_incremental
+
+# The reset synchronizer's clears
+# With scan_mode high, rst_n is a clocked test input, and its removal check at the synchronizer's two
+# clears, which hang on the port's net, missed by 0.036 ns at the fast corner (r03). The flow times
+# mode func only, where that check is cut, so a delay cell goes ahead of the two clears. In mode func
+# rst_n keeps its budget of one period (set_max_delay), which the cell does not approach.
+set clears {}
+set first_stage ""
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" u_reset_sync.*] {
+  lappend clears [get_pins -of_objects $cell -filter "lib_pin_name == RESET_B"]
+  set first_stage [sta::sta_to_db_inst $cell]
+}
+if {[llength $clears] != 2} {
+  utl::error FLW 70 "expected the synchronizer's two clears, found [llength $clears]"
+}
+lassign [$first_stage getLocation] x y
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -buffer_name rst_dly_sync \
+  -net_name rst_n_sync_clear -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 5
+repair_timing -hold -hold_margin 0.02 -match_cell_footprint
+
+# Legalize: cells that kept their master stay where they are
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, so that they are routed afresh. That takes in
+# the nets of removed buffers, whose wires the resizer merges with a diagonal joint.
+set after [snapshot]
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name cell} $before {
+  if {[dict exists $after $name]} continue
+  incr removed
+  foreach net_name [lindex $cell 3] {
+    if {$net_name eq ""} continue
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net_name $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed; wires of $destroyed of [dict size $touched] nets destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/logs/7_2_congestion.rpt
+add_supply_connections
+check_supplies
+
+# Detailed route and antennas
+# Each round of antenna repair inserts diodes and routes again; the first whole sign-off run (r03) had
+# 23 nets over the ratio after the repair at global routing alone.
+clear_macro_and_port_wires
+detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  incr rounds
+  repair_antennas $antenna_diode -ratio_margin 20 -diode_only
+  clear_macro_and_port_wires
+  detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build_dir/logs/7_2_eco_antenna.rpt
+check_constraints
+
+extracted_timing "routed, extracted, after the ECO"
+clock_report "after the ECO"
+save_stage 7_2_eco
