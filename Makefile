@@ -91,8 +91,11 @@ $(BUILD)/7_route.odb: $(BUILD)/7_1_global_route.odb flow/route.tcl scripts/clock
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,$(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
 
-$(BUILD)/8_final.odb: $(BUILD)/7_2_eco.odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON)
-	$(call stage,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
+# ECO=0 finishes the routed database as it stands, without the ECO stage
+ECO ?= 1
+FINISH_FROM := $(if $(filter 0,$(ECO)),7_route,7_2_eco)
+$(BUILD)/8_final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call stage,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
 
 # GDS by KLayout, from the final DEF with the kit's cell and SRAM layouts. The layer file's LEF
 # paths count from the DEF's folder, or the stream loses its vias with only a warning. The kit's SRAM

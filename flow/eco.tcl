@@ -1,9 +1,8 @@
-# ECO on the routed database: slew, capacitance, setup and hold repaired against extracted wires,
-# then only the touched nets routed again
+# ECO on the routed database: slew, capacitance, setup and hold repaired against extracted wires
 #
-# One round: extract, repair inside an incremental global route, legalize with the untouched cells
-# locked, destroy the wires of every net whose pins changed or moved, route globally and in detail,
-# and repair antennas on what was routed again.
+# One round: extract, repair antennas on the routed wires and timing inside an incremental global
+# route, legalize with the untouched cells locked, route the changed nets globally, and route the
+# design in detail again from the guides.
 
 source flow/settings.tcl
 source scripts/clock_report.tcl
@@ -27,39 +26,6 @@ proc extracted_timing {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# The router cannot read back its own wires at the SRAMs' pins and at the ports: a second detailed
-# route stopped on them with DRT-1010 (non-orthogonal wire), on nets that no repair had touched
-# (tie cells on SRAM mask pins, buffers into SRAM data pins, output ports). Before each detailed
-# route those nets lose their wires and are routed afresh.
-proc clear_macro_and_port_wires {} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-  set cleared 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "wires cleared at SRAM pins and ports: $cleared of [dict size $nets] nets"
-}
-
 # Each cell's master, place, orientation and the nets on its pins
 proc snapshot {} {
   set cells [dict create]
@@ -78,6 +44,11 @@ extracted_timing "routed, extracted, before the ECO"
 
 # Repair
 set before [snapshot]
+
+# Antennas on the routed wires get their diodes ahead of the ECO's detailed route, so that one route
+# serves both; the first whole sign-off run (r03) had 23 nets over the ratio after the repair at
+# global routing alone.
+repair_antennas $antenna_diode -ratio_margin 20 -diode_only
 global_route -start_incremental
 
 # The reset synchronizer's clears
@@ -99,8 +70,10 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -buffer_name 
   -net_name rst_n_sync_clear -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 5
-repair_timing -hold -hold_margin 0.02 -match_cell_footprint
+# The margins cover the sign-off extraction, whose slow and fast corners take the nominal rules'
+# capacitance times 1.12 and 0.88.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 5
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 
 # Legalize: cells that kept their master stay where they are
 set kept {}
@@ -118,59 +91,41 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires, so that they are routed afresh. That takes in
-# the nets of removed buffers, whose wires the resizer merges with a diagonal joint.
+# Cells that the repair added, resized, moved or reconnected
 set after [snapshot]
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
 set removed 0
 dict for {name cell} $before {
-  if {[dict exists $after $name]} continue
-  incr removed
-  foreach net_name [lindex $cell 3] {
-    if {$net_name eq ""} continue
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net_name $net
-    }
+  if {![dict exists $after $name]} {
+    incr removed
   }
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed; wires of $destroyed of [dict size $touched] nets destroyed"
+puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed"
 global_route -end_incremental -congestion_report_file $build_dir/logs/7_2_congestion.rpt
 add_supply_connections
 check_supplies
 
-# Detailed route and antennas
-# Each round of antenna repair inserts diodes and routes again; the first whole sign-off run (r03) had
-# 23 nets over the ratio after the repair at global routing alone.
-clear_macro_and_port_wires
-detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  incr rounds
-  repair_antennas $antenna_diode -ratio_margin 20 -diode_only
-  clear_macro_and_port_wires
-  detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route from the guides
+# Routed on top of the kept wires, the ECO's detailed route did not converge: about 486,000
+# violations after its first iteration and as many in the second, against 20,000 in a route from
+# nothing. Every signal wire therefore goes, the global route's guides stay, and the design is
+# routed in detail afresh.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
 }
+puts "wires cleared for the detailed route: $cleared nets"
+detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/logs/7_2_eco_antenna.rpt
 check_constraints
 

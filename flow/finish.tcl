@@ -4,7 +4,7 @@ source flow/settings.tcl
 source scripts/clock_report.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/7_2_eco.odb
+load_stage $build_dir/$::env(FINISH_FROM).odb
 
 # Plain fill only, because the kit's decap cells break M1.b next to some cells
 filler_placement $fill_cells
