@@ -89,7 +89,8 @@ $(BUILD)/7_route.odb: $(BUILD)/7_1_global_route.odb flow/route.tcl scripts/clock
 	$(call stage,ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
 
 $(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON)
-	$(call stage,$(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
+	$(call stage,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_extract.log && \
+	  $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
 
 # ECO=0 finishes the routed database as it stands, without the ECO stage
 ECO ?= 1

@@ -1,8 +1,8 @@
 # ECO on the routed database: slew, capacitance, setup and hold repaired against extracted wires
 #
-# One round: extract, repair antennas on the routed wires and timing inside an incremental global
-# route, legalize with the untouched cells locked, route the changed nets globally, and route the
-# design in detail again from the guides.
+# One round: extract in a session of its own, repair antennas on the routed wires and timing inside an
+# incremental global route, legalize with the untouched cells locked, destroy the wires of the nets
+# whose pins changed, route those nets globally and in detail, save, and extract again.
 
 source flow/settings.tcl
 source scripts/clock_report.tcl
@@ -11,17 +11,25 @@ set ::clock_tree_built 1
 load_stage $build_dir/7_route.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
+
+# Extraction drops the detailed route's patches from the database in memory, and a detailed route
+# after it then met about 486,000 minimum-area and other violations, and non-orthogonal wires at
+# the SRAMs' pins (DRT-1010), where patches sit. So the routed database is extracted in a session of
+# its own (ECO_STEP=extract), and the repair session reads that SPEF; it extracts again only after
+# saving its database.
+define_process_corner -ext_model_index 0 X
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/7_route.spef
+  exit
+}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-define_process_corner -ext_model_index 0 X
 
-proc extracted_timing {label} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/7_2_eco.spef
-  read_spef $build_dir/7_2_eco.spef
+proc extracted_timing {label spef} {
+  read_spef $spef
   report_corner_slack $label
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
@@ -40,7 +48,7 @@ proc snapshot {} {
   return $cells
 }
 
-extracted_timing "routed, extracted, before the ECO"
+extracted_timing "routed, extracted, before the ECO" $build_dir/7_route.spef
 
 # Repair
 set before [snapshot]
@@ -91,44 +99,54 @@ foreach inst $kept {
 }
 check_placement -verbose
 
-# Cells that the repair added, resized, moved or reconnected
+# Nets whose pins changed or moved lose their wires, so that they are routed afresh. That takes in
+# the nets of removed buffers, whose wires the resizer merges.
 set after [snapshot]
+set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
   incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
 set removed 0
 dict for {name cell} $before {
-  if {![dict exists $after $name]} {
-    incr removed
+  if {[dict exists $after $name]} continue
+  incr removed
+  foreach net_name [lindex $cell 3] {
+    if {$net_name eq ""} continue
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net_name $net
+    }
   }
 }
-puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed"
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed; wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $build_dir/logs/7_2_congestion.rpt
 add_supply_connections
 check_supplies
 
-# Detailed route from the guides
-# Routed on top of the kept wires, the ECO's detailed route did not converge: about 486,000
-# violations after its first iteration and as many in the second, against 20,000 in a route from
-# nothing. Every signal wire therefore goes, the global route's guides stay, and the design is
-# routed in detail afresh.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-}
-puts "wires cleared for the detailed route: $cleared nets"
+# Detailed route of the changed nets
 detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/logs/7_2_eco_antenna.rpt
 check_constraints
 
-extracted_timing "routed, extracted, after the ECO"
-clock_report "after the ECO"
 save_stage 7_2_eco
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_2_eco.spef
+extracted_timing "routed, extracted, after the ECO" $build_dir/7_2_eco.spef
+clock_report "after the ECO"
