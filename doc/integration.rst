@@ -26,6 +26,16 @@ views include its own insertion delay, and every stream port is registered
 next to its pin except ``res_ready``, which reaches the output queue's pop
 through a short path.
 
+Timing views
+------------
+
+``make handoff`` writes the Liberty views from the routed database and its
+extracted parasitics, each corner in an OpenROAD session of its own, so that
+the fast view cannot take the slow corner's clock-to-output. The views are
+written without the clock port's driving cell, which would otherwise count into
+every arc and make hold at the top look better than flat timing shows. The SDC
+written beside them is the functional constraint set as read for that session.
+
 Port budgets
 ------------
 

@@ -346,7 +346,7 @@ descriptor's last word to the first cycle in which its result is valid at
    * - reads
      - 258
    * - read pipeline
-     - 5
+     - 6
    * - last partials written
      - 8
    * - wait for the lanes, at most
@@ -364,7 +364,7 @@ descriptor's last word to the first cycle in which its result is valid at
    * - result
      - 2
    * - total, against the limit of 1,400
-     - 1,360
+     - 1,361
 
 The product needs 120 estimates per 4,096-chip window (262,144 cycles), that is
 one every 2,184 cycles, so the block runs at half load at eight lanes.
@@ -412,6 +412,13 @@ Register groups with a common enable sit behind ``cfe_clock_gate``
 (``sg13g2_slgcp_1``), whose test enable is ``scan_en``. The stall reaches those
 gates from local copies of its source registers.
 
+The register tree has a root buffer in each of the four logic bands, so that
+only four wires of the tree cross a macro row, and each clock gate stands at
+the centroid of its registers. In run r05 the register skew was 0.37 ns at the
+slow corner after the tree and 0.61 ns on the final, extracted layout (0.28 ns
+at the fast corner), with the SRAM branch 0.61 ns ahead at the slow corner and
+0.36 ns at the fast corner.
+
 Timing budgets in mode ``func`` (8.138 ns): inputs and outputs of the sample
 stream 3.3 ns, of the command stream 3.7 ns, of the result stream 4.1 ns, and
 3.3 ns for every other port, counted from the mean clock arrival at the
@@ -431,12 +438,19 @@ lanes are nearer the planned 33,000, so ``LANES`` is 8. The plan's estimate of
 33,000 cells and 500,000 um2 was low, mainly in the Booth trees and adders of
 the lanes, the power unit and the peak unit.
 
+The RTL is frozen with two later changes, both for timing once wired: a
+registered copy of the group's chips for each despreader, and a register for
+each despreader's group sum ahead of its accumulator. The frozen RTL
+synthesizes to 88,831 cells, of which the floorplan removes 45,395 ABC buffers,
+leaving 43,436 cells: 4,361 flops, 101 clock gates and 611,513 um2 of standard
+cells.
+
 Test
 ----
 
-Full scan is inserted after synthesis in eight chains. The 4,110 flops of the
-first synthesis give seven chains of 514 flops and one of 512,
-shifted at 25 MHz with ``scan_en`` high and ``scan_mode`` high.
+Full scan is inserted after synthesis in eight chains. The 4,361 flops of the
+frozen RTL give seven chains of 546 flops and one of 539, shifted at 25 MHz with
+``scan_en`` high and ``scan_mode`` high.
 
 Floorplan
 ---------
@@ -450,10 +464,17 @@ derives the core from the synthesized cell area ``Ac`` and the macro area
 
 where ``W`` and ``H`` are the die's width and height and ``m`` = 17.5 um is the
 margin that the power ring takes around the core. The die is therefore exactly
-1.3:1 and the core very slightly less. The first synthesis gave
-``Ac = 594,321 um2`` (the plan had estimated 500,000), so the core is 1,819.7 x
-1,387.3 um and the die 1,855.4 x 1,427.2 um (2.648 mm2). The bands, north to
-south, as the floorplan script derived them for that area:
+1.3:1 and the core very slightly less. The frozen RTL gives
+``Ac = 611,513 um2``, so the core is 1,831.7 x 1,398.6 um and the die
+1,867.0 x 1,436.1 um, an area of 2,681,199 um2 (2.681 mm2), which the sign-off
+configuration holds as the goal ``die_area_um2``. (The first synthesis gave
+``Ac = 594,321 um2`` and a die of 1,855.4 x 1,427.2 um; the plan had estimated
+500,000 um2.) The four logic bands share the height that the macro rows and
+their halos leave in the proportion 70 : 300 : 265 : 35 (north, lanes, central
+channel, south). The plan's 220 : 80 for the central channel and the south band
+left the channel full, and the placer spilled the aligner into the south band
+(run r05). The bands, north to south, as the floorplan script derived them for
+the frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -468,27 +489,27 @@ south, as the floorplan script derived them for that area:
      - 119 um
      - ``u_part0``, ``u_part1``, ``u_grid``, R0, pins facing south
    * - lanes
-     - 316 um
+     - 319 um
      - partial capture and broadcast, lanes, power unit, peak unit beside ``u_grid``
    * - window row A
      - 191 um
      - ``u_win0``, ``u_win1``, R0, pins facing south
    * - central channel
-     - 233 um
+     - 285 um
      - window capture, gather and write register, aligner, code replica, despreaders, partial serializer, window sequencer
    * - window row B
      - 191 um
      - ``u_win2``, ``u_win3``, MX, pins facing north
    * - south
-     - 83 um
+     - 38 um
      - BIST and test pin registers, reset synchronizer, clock entry
 
 Over a macro only Metal5 is free for signals, and it runs east-west, so every
 north-south net crosses a macro row in a gap. About 240 nets cross the window
 rows. Metal2 and Metal4 give about 4 routable tracks per um of gap, so the middle
 gap of a window row needs about 100 um and the side gaps carry the rest. With
-30 um halos the script placed the window macros with a middle gap of 130 um and
-side gaps of 60 um. The
+30 um halos the script placed the window macros with a middle gap of 134 um and
+side gaps of 128 um (halo included). The
 floorplan script derives the band heights and gaps from the outline, compares
 each gap's crossings with its tracks, and fails if a gap falls short. Macros are
 R0 or MX only, because their Metal4 supply pins must run north-south under the

@@ -87,3 +87,24 @@ given a zero denominator, and the partial rounding never leaving 10 bits.
 
 The whole bench runs under ``signoff run signoff/cfe.toml --only
 lock,design,bench``, which also runs coverage and mutants when they are named.
+
+Own checks on the layout
+------------------------
+
+Three scripts of our own check what the sign-off command does not trace. Each
+was seen to fail once on a bad input, as the README records.
+
+- ``scripts/scan_shift.sh DATABASE`` traces the eight chains in a stitched
+  database, writes its netlist and shifts a pattern through every chain in
+  Verilator with ``scan_mode`` and ``scan_en`` high. CI runs it on the globally
+  placed database; ``make signoff`` runs it on the final, routed one.
+- ``scripts/check_floorplan.tcl`` holds the floorplan and a placed or routed
+  database to the floorplan targets: the settings, utilization and outline,
+  the macros (count, orientation, halo, pins facing the logic), the ports'
+  edges, order and layers, the supply grid's layers, the gaps' crossings
+  against their tracks, the clock gates and their test enables, and the eight
+  scan chains (each from its scan-in to its scan-out, balanced, every scan flop
+  in one chain). CI runs it on the global placement; ``make signoff`` runs it
+  with ``CFE_PLACED_DB`` set to the final database.
+- ``scripts/xcheck.sh`` simulates the RTL in Icarus with four-state values and
+  checks that no control output is unknown after reset.

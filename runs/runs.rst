@@ -54,3 +54,30 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0 after extra iterations
      - not run
      - 606,231 synthesized
+   * - :doc:`r05_bands_and_clock`
+     - 391bdec
+     - global route
+     - -1.549
+     - -81.3
+     - +0.020
+     - 0 after 15 extra iterations
+     - not run
+     - 611,513 at floorplan
+   * - :doc:`r05_bands_and_clock`
+     - bdbf909, ``make ECO=0``
+     - routed, GDS, whole sign-off run
+     - -3.302 (sign-off)
+     - -160.9 (sign-off)
+     - -0.023 (sign-off)
+     - 0
+     - 0 markers
+     - 797,296 placed
+   * - :doc:`r05_bands_and_clock`
+     - 5f5349d, ``make signoff``
+     - routed, ECO, GDS, whole sign-off run
+     - -1.335 (sign-off)
+     - -49.7 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0 markers
+     - 798,534 placed
