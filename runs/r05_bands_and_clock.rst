@@ -225,3 +225,9 @@ The remaining setup misses are all in lanes 4 and 5, which the placer spread
 over both sides of window row A. Placement regions that hold each unit to its
 band, with the window sequencer in the central channel, are the next step; they
 are not made.
+
+After the whole run, ``signoff run signoff/cfe.toml --record --only
+placement,slack,power,ir,clocks,size,bench,routing,electrical`` on the same
+final database wrote ``runs/signoff.csv`` (setup -1.33526 ns, hold 0.042565 ns,
+power 50.5718 mW, cell area 798,534 um2, wire length 3,419,820 um, die area
+2,681,150 um2 as the file rounds it); its figures equal the whole run's.

@@ -9,39 +9,53 @@ block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
 ![Routed layout](runs/cfe_route.png)
 
-The routed layout of the first full pass (run r03): the small SRAM row (two
-partial buffers and the power grid) at the top, the two rows of window SRAMs
-below, with the lanes between the first two rows and the despreaders in the
-central channel.
+The routed layout of run r05: the small SRAM row (two partial buffers and the
+power grid) at the top, the two rows of window SRAMs below, the lanes between
+the first two rows, and the despreaders and the aligner in the central channel.
+
+## RTL freeze
+
+The RTL is frozen at commit 5a03017. The outline that the specification derives
+from its synthesized area, at 53% utilization and 1.3:1, is 1,867.0 x 1,436.1 um,
+a die area of 2,681,199 um2; `signoff/cfe.toml` holds it as the goal
+`die_area_um2`, which run r05 meets (2,681,146 um2 as drawn).
 
 ## Targets and results
 
-Nothing is signed off. The first whole sign-off run (r03) was made on the RTL
-of commit 6e33d45, and the RTL at the head of this branch adds the chip copies
-of run r04, which were taken through global routing only. Bench figures come
-from the head commit.
+Nothing is signed off. The figures below come from run r05: the whole sign-off
+run `make signoff` on the flow of commit 5f5349d (RTL of 5a03017), through the
+ECO stage, and a second whole run of the same routed database finished without
+the ECO (`make ECO=0 finish` at commit bdbf909, whose stages up to detailed
+routing equal 5f5349d's, with the die-area goal of 5f5349d). Bench figures come from the same runs. Slack is from the sign-off
+command, on its own extraction.
 
-| target | limit | measured | run |
+| target | limit | r05, with the ECO | r05, without the ECO |
 |---|---|---|---|
-| setup, mode `func`, slow corner | 0 | -4.869 ns, 426 endpoints (sign-off, routed); -2.190 ns at global route with the chip copies | r03, r04 |
-| setup, placed | within 5% of 8.138 ns | +0.063 ns (chip copies), +0.030 ns (r02) | r04, r02 |
-| hold, both corners | 0 | -0.085 ns, 10 endpoints at the slow corner (sign-off) | r03 |
-| cycles per estimate | at most 1,088 | 1,026 | bench `workload` |
-| descriptor to result | at most 1,400 cycles | 1,333 | bench `latency` |
-| results bit-exact under back-pressure and write steals | all runs | 12 of 12 runs pass | `signoff --only bench` |
-| coverage | 90% lines and branches | 99.6% lines, 98.9% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control; 4 survivors (below) | `signoff --only mutants` |
-| gate simulation, synthesized and routed netlists | all runs | 24 of 24 | r03 |
-| equivalence, RTL against the routed netlist | proved | pass (738 of 14,083 points by 20,000 random cycles) | r03 |
-| scan shift | every chain | 8 chains, every flop; 16 passed, 0 failed | `make scan-shift` |
-| no unknown control output after reset | none | 3 passed, 0 failed | `make xcheck` |
-| outline | 1.3:1, long edge north, 53% | die 1,855.4 x 1,427.2 um (2.648 mm2), 53.2% at floorplan | r02 |
-| cells | planned 33,000 (limit file: 66,000) | 42,873 logic cells plus 44,637 ABC buffers; 594,321 um2 | r01 |
-| static IR drop | 3% per rail | 0.10% VDD, 0.13% VSS, fed at the TopMetal2 stripes | r03 |
-| power | | 47.8 mW at the workload's activity, typical corner | r03 |
-| routing, LVS | clean | 0 router violations, LVS pass | r03 |
-| antennas, slew, capacitance, clock slew | clean | 23 antenna nets, 72 slew and 74 capacitance pins over, 132 clock pins over 150 ps | r03 |
-| DRC | clean | not finished in r03 | |
+| setup, mode `func`, slow corner | 0 | -1.335 ns, 96 endpoints, TNS -49.7 ns | -3.302 ns, 120 endpoints, TNS -160.9 ns |
+| hold, both modes and corners | 0 | met | -0.023 ns, 1 endpoint (scan_in_0, fast) |
+| recovery and removal | 0 | recovery -0.703 ns, 24 endpoints (reset tree to u_part0) | removal -0.224 ns in mode `scan` (reset synchronizer) |
+| cycles per estimate | at most 1,088 | 1,026 | 1,026 |
+| descriptor to result | at most 1,400 cycles | 1,333 | 1,333 |
+| results bit-exact under back-pressure and write steals | all runs | 12 of 12 runs | 12 of 12 runs |
+| coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control; 4 survivors (below) | same |
+| gate simulation, synthesized and routed netlists | all runs | 24 of 24 | 24 of 24 |
+| equivalence, RTL against the routed netlist | proved | pass (564 of 15,070 compare points by 20,000 random cycles) | pass (563 of 15,070 by random cycles) |
+| routing, LVS | clean | 0 router violations, LVS pass | same |
+| DRC, the kit's deck with the extra rules | no marker | 0 markers | 0 markers |
+| antennas | none | 37 nets (worst ratio 436) | 20 nets (worst 371) |
+| slew, capacitance | Liberty limits | 68 slew, 21 capacitance pins over at the slow corner; u_win0 A_ADDR 2.51 ns against 0.60 | 64 slew, 23 capacitance |
+| clock-pin slew, typical corner | 150 ps | 184 ps, 1 pin over | 165 ps, 8 pins over |
+| register clock skew (sign-off figure) | | 0.674 ns | 0.681 ns |
+| static IR drop | 3% per rail | 0.12% (1.46 mV), fed at the TopMetal2 stripes | 0.12% (1.46 mV), fed at the TopMetal2 stripes |
+| power | | 50.6 mW at the workload's activity | 50.5 mW at the workload's activity |
+| outline | 1.3:1, long edge north, 53% | die 1,866.95 x 1,436.11 um, 2,681,146 um2 (goal 2,681,199); 53.1% at floorplan, 60.4% routed | same |
+| cells | planned 33,000 (limit file: 66,000) | 43,436 logic cells after 45,395 ABC buffers are removed; 611,513 um2 at floorplan | same |
+| scan shift, final netlist | every chain | 8 chains of the final netlist: 16 passed, 0 failed (`make signoff`) | not run |
+| no unknown control output after reset | none | 3 passed, 0 failed (`make xcheck`) | same |
+
+Earlier runs are in [runs/runs.rst](runs/runs.rst); r05's record is
+[runs/r05_bands_and_clock.rst](runs/r05_bands_and_clock.rst).
 
 ## Running
 
@@ -54,9 +68,23 @@ bench, coverage and mutants under the sign-off command (`make bench`), runs the
 four-state reset check in Icarus (`make xcheck`), takes the design through
 global placement with early sign-off and the floorplan check (`make flow-ci`),
 and shifts a pattern through every scan chain of the placed netlist
-(`make scan-shift`). `make place` runs the flow through detailed placement,
-`make cts`, `make route` and `make finish` continue through the clock tree,
-routing and the GDS, and `make image` draws the placed layout.
+(`make scan-shift`).
+
+The whole sign-off runs outside CI, in about three hours on 15 cores
+from a clean checkout:
+
+    make signoff
+
+It rebuilds every stage (synthesis, floorplan, scan, power grid, placement,
+clock tree, global and detailed routing, the ECO stage, fill and a GDS by
+KLayout), writes the hand-off views (LEF, netlist, SPEF, Liberty per corner in
+a session each, SDC), measures the clock and utilization
+(`scripts/clock_report.tcl`), draws the routed layout, runs
+`signoff run signoff/cfe.toml`, and then our own checks on the routed design:
+the floorplan and scan check, the scan shift through all eight chains of the
+final netlist and the four-state check. It prints where each result is.
+`make ECO=0 finish` streams the routed database without the ECO stage. Each
+stage reruns only when the content of its inputs changes.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
@@ -74,34 +102,40 @@ is never committed.
 | `model/` | the bit-exact Python model, its checks, and the generator of `tests/cases/` |
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | our own checks (floorplan and scan) |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages, the ECO stage included |
+| `scripts/` | our own checks (floorplan and scan, scan shift, four-state, clock report) |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | run table, run records and the layout picture |
 
 ## Status
 
 Closed: specification and interface, the model and vectors, the complete RTL at
-eight lanes, the bench with both figures, coverage and mutants in CI,
-constraints by mode, the flow through detailed placement with placed timing
-met at the slow corner, and our own scan-shift and four-state checks.
+eight lanes (frozen), the bench with both figures, coverage and mutants in CI,
+constraints by mode, scan in eight chains, the clock tree with the SRAM branch,
+routing, the ECO stage, the GDS, the hand-off views, `make signoff`, and our own
+scan-shift, four-state and floorplan checks, which also run on the routed
+design. LVS, routing, gate simulation, equivalence, power and IR pass; the DRC
+deck finds no marker.
 
-Open (each with its figure in the table above and in `signoff/pending`):
+Open (each with its figure in `signoff/pending`):
 
-- Timing after routing. Nothing holds the logic to its floorplan band, so
-  nets and clock leaves cross the macro rows through the gaps (295 nets over
-  window row A and 416 over row B, against about 240 planned), the register
-  clock skew grows to 1.7 ns after global routing, and the despreaders, which
-  add eight products and their accumulator in one cycle, miss by 2.2 ns. The
-  next steps are placement regions per band with a tree clustered per band, and
-  a registered group sum in each despreader (tried, see r04).
-- `flow/place.tcl` sets its dont-use list before any library is loaded, so the
-  list has no effect during placement (STA-0121).
-- Antenna repair, slew and capacitance repair after routing, clock-pin slew,
-  hold on the window SRAMs' data inputs, and the scan-mode removal check on the
-  reset synchronizer.
-- DRC with the kit's deck, the hand-off views (LEF, Liberty per corner, SPEF,
-  SDC) and `make signoff`. RTL freeze has not been declared.
+- Setup at the slow corner, -1.335 ns in lanes 4 and 5. The placer spreads
+  those two lanes over both sides of window row A, and their nets detour through
+  the row's middle gap (a smallest buffer into 190 to 250 fF of routed wire).
+  The next step is placement regions that hold each unit to its band; the
+  central channel was widened for the aligner, which let lanes into it.
+- The window address into `u_win0` is driven from north of row A to the
+  macro's pins on its south edge, and the ECO's long-wire buffer made its slew
+  2.5 ns against 0.6. The same placement regions, with the window sequencer in
+  the central channel, are the remedy.
+- Recovery of -0.703 ns on 24 of `u_part0`'s capture clears after the ECO's
+  fanout buffers on the reset tree (+0.80 ns before the ECO), 37 antenna nets
+  after the ECO's route (its diodes went in before the route, with no round
+  after), 21 capacitance pins, one clock pin at 184 ps.
+- `runs/signoff.csv` holds r05's main figures, written by
+  `signoff run signoff/cfe.toml --record --only placement,slack,power,ir,clocks,size,bench,routing,electrical`
+  on the same final database after the whole run, whose `record` check had
+  found no row; the recorded figures equal the whole run's.
 - Four mutants survive. Three are equivalent by our reading (a proof did not
   finish within the mutant check's time), and one changes only result timing,
   which the specification bounds but does not fix to the cycle:
@@ -118,3 +152,5 @@ Open (each with its figure in the table above and in `signoff/pending`):
   the pins.
 - The specification's limits file plans 66,000 cells where the requirements
   estimate about 33,000; the measured size is between the two.
+- `flow/settings.tcl` still defines `setup_margin`, which no stage reads since
+  the tree's repair took a margin of its own.
