@@ -111,10 +111,11 @@ estimate read (1.13 ns). The worst path is lane 5's, across window row A:
    _104505_/Y    (sg13g2_xnor2_1)    0.226 pF   2.307   slew 2.87 ns
    ...  -> g_lane[5].u_lane.result_q[19]/D    slack -2.569
 
-The first ECO stage extracted the routed database in its own session and then
-routed in it. Its incremental detailed route met 486,129 violations after the
-first iteration and as many in the second, and a second route stopped on
-non-orthogonal wires at the SRAMs' pins (``DRT-1010``). Routing every net
+The first ECO stage extracted the routed database and then repaired and routed
+in the same session. Its incremental detailed route met 486,129 violations after the
+first iteration and as many in the second; in trials of the same stage on the
+r04 database, the detailed route stopped on non-orthogonal wires at the SRAMs'
+pins and the ports (``DRT-1010``). Routing every net
 afresh from the guides converged, and that database went through a whole
 sign-off run, which failed ``routing`` on 9,711 minimum-area markers
 (Metal2 8,746, Metal3 692, Metal4 273): the sign-off command's note says that
