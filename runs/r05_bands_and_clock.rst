@@ -232,3 +232,22 @@ placement,slack,power,ir,clocks,size,bench,routing,electrical`` on the same
 final database wrote ``runs/signoff.csv`` (setup -1.33526 ns, hold 0.042565 ns,
 power 50.5718 mW, cell area 798,534 um2, wire length 3,419,820 um, die area
 2,681,150 um2 as the file rounds it); its figures equal the whole run's.
+
+Worst slack of the ``make signoff`` run per mode and corner, setup / hold, in ns
+(TNS is 0 except setup in ``func`` at the slow corner, -49.7 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - ``func``
+     - -1.335 / +0.066
+     - +2.075 / +0.078
+     - +2.669 / +0.043
+   * - ``scan``
+     - +16.320 / +0.066
+     - +19.373 / +0.078
+     - +21.105 / +0.043
