@@ -65,3 +65,9 @@ max = 1088
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1400
+
+# Outline at 53% starting utilization and 1.3:1, from the frozen RTL's synthesized area:
+# 1,867.0 x 1,436.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 2681199
