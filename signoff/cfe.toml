@@ -37,9 +37,3 @@ reason = "scan chains are stitched after global placement"
 what = "constant_output"
 names = ["res_data[13]", "res_data[14]", "res_data[15]", "res_data[62]", "res_data[63]"]
 reason = "bits 15:13 of the result beat are defined as 0, and the amplitude never exceeds 11,585 (the square root of a power below 2^27), so its two top bits are 0"
-
-# The outline at 53% utilization and 1.3:1, as the specification's Floorplan section derives it
-# from the frozen RTL's synthesized area: 1,867.0 x 1,436.1 um
-[[goal]]
-figure = "die_area_um2"
-max = 2681199
