@@ -17,9 +17,9 @@ ROUTE_OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 PYTHON_EXE ?= python3
 
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
-FLOW_COMMON := flow/settings.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
+FLOW_COMMON := flow/settings.tcl flow/bands.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report image image-route flow-ci test bench model xcheck scan-shift signoff
+.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report reset-report image image-route flow-ci test bench model xcheck scan-shift signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -49,7 +49,7 @@ define stage
 endef
 
 # Synthesis, by OpenROAD-flow-scripts
-SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/kept_check.tcl constraints/cfe_func.sdc
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/kept_check.tcl flow/units.tcl constraints/cfe_func.sdc
 $(BUILD)/1_synth.v: $(SYNTH_INPUTS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
 	$(call stage,$(SYNTHESIZE))
@@ -60,6 +60,7 @@ $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS
   RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=4 $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log && \
 CANONICAL=$(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil NETLIST=$(ORFS_RESULTS)/1_2_yosys.v \
   yosys -q -c flow/kept_check.tcl 2>&1 | tee -a $(LOGS)/1_synth.log && \
+tclsh flow/units.tcl $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil cfe $(BUILD)/1_units.txt && \
 cp $(ORFS_RESULTS)/1_2_yosys.v $@
 endef
 
@@ -141,6 +142,24 @@ clock-report: $(BUILD)/8_final.odb
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
 	CLOCK_REPORT_DB=$(BUILD)/8_final.odb CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=fast \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
+
+# Recovery and removal in both modes on every stage's database that exists, with the stage's SPEF
+# where there is one
+RESET_STAGES := 5_place: 6_cts: 7_1_global_route: 7_route:7_route.spef 7_2_eco:7_2_eco.spef \
+  8_final:handoff/cfe.spef
+reset-report:
+	@mkdir -p $(LOGS)
+	@for entry in $(RESET_STAGES); do \
+	  stage=$${entry%%:*}; spef=$${entry#*:}; \
+	  test -e $(BUILD)/$$stage.odb || continue; \
+	  spef_path=$$(test -n "$$spef" && test -e $(BUILD)/$$spef && echo $(BUILD)/$$spef || true); \
+	  for mode in func scan; do \
+	    RESET_DB=$(BUILD)/$$stage.odb RESET_MODE=$$mode RESET_SPEF=$$spef_path \
+	      $(OPENROAD) scripts/reset_report.tcl > $(LOGS)/reset_$${stage}_$$mode.log 2>&1 \
+	      || { tail -5 $(LOGS)/reset_$${stage}_$$mode.log; exit 1; }; \
+	    grep '^== ' $(LOGS)/reset_$${stage}_$$mode.log; \
+	  done; \
+	done
 
 # Pictures of the placed layout
 image: $(BUILD)/5_place.odb

@@ -77,7 +77,7 @@ lassign [$first_stage getLocation] x y
 insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -buffer_name rst_dly_sync \
   -net_name rst_n_sync_clear -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
 # The margins cover the sign-off extraction, whose slow and fast corners take the nominal rules'
 # capacitance times 1.12 and 0.88.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 5
@@ -142,7 +142,7 @@ check_supplies
 
 # Detailed route of the changed nets
 detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build_dir/logs/7_2_eco_antenna.rpt
+antenna_rounds $build_dir/logs/7_2_eco_drc.rpt
 check_constraints
 
 save_stage 7_2_eco

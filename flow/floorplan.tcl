@@ -95,21 +95,52 @@ set small_width [expr {[[[lindex $grids 0] getMaster] getWidth] / double($dbu)}]
 set small_height [expr {[[[lindex $grids 0] getMaster] getHeight] / double($dbu)}]
 
 # Bands, north to south
-# The four logic bands share what the macro rows and their halos leave, in the proportion
-# 70 : 300 : 265 : 35 (north, lanes, central channel, south). The plan's 220 : 80 for the central
-# channel and the south band left the channel full: the placer put 215 aligner flops in the south
-# band, and 479 nets crossed window row B, where about 240 were planned (global route of the frozen
-# RTL overflowed in row B's gaps). The south band holds only the BIST collar, the reset
-# synchronizer and the pin registers, so 35 serve it.
+# The four logic bands share what the macro rows and their halos leave in proportion to the padded
+# area of the cells that each holds, so that they start at one density. The north and south bands
+# keep at least a floor, because they carry the pin registers and the wires to the edges, and the
+# south band also the clock entry and the BIST wires to all seven macros. With fixed proportions
+# (70 : 300 : 265 : 35) the lanes band stood at 80% against 61% in the central channel, and two
+# lanes spilled across window row A.
+source flow/bands.tcl
+set padded_site [expr {2 * 0.48}]
+lassign [label_cells] labels unreached
+foreach band $band_names {
+  set band_area($band) 0.0
+}
+dict for {inst band} $labels {
+  set master [$inst getMaster]
+  set band_area($band) [expr {$band_area($band) + ([$master getWidth] / double($dbu) + $padded_site) \
+    * [$master getHeight] / double($dbu)}]
+}
 set halo $macro_halo
 set logic_height [expr {$core_height - $small_height - 2 * $window_height - 6 * $halo}]
-set weights {north 70 lanes 300 central 265 south 35}
-set weight_sum 0.0
-foreach {band weight} $weights {
-  set weight_sum [expr {$weight_sum + $weight}]
+set floored {}
+while 1 {
+  set shared_height $logic_height
+  set shared_area 0.0
+  foreach band $band_names {
+    if {$band in $floored} {
+      set shared_height [expr {$shared_height - $band_floor}]
+    } else {
+      set shared_area [expr {$shared_area + $band_area($band)}]
+    }
+  }
+  set again 0
+  foreach band $band_names {
+    if {$band in $floored} {
+      set band_height($band) $band_floor
+      continue
+    }
+    set band_height($band) [expr {$shared_height * $band_area($band) / $shared_area}]
+    if {$band in {north south} && $band_height($band) < $band_floor} {
+      lappend floored $band
+      set again 1
+    }
+  }
+  if {!$again} break
 }
-foreach {band weight} $weights {
-  set band_height($band) [expr {$logic_height * $weight / $weight_sum}]
+foreach band $band_names {
+  puts [format "band %-8s %8.0f um2 of padded cells, %6.1f um planned" $band $band_area($band) $band_height($band)]
 }
 proc snap_row {y} {
   global core_bottom row_height

@@ -2,6 +2,8 @@
 # placement (PLACE_STEP=detail)
 
 source flow/settings.tcl
+source flow/bands.tcl
+source flow/reset_tree.tcl
 
 set step $::env(PLACE_STEP)
 
@@ -100,25 +102,50 @@ if {$step eq "global"} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
   set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
 
+  # Band fences
+  # Each band is a region whose group holds the cells labelled with it, so that global placement
+  # keeps every unit in its band. The regions go once the cells are placed, because the cells that
+  # repair and the clock tree add later belong to no group.
+  lassign [label_cells] labels unreached
+  if {$unreached} {
+    utl::error FLW 35 "$unreached cells have no band"
+  }
+  set boxes [band_boxes]
+  # The placer counts every blockage against each region's free area, wherever it lies, so the halo
+  # blockages go. The regions stop short of the halos, and rows were cut there.
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+
   # Global placement
-  # The target density sits a margin above the cells' share of the rows that the halos leave.
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  # Each cell counts with its padding of one site on either side.
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      set cell_area [expr {$cell_area + ([$master getWidth] + 2 * 0.48 * $dbu) * [$master getHeight] / double($dbu * $dbu)}]
+  # The target density sits a margin above the densest band's, each cell counted with its padding
+  # of one site on either side.
+  set density [expr {min(0.85, [report_band_density $labels $boxes] + $place_density_margin)}]
+  puts [format "target density %.2f" $density]
+  set regions [region_boxes $labels $boxes $density]
+  foreach band $band_names {
+    set region [odb::dbRegion_create $block $band]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[dict get $regions $band]
+    set group($band) [odb::dbGroup_create $region $band]
+  }
+  dict for {inst band} $labels {
+    $group($band) addInst $inst
+  }
+  # Placement is not timing-driven with the fences. The buffers that its repair passes keep belong
+  # to no band's group, and with them kept the placer diverged (GPL-0307, HPWL up by 205% in one
+  # iteration); with the passes virtual, buffering the reset net stopped the run (RSZ-2008).
+  global_placement -density $density -routability_driven -pad_left 1 -pad_right 1
+  foreach band $band_names {
+    set region [$block findRegion $band]
+    foreach inst [$group($band) getInsts] {
+      $group($band) removeInst $inst
     }
+    odb::dbGroup_destroy $group($band)
+    odb::dbRegion_destroy $region
   }
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
-  }
-  set density [expr {min(0.85, $cell_area / $row_area + $place_density_margin)}]
-  puts [format "cells %.0f um2 in %.0f um2 of rows, target density %.2f" $cell_area $row_area $density]
-  global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+  report_band_shares $labels $boxes
+  report_crossings
 
   # Scan stitching by placement
   set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
@@ -192,12 +219,37 @@ load_stage $build_dir/5_1_global_place.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
 estimate_parasitics -placement
+report_reset_slack "before the reset trees"
+
+# Reset trees
+# The synchronized reset clears about 4,400 registers over the whole die. Left to fanout repair, it
+# became chains of small buffers: recovery into u_part0 stood at +0.80 ns after routing and fell to
+# -0.70 ns once the ECO buffered it again (run r05). Each reset net gets a planned tree instead,
+# which repair below may still fix for slew and capacitance, and which is then kept from every later
+# repair.
+set reset_tree_nets {}
+set tree_index 0
+foreach net [reset_nets] {
+  set reset_tree_nets [concat $reset_tree_nets [build_reset_tree $net rst_tree_[incr tree_index]]]
+}
+if {!$tree_index} {
+  utl::error FLW 36 "no net clears more than $reset_min_clears registers"
+}
+detailed_placement
+estimate_parasitics -placement
+report_reset_slack "after the reset trees"
 
 repair_design -match_cell_footprint
 repair_tie_fanout -separation 5 [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 [get_name [get_property [lindex [get_lib_cells sg13g2_tiehi] 0] library]]/sg13g2_tiehi/L_HI
 detailed_placement
 report_timing_summary "after repair_design"
+report_reset_slack "after repair_design"
+set kept [reset_tree_nets]
+foreach net $kept {
+  $net setDoNotTouch 1
+}
+puts "reset trees: [llength $kept] nets kept from repair, [llength $reset_tree_nets] as built"
 
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -match_cell_footprint
 detailed_placement

@@ -32,8 +32,10 @@ if {$step eq "global"} {
   # Nets between cells that the placer put on both sides of a macro row detour through the gaps,
   # which the placement estimate did not see. Slew, capacitance and hold are repaired on the routed
   # lengths, and the design is then routed afresh, because incremental routing stopped here with
-  # GRT-0228. Setup repair on routed lengths made no pass in ten minutes, so it is left out.
-  repair_design -match_cell_footprint
+  # GRT-0228. Setup repair on routed lengths made no pass in ten minutes, so it is left out. The
+  # margins cover the sign-off extraction's slow corner, which takes the nominal capacitance times
+  # 1.12; r05 ended with 21 pins over capacitance and 68 over slew there.
+  repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
   detailed_placement
   check_placement -verbose
@@ -63,7 +65,5 @@ set_route_layers
 detailed_route \
   -output_drc $build_dir/logs/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas left on the detailed wires are repaired in the ECO stage (flow/eco.tcl), which can route
-# again around the macros' pins.
-check_antennas -report_file $build_dir/logs/7_route_antenna.rpt
+antenna_rounds $build_dir/logs/7_route_drc.rpt
 save_stage 7_route

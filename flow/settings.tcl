@@ -13,6 +13,7 @@ set aspect_ratio 1.3
 set core_margin 17.5
 set macro_halo 30.0
 set min_window_gap 100.0
+set band_floor 35.0
 
 # Planned north-south nets through each SRAM row, where the side gaps of a window row take the
 # reset, scan enable and BIST trees, and the share of the vertical tracks (Metal2 and Metal4) that
@@ -31,7 +32,14 @@ set pin_layer Metal4
 set scan_chains 8
 
 # Placement
-set place_density_margin 0.10
+set place_density_margin 0.05
+
+# Reset trees, on every net that clears more than 64 registers
+set reset_min_clears 64
+set reset_fanout 8
+set reset_leaf_cell sg13g2_buf_4
+set reset_branch_cell sg13g2_buf_8
+set reset_root_cell sg13g2_buf_16
 
 # Libraries for the corners that timing repair sees
 proc read_libraries {} {
@@ -140,9 +148,11 @@ proc add_supply_connections {} {
   global_connect
 }
 
-# Cells that repair and the tree builder must not use: the platform's list. The clock gates are
-# instantiated by name and stay.
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Cells that repair and the tree builder must not use: the platform's list, and the smallest buffer.
+# The clock gates are instantiated by name and stay. Repair put sg13g2_buf_1 on long wires, where
+# it drove 190 to 250 fF, and one such buffer drove the window address at 2.5 ns against the
+# macro's 0.6 ns (run r05).
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 proc load_stage {odb} {
   global dont_use_cells
@@ -173,7 +183,6 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_lead 0.5
 set sram_clock_pins {A_CLK A_BIST_CLK}
-set setup_margin 0.05
 set hold_margin 0.08
 
 # Routing
@@ -183,6 +192,21 @@ set antenna_diode sg13g2_antennanp
 
 # Finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Antenna rounds after a detailed route: diodes on the nets over the ratio, and a detailed route of
+# what they changed, until none is left or the rounds run out
+proc antenna_rounds {report} {
+  global antenna_diode
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [check_antennas]
+    puts "antenna round $round: $nets nets over the ratio"
+    if {!$nets} break
+    repair_antennas $antenna_diode -ratio_margin 20
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  }
+  set nets [check_antennas -report_file [file rootname $report]_antenna.rpt]
+  puts "antennas after the route: $nets nets over the ratio"
+}
 
 # Setup and hold slack at each corner, in ns
 proc report_corner_slack {label} {
@@ -197,4 +221,18 @@ proc report_corner_slack {label} {
     }
     puts $line
   }
+}
+
+# Recovery at the slow corner and removal at the fast corner, in ns
+proc report_reset_slack {label} {
+  set line "== $label: reset"
+  foreach corner {slow fast} side {max min} name {recovery removal} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -path_group asynchronous -group_path_count 1]
+    if {[llength $paths]} {
+      append line [format "  %s %s %.3f" $name $corner [get_property [lindex $paths 0] slack]]
+    } else {
+      append line "  $name $corner none"
+    }
+  }
+  puts $line
 }

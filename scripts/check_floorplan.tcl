@@ -414,6 +414,18 @@ foreach bottom $row_bottoms {
   }
 }
 
+# Units in their bands
+# At least 95% of each unit's registers and clock gates lie in the band that the data flow gives it.
+source flow/bands.tcl
+lassign [label_cells] labels unreached
+set shares [report_band_shares $labels [band_boxes]]
+judge [expr {[dict size $shares] > 0}] "units found in the hierarchy ([dict size $shares])"
+dict for {path share} $shares {
+  lassign $share band inside total
+  judge [expr {$inside >= 0.95 * $total}] [format "%s: %d of %d registers and gates in the %s band" \
+    $path $inside $total $band]
+}
+
 if {$failures} {
   utl::error FLW 41 "$failures floorplan checks failed"
 }
