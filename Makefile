@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/bands.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report reset-report image image-route flow-ci test bench model xcheck scan-shift signoff
+.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report reset-report image image-route image-bands flow-ci test bench model xcheck scan-shift signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -172,6 +172,12 @@ image: $(BUILD)/5_place.odb
 image-route: $(BUILD)/8_final.gds
 	$(PYTHON_EXE) flow/image.py $(BUILD)/8_final.def runs/cfe_route.png 800
 
+# Floorplan picture of the final layout: cells coloured by band, macros named
+image-bands: $(BUILD)/8_final.odb
+	BAND_IMAGE_DB=$(BUILD)/8_final.odb BAND_IMAGE_OUT=$(BUILD)/bands.txt $(OPENROAD) flow/band_image.tcl \
+	  > $(LOGS)/band_image.log 2>&1
+	$(PYTHON_EXE) flow/band_image.py $(BUILD)/bands.txt runs/cfe_bands.png 800
+
 # Continuous integration: the flow through global placement, its early sign-off and the floorplan check
 flow-ci: $(BUILD)/5_1_global_place.odb
 	signoff run signoff/cfe.toml --early $(BUILD)/5_1_global_place.odb
@@ -202,7 +208,7 @@ test: model bench xcheck flow-ci scan-shift
 # The whole sign-off, outside CI: every result rebuilt to GDS, the sign-off command's every check, and
 # our own checks on the routed design. Every step runs, and the target fails if any of them failed.
 signoff: $(BUILD)/8_final.gds
-	$(MAKE) handoff clock-report image-route
+	$(MAKE) handoff clock-report reset-report image-route image-bands
 	@status=0; \
 	signoff run signoff/cfe.toml -j 8 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	CFE_PLACED_DB=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \

@@ -383,6 +383,25 @@ with the marker. The synchronizer is bypassed while ``scan_mode`` is high.
 There is one clock domain and one reset, so no reset of a part of the block
 exists.
 
+The synchronized reset clears about 4,400 registers over the whole die. Each
+net that clears more than 64 registers gets a planned buffer tree at placement,
+before the clock tree: a root buffer at the driver, one buffer per band at its
+sinks' centroid, and below it levels of at most eight loads, each buffer at its
+loads' centroid (``sg13g2_buf_16`` at the root and the bands, ``sg13g2_buf_8``
+between, ``sg13g2_buf_4`` at the leaves). Repair may still mend the tree's slew
+and capacitance at placement, and after that no repair touches it. Left to
+fanout repair, the reset became chains of small buffers, and its recovery
+fell to -0.70 ns once the ECO buffered it again (run r05).
+
+The synchronizer stays in the south band, next to ``rst_n`` and the clock
+entry. The asynchronous path from the pin to its clears is then short, and the
+recovery paths have slack to spare: in run r06 the worst recovery slack after
+global routing was +3.97 ns at the slow corner, at the far end of the lanes
+band, with 6.65 ns of arrival against a required 10.63 ns. A synchronizer in
+the central channel would shorten the longest branch, which the slack does not
+need, and lengthen the asynchronous path and the scan-mode reset from the south
+edge. That placement was not tried.
+
 SRAM test
 ---------
 
@@ -469,12 +488,26 @@ margin that the power ring takes around the core. The die is therefore exactly
 1,867.0 x 1,436.1 um, an area of 2,681,199 um2 (2.681 mm2), which the sign-off
 configuration holds as the goal ``die_area_um2``. (The first synthesis gave
 ``Ac = 594,321 um2`` and a die of 1,855.4 x 1,427.2 um; the plan had estimated
-500,000 um2.) The four logic bands share the height that the macro rows and
-their halos leave in the proportion 70 : 300 : 265 : 35 (north, lanes, central
-channel, south). The plan's 220 : 80 for the central channel and the south band
-left the channel full, and the placer spilled the aligner into the south band
-(run r05). The bands, north to south, as the floorplan script derived them for
-the frozen RTL:
+500,000 um2.)
+
+The four logic bands share the height that the macro rows and their halos
+leave in proportion to the area of the cells that each holds, counted with one
+site of padding on either side, so that they start at one density (0.65 to
+0.70 for the frozen RTL). The north and south bands keep at least 35 um,
+because they carry the pin registers and the wires to the edges, and the south
+band also the clock entry and the BIST wires to all seven macros. With fixed
+proportions (70 : 300 : 265 : 35 in run r05) the lanes band stood at 80% against
+61% in the central channel, and lanes 4 and 5 spread across window row A.
+
+Every unit is held to its band. The floorplan and placement scripts take the
+units from the synthesized hierarchy and give each module a band from the data
+flow. Registers and clock gates carry their unit in their names. The other
+cells take the band of most of their neighbours, wave by wave outwards from the
+registers, over nets of at most 32 pins. Global placement then fences each band
+with a region. A band that its cells fill to less than half the target density
+(the south band) gets a region only as wide as they need, centred on the die.
+The fences go after global placement, because the cells that repair and the
+clock tree add belong to no band.
 
 .. list-table::
    :header-rows: 1
@@ -483,26 +516,44 @@ the frozen RTL:
      - height
      - contents
    * - north
-     - 74 um
-     - stream pin registers, command parser, configuration, result queue
+     - 36.4 um
+     - sample port word registers and skid stage (``cfe_sample_in``), command
+       parser (``cfe_cmd``), result queue (``cfe_result``)
    * - small SRAM row
      - 119 um
      - ``u_part0``, ``u_part1``, ``u_grid``, R0, pins facing south
    * - lanes
-     - 319 um
-     - partial capture and broadcast, lanes, power unit, peak unit beside ``u_grid``
+     - 391.3 um
+     - the eight lanes, estimate scheduler and lane sequencer
+       (``cfe_control``), power and peak units, the partial buffers' read
+       side (capture flags, selected data, broadcast) and the capture registers
+       of the small row's wrappers
    * - window row A
      - 191 um
      - ``u_win0``, ``u_win1``, R0, pins facing south
    * - central channel
-     - 285 um
-     - window capture, gather and write register, aligner, code replica, despreaders, partial serializer, window sequencer
+     - 255.2 um
+     - window sequencer (``cfe_window``), the window wrappers' capture
+       registers, the gathered row and its write, aligner, code replica, the
+       eight despreaders, the partial buffers' write side (serializer and
+       write counter)
    * - window row B
      - 191 um
      - ``u_win2``, ``u_win3``, MX, pins facing north
    * - south
-     - 38 um
-     - BIST and test pin registers, reset synchronizer, clock entry
+     - 34.3 um
+     - BIST collar and its test pin registers, reset synchronizer, clock entry
+
+Three units meet macros in two rows. The window sequencer drives the address
+and controls of both window rows, whose pins face the central channel, so it
+sits there, between them. The sample port takes its words at the north edge,
+but its gathered row of 256 bits goes to all four window macros, so the word
+registers stay in the north band and the row register and its write go to the
+central channel, which leaves 64 bits and a valid to cross the lanes band. The
+partial store writes the partial macros in the small row from the despreaders
+in the central channel and reads them for the lanes. Its serializer stays with
+the despreaders, because it narrows their 160 bits to one 32-bit word a cycle,
+and its read side sits with the lanes that it feeds.
 
 Over a macro only Metal5 is free for signals, and it runs east-west, so every
 north-south net crosses a macro row in a gap. About 240 nets cross the window

@@ -2,11 +2,13 @@
 
 # Units by module, from the data flow. A SRAM wrapper goes where its macro's pins face: the window
 # rows face the central channel and the small row faces the lanes. The estimate scheduler goes with
-# the lanes, whose sequencer it is.
+# the lanes, whose sequencer it is. The result queue goes with the peak unit, whose interpolation
+# logic also feeds the queue's holding register: with the queue in the north band, that logic
+# crossed the small row six times, and its path missed by 3.2 ns after global routing (run r07).
 set unit_bands {
   cfe_sample_in     north
   cfe_cmd           north
-  cfe_result        north
+  cfe_result        lanes
   cfe_control       lanes
   cfe_lane          lanes
   cfe_power         lanes
@@ -74,10 +76,10 @@ proc register_band {module register} {
   return [dict get $unit_bands $module]
 }
 
-# Labels every standard cell with a band. Cells named within a unit take its band. The rest (gates
-# from logic synthesis, repair buffers, the stall copies) take, wave by wave outwards from the
-# labelled cells, the band that most of their labelled neighbours have. Clock nets and nets of more
-# than 32 pins carry no label, because they would spread one band over the die.
+# Labels every standard cell with a band. Cells named within a unit take its band, and so do the
+# macros. The rest (gates from logic synthesis, repair buffers, the stall copies) take, wave by wave
+# outwards from the labelled cells, the band that most of their labelled neighbours have. Clock nets
+# and nets of more than 32 pins carry no label, because they would spread one band over the die.
 proc label_cells {} {
   global unit_bands band_names
   set units {}
@@ -94,10 +96,13 @@ proc label_cells {} {
   set block [ord::get_db_block]
   array set band {}
   set frontier {}
+  set seeds {}
   set cells {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    lappend cells $inst
+    set macro [[$inst getMaster] isBlock]
+    if {!$macro} {
+      lappend cells $inst
+    }
     set name [string map {\\ {}} [$inst getName]]
     set path [lindex [split $name .] 0]
     if {[regexp {^g_\w+\[\d+\]$} $path]} {
@@ -106,10 +111,11 @@ proc label_cells {} {
     if {[dict exists $units $path]} {
       set register [string range $name [expr {[string length $path] + 1}] end]
       regsub -all {\[\d+\]} [lindex [split $register \$] 0] {} register
-      set label [register_band [dict get $units $path] $register]
+      set label [expr {$macro ? [dict get $unit_bands [dict get $units $path]] : [register_band [dict get $units $path] $register]}]
         if {$label ne ""} {
         set band($inst) $label
         lappend frontier $inst
+        lappend seeds $inst
       }
     }
   }
@@ -127,7 +133,7 @@ proc label_cells {} {
         if {[llength $pins] > 32} continue
         foreach other $pins {
           set neighbour [$other getInst]
-          if {[info exists band($neighbour)] || [[$neighbour getMaster] isBlock]} continue
+          if {[info exists band($neighbour)]} continue
           if {[[$other getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
           incr votes($neighbour,$band($inst))
         }
@@ -184,6 +190,144 @@ proc label_cells {} {
     }
   }
 
+  # Fewer crossings: a gate moves to another band wherever that leaves fewer of its nets spanning
+  # two bands, pass by pass. Waves from both ends of a chain of gates can meet more than once, and
+  # the chain then crosses a macro row at each meeting (a comparator in u_peak crossed the small
+  # row six times, and its path missed by 2.2 ns after global routing, run r06).
+  array set fixed {}
+  array set count {}
+  array set nets_of {}
+  array set insts_of {}
+  foreach inst [$block getInsts] {
+    if {![info exists band($inst)]} continue
+    set nets_of($inst) {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend nets_of($inst) $net
+      lappend insts_of($net) $inst
+      incr count($net,$band($inst))
+    }
+  }
+  foreach inst $seeds {
+    set fixed($inst) 1
+  }
+  set moves 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set moved 0
+    foreach inst $cells {
+      if {[info exists fixed($inst)] || ![info exists band($inst)]} continue
+      set from $band($inst)
+      set best ""
+      set best_gain 0
+      foreach to $band_names {
+        if {$to eq $from} continue
+        set gain 0
+        foreach net $nets_of($inst) {
+          set before 0
+          set after 0
+          foreach name $band_names {
+            set here [expr {[info exists count($net,$name)] ? $count($net,$name) : 0}]
+            incr before [expr {$here > 0}]
+            if {$name eq $from} {
+              incr here -1
+            } elseif {$name eq $to} {
+              incr here
+            }
+            incr after [expr {$here > 0}]
+          }
+          incr gain [expr {($before > 1) - ($after > 1)}]
+        }
+        if {$gain > $best_gain} {
+          set best $to
+          set best_gain $gain
+        }
+      }
+      if {$best ne ""} {
+        foreach net $nets_of($inst) {
+          incr count($net,$from) -1
+          incr count($net,$best)
+        }
+        set band($inst) $best
+        incr moved
+      }
+    }
+    incr moves $moved
+    if {!$moved} break
+  }
+
+  # Then whole groups: the connected gates of one band, over nets of at most 33 pins, move together
+  # where that leaves fewer nets spanning two bands. A chain whose gates drive registers in two
+  # bands along its length stays split under single moves.
+  for {set round 1} {$round <= 4} {incr round} {
+    array unset grouped
+    array set grouped {}
+    set moved 0
+    foreach seed $cells {
+      if {[info exists fixed($seed)] || [info exists grouped($seed)] || ![info exists band($seed)]} continue
+      set from $band($seed)
+      set members [list $seed]
+      set grouped($seed) 1
+      set queue [list $seed]
+      while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach net $nets_of($cell) {
+          if {[llength $insts_of($net)] > 33} continue
+          foreach other $insts_of($net) {
+            if {[info exists grouped($other)] || [info exists fixed($other)] || $band($other) ne $from} continue
+            set grouped($other) 1
+            lappend members $other
+            lappend queue $other
+          }
+        }
+      }
+      array unset pins_in
+      array set pins_in {}
+      foreach cell $members {
+        foreach net $nets_of($cell) {
+          incr pins_in($net)
+        }
+      }
+      set best ""
+      set best_gain 0
+      foreach to $band_names {
+        if {$to eq $from} continue
+        set gain 0
+        foreach net [array names pins_in] {
+          set before 0
+          set after 0
+          foreach name $band_names {
+            set here [expr {[info exists count($net,$name)] ? $count($net,$name) : 0}]
+            incr before [expr {$here > 0}]
+            if {$name eq $from} {
+              incr here -$pins_in($net)
+            } elseif {$name eq $to} {
+              incr here $pins_in($net)
+            }
+            incr after [expr {$here > 0}]
+          }
+          incr gain [expr {($before > 1) - ($after > 1)}]
+        }
+        if {$gain > $best_gain} {
+          set best $to
+          set best_gain $gain
+        }
+      }
+      if {$best ne ""} {
+        foreach net [array names pins_in] {
+          incr count($net,$from) -$pins_in($net)
+          incr count($net,$best) $pins_in($net)
+        }
+        foreach cell $members {
+          set band($cell) $best
+        }
+        incr moved [llength $members]
+      }
+    }
+    incr moves $moved
+    if {!$moved} break
+  }
+
   set labels {}
   set unreached 0
   foreach inst $cells {
@@ -193,7 +337,7 @@ proc label_cells {} {
       incr unreached
     }
   }
-  puts "band labels: [dict size $labels] cells in $wave waves, $unreached unreached"
+  puts "band labels: [dict size $labels] cells in $wave waves, $moves moved, $unreached unreached"
   return [list $labels $unreached]
 }
 

@@ -77,6 +77,39 @@ proc separate_scan_outputs {} {
   }
 }
 
+# A chain that ends on the reset synchronizer's first stage takes that stage's output to a port, so
+# the first stage leaves its synchronizer in mode func too, where scan_en cuts every other chain
+# link. The chain's last two flops then trade places.
+proc swap_chain_end {chain order} {
+  set block [ord::get_db_block]
+  set last [$block findInst [lindex $order end]]
+  set before [$block findInst [lindex $order end-1]]
+  set into_before [[$before findITerm SCD] getNet]
+  set last_q [[$last findITerm Q] getNet]
+  set before_q [[$before findITerm Q] getNet]
+  set tap ""
+  foreach bterm [$last_q getBTerms] {
+    if {[$bterm getName] eq "scan_out_$chain"} {
+      set tap $bterm
+    }
+  }
+  foreach iterm [$last_q getITerms] {
+    if {[[$iterm getInst] getName] eq "scan_out_buf_$chain" && [$iterm isInputSignal]} {
+      set tap $iterm
+    }
+  }
+  if {$tap eq ""} {
+    utl::error FLW 33 "chain $chain: no scan-out on [$last getName]"
+  }
+  [$last findITerm SCD] disconnect
+  [$last findITerm SCD] connect $into_before
+  [$before findITerm SCD] disconnect
+  [$before findITerm SCD] connect $last_q
+  $tap disconnect
+  $tap connect $before_q
+  puts "chain $chain: [$before getName] now ends the chain, after the synchronizer's first stage"
+}
+
 # The reset synchronizer's first stage: a scan flop whose data input is tied high and whose reset is
 # the rst_n port itself
 proc synchronizer_first_stages {} {
@@ -174,11 +207,16 @@ if {$step eq "global"} {
   set lengths {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [chain_order scan_out_$chain]
+    if {[lindex $order end] in $first_stages} {
+      swap_chain_end $chain $order
+      set order [chain_order scan_out_$chain]
+    }
     lappend lengths [llength $order]
     if {[lindex $order end] in $first_stages} {
       utl::error FLW 30 "chain $chain ends on the reset synchronizer's first stage [lindex $order end]"
     }
   }
+  separate_scan_outputs
   puts "scan chain lengths: $lengths"
 
   # Scan ports on the south edge, east of the clock
