@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report image image-route flow-ci test bench model xcheck scan-shift signoff
+.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report image image-route flow-ci test bench model xcheck scan-shift signoff formal
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -168,6 +168,11 @@ model:
 # Bench on the RTL, coverage and mutants, by the sign-off command
 bench:
 	signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Formal proofs with sby: C5 (cfe_result's holding register never loads) and the mutants that are
+# equivalent at their units' outputs (105, 108, 110); about ten minutes with FORMAL_JOBS=6
+formal:
+	scripts/formal.sh
 
 # Own checks: four-state reset in Icarus, scan shift through every chain of a stitched database
 xcheck:

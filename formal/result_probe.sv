@@ -1,0 +1,138 @@
+// cfe_result as it stands in cfe, with the peak unit that drives its estimate input and the stall that
+// both see (its valid and stall logic; the estimate's fields are left free), plus a second cfe_result with mutant 105 (formal/Makefile.inc writes it from the frozen RTL)
+// on the same inputs. Read by Yosys-slang; result_held.sv wraps it with the environment and the checks.
+module result_probe (
+  input  logic        clk,
+  input  logic        rst_n,
+  // Command parser side
+  input  logic        push,
+  input  logic [7:0]  push_tag,
+  input  logic [2:0]  push_status,
+  // Upstream of the peak unit
+  input  logic        stall_write,
+  input  logic        power_done,
+  input  logic [31:0] in_max,
+  input  logic [7:0]  in_addr,
+  input  logic [15:0] in_coarse,
+  input  logic [15:0] in_step,
+  input  logic [31:0] grid_q,
+  input  logic        tail_overrun,
+  // The estimate's fields: any values, since neither question depends on them
+  input  logic [9:0]  est_delay,
+  input  logic [21:0] est_freq,
+  input  logic [15:0] est_amp,
+  input  logic        est_delay_edge,
+  input  logic        est_freq_edge,
+  // Result port
+  input  logic        res_ready,
+  // Observed
+  output logic        stall,
+  output logic        peak_start,
+  output logic        est_valid,
+  output logic        held_load,
+  output logic        held_valid,
+  output logic        head_estimate,
+  output logic [2:0]  order_count,
+  output logic [1:0]  read_pointer,
+  output logic [1:0]  write_pointer,
+  output logic [3:0][10:0] order_entries,
+  output logic        second_valid,
+  output logic [3:0]  peak_count,
+  output logic        peak_valid,
+  output logic        order_full,
+  output logic [5:0]  stall_full,
+  output logic [63:0] res_data,
+  output logic        res_valid,
+  output logic        mutant_order_full,
+  output logic [5:0]  mutant_stall_full,
+  output logic [63:0] mutant_res_data,
+  output logic        mutant_res_valid
+);
+
+
+  // As in cfe: the peak region's stall is its copy of the row-write stall OR its copy of the full stall
+  assign stall      = stall_write | stall_full[5];
+  assign peak_start = power_done & ~stall;
+
+  cfe_peak u_peak (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .stall          (stall),
+    .in_valid       (power_done),
+    .in_max         (in_max),
+    .in_addr        (in_addr),
+    .in_coarse      (in_coarse),
+    .in_step        (in_step),
+    .grid_ren       (),
+    .grid_addr      (),
+    .grid_q         (grid_q),
+    .out_valid      (peak_valid),
+    .out_delay      (),
+    .out_freq       (),
+    .out_amp        (),
+    .out_delay_edge (),
+    .out_freq_edge  ()
+  );
+
+  assign est_valid = peak_valid & ~stall;
+
+  cfe_result #(
+    .ORDER_DEPTH  (4),
+    .STALL_COPIES (6)
+  ) u_result (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .push           (push),
+    .push_tag       (push_tag),
+    .push_status    (push_status),
+    .order_full     (order_full),
+    .est_valid      (est_valid),
+    .est_overrun    (tail_overrun),
+    .est_delay      (est_delay),
+    .est_freq       (est_freq),
+    .est_amp        (est_amp),
+    .est_delay_edge (est_delay_edge),
+    .est_freq_edge  (est_freq_edge),
+    .stall_full     (stall_full),
+    .res_data       (res_data),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready)
+  );
+
+  assign held_load     = u_result.held_load;
+  assign held_valid    = u_result.held_valid;
+  assign head_estimate = u_result.head_estimate;
+  assign order_count   = u_result.order_count;
+  assign read_pointer  = u_result.read_pointer;
+  assign write_pointer = u_result.write_pointer;
+  assign order_entries = u_result.order_entries;
+  assign second_valid  = u_result.second_valid;
+  assign peak_count    = u_peak.count;
+
+  cfe_result_m105 #(
+    .ORDER_DEPTH  (4),
+    .STALL_COPIES (6)
+  ) u_mutant (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .push           (push),
+    .push_tag       (push_tag),
+    .push_status    (push_status),
+    .order_full     (mutant_order_full),
+    .est_valid      (est_valid),
+    .est_overrun    (tail_overrun),
+    .est_delay      (est_delay),
+    .est_freq       (est_freq),
+    .est_amp        (est_amp),
+    .est_delay_edge (est_delay_edge),
+    .est_freq_edge  (est_freq_edge),
+    .stall_full     (mutant_stall_full),
+    .res_data       (mutant_res_data),
+    .res_valid      (mutant_res_valid),
+    .res_ready      (res_ready)
+  );
+
+endmodule
