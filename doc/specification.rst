@@ -257,7 +257,10 @@ Acceptance
 
 A descriptor is *accepted* in the cycle in which the command port takes its
 last word. The port takes that word only when the estimate could start its reads
-at once, so every estimate sees the same latency however the traffic is spaced.
+at once, so every estimate sees the same latency however the traffic is spaced,
+up to the wait for the lanes when the estimate before it is still in its lane
+phase (at most 15 cycles; 7 in the bench's back-to-back runs), and apart from
+stalls (*Global stall*).
 The conditions are:
 
 - the result order queue has room, and
@@ -290,10 +293,37 @@ Global stall
 
 The global stall freezes every pipeline register from the window sequencer to
 the peak unit. It is the OR of two registered conditions: a row write in this
-cycle (the write takes the read slot), and a full result output queue (or a
-finished estimate result still waiting behind error results). Each placement
-region has its own copies of the source registers, so the stall is decoded
-locally and reaches the clock gates of its register groups in the same cycle.
+cycle (the write takes the read slot), and a full result output queue. Each
+placement region has its own copies of the source registers, so the stall is
+decoded locally and reaches the clock gates of its register groups in the same
+cycle.
+
+The result queue's stall source also covers a finished estimate result that
+waits behind error results, in a holding register of ``cfe_result``. No
+estimate ever waits there: an estimate's own entry is queued when its
+descriptor is accepted, the error entries ahead of it leave one per cycle
+whenever the output queue has room, and every cycle in which the peak unit
+takes one of its 14 steps is unstalled, so the output queue has room in it.
+By the time the estimate is handed over, its entry is at the head. The proof
+is ``formal/result_held.sby`` (*Formal proofs* in the verification notes).
+
+A row-completing sample word taken at the sample port in cycle ``t`` is
+written in cycle ``t + 1`` and stalls cycle ``t + 2``.
+
+Nothing from the window sequencer to the peak unit does any work in a stalled
+cycle: no window row is read, no partial is written to or read from a partial
+buffer, and the lanes, the power unit and the peak unit take no step. A stalled
+cycle therefore delays every estimate in flight by exactly one cycle, and an
+estimate's latency is what it would be without stalls plus the stalled cycles
+between the first cycle in which its reads can issue (two cycles after its
+acceptance) and the cycle in which its estimate is handed to the result queue
+(the cycle before ``res_valid`` rises for it). In particular, a descriptor
+accepted with no other result outstanding, with ``res_ready`` high from the
+cycle before its acceptance to its result, sees no result-queue stall, and its
+latency is ``L + R + e``: ``L`` is one number for the design (1,326 cycles at
+eight lanes), ``e`` is 1 for a span of 258 rows and 0 for 257, and ``R`` is the
+number of row-completing sample words taken from the cycle of its acceptance
+to three cycles before its result.
 
 In a stalled cycle no SRAM read is issued (``A_MEN`` and ``A_REN`` low), and the
 row write goes in with ``A_REN`` low. Each SRAM and its capture register are two

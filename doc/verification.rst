@@ -16,6 +16,19 @@ transfer after each reset, the command port's pauses, a result never presented
 twice, and the SRAM test sequence. A watchdog ends a run that stops making
 progress.
 
+It also holds results to the cycle where the specification fixes their
+timing (*Global stall*): for every descriptor accepted with no result
+outstanding and with ``res_ready`` high from the cycle before its acceptance to
+its result, the latency less the row writes whose stall falls in its span (the
+row-completing sample words taken from the acceptance cycle to three cycles
+before the result), and less one cycle for a span of 258 rows, must be the same
+number throughout the run. The bench counts the row writes at the sample port,
+numbering the words from 0 after each reset and from a ``SAMPLE_INDEX`` write's
+value after it, and prints how many estimates it checked and the number they
+gave (1,326 at eight lanes). Twenty-six estimates are checked in nine of the
+twelve runs, eight of them in the latency run, seven with bursts of row
+writes.
+
 Runs
 ----
 
@@ -64,8 +77,13 @@ Runs
      - R6, R17
    * - ``latency``
      - six descriptors back to back with no back-pressure and no steals;
-       prints ``FIGURE latency_cycles``
-     - R3, S1
+       prints ``FIGURE latency_cycles``; then seven descriptors one at a time,
+       each followed by 24 sample words at one word per cycle (a row write
+       every fourth cycle), 120, 248, 256, 262, 268, 700 and 1,300 cycles
+       after its last word, so that the stalls fall in its reads, on its last
+       partial writes, in its lane phase and in the peak unit, each checked
+       by the stall-exact latency
+     - R3, S1, C4
    * - ``workload``
      - fourteen descriptors back to back with samples at the nominal rate (one
        word every 128 cycles) after the window is filled; prints
@@ -84,9 +102,103 @@ Assertions in the RTL cover the rules that cannot be seen at the pins: no SRAM
 request in a stalled cycle, the power grid never written and read in one cycle,
 the macros' ``A_BIST_EN`` switched only after a quiet cycle, the divider never
 given a zero denominator, and the partial rounding never leaving 10 bits.
+The sign-off command's mutant runs leave RTL assertions out and the bench may
+not reach inside the design, so only what the pins show can catch a mutant
+there.
 
 The whole bench runs under ``signoff run signoff/cfe.toml --only
 lock,design,bench``, which also runs coverage and mutants when they are named.
+
+Mutants
+-------
+
+The sign-off command's mutant check (``make bench``) left four survivors of its
+draw on the frozen RTL, all in the control draw. Each now has a test that
+catches it or a proof that it changes no output of its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - answer
+   * - 92, ``cfe_partial_store.sv:49``: ``~stall`` stuck at 1 in
+       ``write_issue``, a partial written in a stalled cycle
+     - caught by the stall-exact latency in run ``latency``. The mutant
+       writes the last partials of a buffer during the row-write stalls that
+       fall on them, so an estimate alone in the pipeline finishes one or two
+       cycles early (1,330 or 1,331 cycles with six row writes, where the rule
+       asks 1,326 + 6). Rule: *Global stall*, nothing from the window
+       sequencer to the peak unit works in a stalled cycle.
+   * - 105, ``cfe_result.sv:73``: ``order_count != '0`` stuck at 1 in
+       ``head_estimate``
+     - equivalent: ``formal/result_held.sby``, task ``m105``. The mutant
+       differs only when an estimate arrives with the order queue empty,
+       which task ``held`` proves never happens.
+   * - 108, ``cfe_partial_store.sv:120``: ``lane_valid`` stuck at 1
+     - equivalent: ``formal/lane_m108.sby``, tasks ``lane0`` to ``lane7``.
+       The extra valid cycles carry no last flag and come only between
+       passes, whose first partial restarts the phase, the increment and the
+       accumulator.
+   * - 110, ``cfe_aligner.sv:62``: ``row_valid`` stuck at 1
+     - equivalent: ``formal/aligner_m110.sby``, task ``prove``. The extra
+       loads of the previous rows fall outside a descriptor's reads, and the
+       reads refill them before the first group is emitted.
+
+Each new check was seen to fail once on a bad input:
+
+- the stall-exact latency, on mutant 92 applied to a copy of the RTL outside
+  the repository with RTL assertions compiled out:
+  ``scripts/bench_mutated.sh cfe_partial_store.sv 's/assign write_issue =
+  (pending != 4.d0) \& ~stall;/assign write_issue = (pending != 4'"'"'d0);/'
+  +test=latency`` fails run ``latency`` three times, on the bursts at 256, 262
+  and 268 cycles; the sign-off command's own mutant run catches mutant 92 in
+  run ``test=latency``;
+- each formal check, by a task that must fail (``make formal`` holds them to
+  FAIL): ``held_without_e3``, ``without_e2`` and ``bad_last`` below.
+
+Formal proofs
+-------------
+
+``make formal`` (``scripts/formal.sh``) writes mutants 105 and 110 from the
+frozen RTL into ``build/formal/mutants`` and runs every task of the three
+``.sby`` files in ``formal/`` with SymbiYosys, six at a time, in about ten to
+fifteen minutes. It ends with ``formal: N passed, M failed``, counting tasks
+that gave their expected verdict. The RTL is read by Yosys-slang as it stands;
+the kit's clock gate has a formal model after its Verilog model
+(``formal/sg13g2_slgcp_1.sv``), and the clock is modelled with both edges
+(``multiclock on``), so every clock-gated register keeps its gate. Each unit
+runs with the rest of the block replaced by free inputs, limited only by
+assumptions that are written in the harness with the RTL they come from.
+
+- ``result_held.sby``: ``cfe_result`` with ``cfe_peak`` in front of it
+  (the estimate's fields left free). Assumptions: a push never meets a full
+  order queue (the RTL's own rule ``push_not_full``); a peak start belongs to
+  an estimate started in an earlier cycle (peak starts never outnumber earlier
+  estimate pushes); a peak start finds the peak unit idle (the RTL's own rule
+  ``idle_at_start``); the row-write stall, the statuses, the tags and
+  ``res_ready`` are free. Task ``held`` proves by k-induction (depth 8) that
+  ``held_load`` is never 1, that ``held_valid`` is never 1 and that an
+  estimate always finds an estimate entry at the head (C5: the holding
+  register is unreachable). Task ``m105`` proves with abc pdr that mutant 105
+  changes no output of ``cfe_result``. Task ``cover`` reaches an estimate hand
+  over, one with error entries behind it, and an error waiting at the head of
+  a full output queue while the peak unit is busy. Task ``held_without_e3``
+  must fail, and does: without the start accounting an estimate arrives with
+  no entry of its own and the register loads.
+- ``aligner_m110.sby``: ``cfe_window`` driving an unmutated ``cfe_aligner`` and
+  mutant 110 side by side. Assumption: a descriptor starts only while the
+  window sequencer is idle and at least four unstalled cycles after its last
+  read (the committed-work rule of ``cfe_control`` leaves at least 744). Task
+  ``prove`` (abc pdr) proves all aligner outputs equal; task ``without_e2``
+  must fail, and does.
+- ``lane_m108.sby``: ``cfe_control`` and ``cfe_partial_store`` driving two
+  copies of one lane, one fed ``lane_valid`` and one fed 1, with stall,
+  starts, partials and buffer data free. Tasks ``lane0`` to ``lane7`` prove by
+  k-induction, with helper invariants that the same induction proves, that
+  the lane's outputs are equal; task ``bad_last`` must fail, and does: if the
+  extra valid cycles carried a last flag, the mutant's lane would present a
+  bin.
 
 Own checks on the layout
 ------------------------

@@ -727,7 +727,7 @@ def bist():
     return case
 
 
-def back_to_back(name, seed, title, count, marks, pacing='fast', extra_words=0):
+def back_to_back(name, seed, title, count, marks, pacing='fast', extra_words=0, then=None):
     case = Case(name, seed, title, pacing=pacing, fast_words=2100 if pacing == 'nominal' else None)
     rng = case.rng
     prefill(case, 2100)
@@ -749,14 +749,43 @@ def back_to_back(name, seed, title, count, marks, pacing='fast', extra_words=0):
     case.drain()
     if marks.get('after_drain'):
         case.mark(1)
+    if then is not None:
+        then(case)
     case.end()
     return case
 
 
+# Cycles from a descriptor's last word to the start of each sample burst in the latency run's second
+# part: in the reads, about the last partial writes (reads end about 264 cycles after acceptance and
+# the last eight partials follow), in the lane phase and in the peak unit's steps
+STALL_BURST_OFFSETS = (120, 248, 256, 262, 268, 700, 1300)
+STALL_BURST_WORDS = 24
+
+
+def isolated_with_bursts(case):
+    """One descriptor at a time, each with a burst of sample words at one word per cycle (a row
+    write every fourth cycle) at its own offset after the last word, so that the row-write stalls fall
+    in a different stage of each estimate."""
+    rng = case.rng
+    for offset in STALL_BURST_OFFSETS:
+        oldest = case.window_high.oldest_row
+        newest = case.window_low.newest_row
+        row = oldest + 16 + rng.randrange(newest - oldest - 16 - 260)
+        case.descriptor(16 * row + rng.randrange(16), coarse=rng.randrange(-20000, 20000),
+                        seed=rng.randrange(1 << 23), signal=case.random_signal((18, 30)))
+        case.idle(offset)
+        case.stream(STALL_BURST_WORDS)
+        case.sync()
+        case.drain()
+
+
 def latency():
-    case = back_to_back('latency', 901, 'six descriptors back to back with the samples stopped', 6,
-                        {'before': True, 'after_drain': True})
+    case = back_to_back('latency', 901, 'six descriptors back to back with the samples stopped, then seven '
+                        'alone, each with a burst of row writes in another stage', 6,
+                        {'before': True, 'after_drain': True}, then=isolated_with_bursts)
     case.notes.append('MARK 0 comes before the first descriptor and MARK 1 after the last result.')
+    case.notes.append('After MARK 1, seven descriptors one at a time, each followed by %d sample words at' % STALL_BURST_WORDS)
+    case.notes.append('one word per cycle, %s cycles after its last word.' % ', '.join(map(str, STALL_BURST_OFFSETS)))
     return case
 
 

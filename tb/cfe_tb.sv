@@ -18,6 +18,7 @@ module cfe_tb;
   localparam longint RUN_TIMEOUT = 200000;
   localparam int END_QUIET_CYCLES = 1600;
   localparam int BIST_ENTRY_WAIT = 8;
+  localparam int STALL_LOG_DEPTH = 8192;
   localparam realtime DRIVE_DELAY = 1.0;
   localparam logic [63:0] RESET_MARKER = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [7:0] HEADER_MARKER = 8'hA5;
@@ -147,6 +148,7 @@ module cfe_tb;
   int packet_words;
   int cycles_since_last_word;
   logic [31:0] packet_header;
+  logic packet_extra_row;
   logic packet_discard;
   logic after_reset;
 
@@ -155,8 +157,20 @@ module cfe_tb;
   longint pending_cycle [PENDING_DEPTH];
   logic pending_descriptor [PENDING_DEPTH];
   logic pending_in_window [PENDING_DEPTH];
+  logic pending_alone [PENDING_DEPTH];
+  logic pending_extra_row [PENDING_DEPTH];
   int pending_head;
   int pending_tail;
+
+  // Row writes, counted at the sample port: the word at position 3 of a row completes it, and the row
+  // write stalls the pipeline two cycles after that word is taken (specification, Global stall).
+  // row_writes_by[c % STALL_LOG_DEPTH] is the number of row-completing words taken up to cycle c.
+  logic [1:0] sample_position;
+  longint row_writes_taken;
+  longint row_writes_by [STALL_LOG_DEPTH];
+  longint ready_since;
+  longint stall_free_latency;
+  int stall_checked;
 
   // Figures
   longint latency_max;
@@ -325,6 +339,32 @@ module cfe_tb;
     return 1'b1;
   endfunction
 
+  // Stall-exact latency (specification, Global stall). For a descriptor accepted with no result
+  // outstanding, and with res_ready high from the cycle before its acceptance to its result (so that
+  // the result queue never fills), the only stalls are row writes, and each one that falls between the
+  // first cycle in which its reads can issue (acceptance + 2) and the cycle in which its estimate is
+  // handed to the result queue (the one before res_valid rises) delays its result by exactly one
+  // cycle. A row-completing word taken in cycle t stalls cycle t + 2, so those are the words taken
+  // from the acceptance cycle to three cycles before the result. The latency less those row writes,
+  // and less one cycle for a span of 258 rows, is the same for every such estimate of a run (OK or
+  // OVERRUN, which both run the whole pipeline); the first one sets it.
+  task automatic check_stalled_latency(logic [7:0] tag, longint accepted, logic extra_row);
+    longint latency;
+    longint steals;
+    latency = cycle - accepted - longint'(extra_row);
+    if (ready_since > accepted - 1 || res_ready !== 1'b1 || latency + 8 > STALL_LOG_DEPTH) begin
+      return;
+    end
+    steals = row_writes_by[(cycle - 3) % STALL_LOG_DEPTH] - row_writes_by[(accepted - 1) % STALL_LOG_DEPTH];
+    stall_checked <= stall_checked + 1;
+    if (stall_checked == 0 && stall_free_latency == 0) begin
+      stall_free_latency <= latency - steals;
+    end else if (latency - steals != stall_free_latency) begin
+      fail($sformatf("tag %02h: latency %0d with %0d row writes in its span, so %0d without them; the first estimate gave %0d",
+                     tag, latency, steals, latency - steals, stall_free_latency));
+    end
+  endtask
+
   // Pin monitor: reset behaviour, stream rules, command packets and result checks
   always @(posedge clk) begin
     logic result_taken;
@@ -398,6 +438,25 @@ module cfe_tb;
       end
     end
 
+    // Row writes and the run of res_ready high, for the stall-exact latency
+    begin
+      longint taken_rows;
+      taken_rows = row_writes_taken;
+      if (rst_n !== 1'b1) begin
+        sample_position <= 2'd0;
+      end else if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+        if (sample_position == 2'd3) begin
+          taken_rows = taken_rows + 1;
+        end
+        sample_position <= sample_position + 2'd1;
+      end
+      row_writes_taken <= taken_rows;
+      row_writes_by[cycle % STALL_LOG_DEPTH] <= taken_rows;
+      if (rst_n !== 1'b1 || res_ready !== 1'b1) begin
+        ready_since <= cycle + 1;
+      end
+    end
+
     // Command packets
     word_taken = rst_n === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1;
     words = packet_words;
@@ -424,8 +483,16 @@ module cfe_tb;
         discard = after_reset && cmd_data[31:24] != HEADER_MARKER;
         after_reset <= 1'b0;
       end
+      if (words == 1) begin
+        packet_extra_row <= cmd_data[3:0] > 4'd10;
+      end
       words = words + 1;
       if (cmd_last) begin
+        // A SAMPLE_INDEX write numbers the sample words taken in later cycles from its value
+        if (!discard && header[31:24] == HEADER_MARKER && header[23:20] == 4'd2 && header[19:16] == 4'd1
+            && words == 2) begin
+          sample_position <= cmd_data[3:2];
+        end
         if (!discard && packet_gives_result(header, words)) begin
           if (pending_tail - pending_head >= PENDING_DEPTH) begin
             fail("more than 256 result-bearing packets outstanding");
@@ -435,6 +502,8 @@ module cfe_tb;
           pending_descriptor[pending_tail % PENDING_DEPTH] <= header[31:24] == HEADER_MARKER
                                                               && header[23:20] == 4'd1 && words == 4;
           pending_in_window[pending_tail % PENDING_DEPTH] <= mark_state == 2'd1;
+          pending_alone[pending_tail % PENDING_DEPTH] <= pending_head == pending_tail;
+          pending_extra_row[pending_tail % PENDING_DEPTH] <= packet_extra_row;
           pending_tail <= pending_tail + 1;
           results_pushed <= results_pushed + 1;
         end
@@ -469,6 +538,11 @@ module cfe_tb;
         if (res_data[7:0] != pending_tag[pending_head % PENDING_DEPTH]) begin
           fail($sformatf("result %s presented where tag %02h is next in packet order", describe_beat(res_data),
                          pending_tag[pending_head % PENDING_DEPTH]));
+        end
+        if (pending_descriptor[pending_head % PENDING_DEPTH] && pending_alone[pending_head % PENDING_DEPTH]
+            && res_data[10:8] <= 3'd1) begin
+          check_stalled_latency(pending_tag[pending_head % PENDING_DEPTH], pending_cycle[pending_head % PENDING_DEPTH],
+                                pending_extra_row[pending_head % PENDING_DEPTH]);
         end
         if (pending_descriptor[pending_head % PENDING_DEPTH] && pending_in_window[pending_head % PENDING_DEPTH]) begin
           latency_measured <= latency_measured + 1;
@@ -870,6 +944,8 @@ module cfe_tb;
     end
     $display("SUMMARY test=%s results=%0d expected=%0d resets=%0d samples=%0d cycles=%0d release_to_ready=%0d errors=%0d",
              test_name, results_received, expect_results, resets_seen, sample_next, cycle, release_to_ready, errors);
+    $display("stall-exact latency: %0d estimates checked, %0d cycles less their row writes", stall_checked,
+             stall_free_latency);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -938,11 +1014,20 @@ module cfe_tb;
     packet_words = 0;
     cycles_since_last_word = 2;
     packet_header = 32'd0;
+    packet_extra_row = 1'b0;
     packet_discard = 1'b0;
     after_reset = 1'b1;
     pending_head = 0;
     pending_tail = 0;
     latency_max = 0;
+    sample_position = 2'd0;
+    row_writes_taken = 0;
+    ready_since = 0;
+    stall_free_latency = 0;
+    stall_checked = 0;
+    for (int index = 0; index < STALL_LOG_DEPTH; index++) begin
+      row_writes_by[index] = 0;
+    end
     latency_measured = 0;
     window_first_result = 0;
     window_last_result = 0;

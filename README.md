@@ -70,6 +70,16 @@ global placement with early sign-off and the floorplan check (`make flow-ci`),
 and shifts a pattern through every scan chain of the placed netlist
 (`make scan-shift`).
 
+The formal proofs run outside CI, in about fifteen minutes with six jobs
+(`FORMAL_JOBS`), and end with `formal: N passed, M failed`:
+
+    make formal
+
+They prove with SymbiYosys that `cfe_result`'s holding register never loads
+(C5) and that the three surviving mutants change no output of their units, and
+see each check fail once on a bad input (doc/verification.rst, *Formal
+proofs*).
+
 The whole sign-off runs outside CI, in about three hours on 15 cores
 from a clean checkout:
 
@@ -101,6 +111,7 @@ is never committed.
 | `tb/` | the top-level testbench and its run list |
 | `model/` | the bit-exact Python model, its checks, and the generator of `tests/cases/` |
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
+| `formal/` | SymbiYosys proofs of C5 and of the equivalent mutants (`make formal`) |
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages, the ECO stage included |
 | `scripts/` | our own checks (floorplan and scan, scan shift, four-state, clock report) |
@@ -136,20 +147,31 @@ Open (each with its figure in `signoff/pending`):
   `signoff run signoff/cfe.toml --record --only placement,slack,power,ir,clocks,size,bench,routing,electrical`
   on the same final database after the whole run, whose `record` check had
   found no row; the recorded figures equal the whole run's.
-- Four mutants survive. Three are equivalent by our reading (a proof did not
-  finish within the mutant check's time), and one changes only result timing,
-  which the specification bounds but does not fix to the cycle:
-  - `cfe_partial_store` issuing a partial write in a stalled cycle rewrites the
-    same word at the same address, so a buffer can complete a few cycles early
-    and its result leaves earlier, within the latency limit.
-  - `cfe_result` ignoring the order queue's count when it checks that the head
-    is an estimate: an estimate result only arrives while its own entry is
-    queued.
-  - `cfe_partial_store` and `cfe_aligner` valid flags stuck high: the extra
-    loads fall in cycles whose data no first/last-framed consumer uses.
+- With the present bench, `make bench` catches 30 of 30 mutants and 17 of 20
+  in control logic (r05's bench: 16 of 20). Three survive the sign-off
+  command's mutant check, whose own proof does not finish within its time;
+  `make formal` proves each equivalent at its unit's outputs
+  (doc/verification.rst, *Mutants* and *Formal proofs*):
+  - 105, `cfe_result` ignoring the order queue's count when it checks that the
+    head is an estimate: an estimate only arrives with its own entry at the
+    head (`formal/result_held.sby`, tasks `held` and `m105`).
+  - 108, `cfe_partial_store`'s `lane_valid` stuck high: the extra valid cycles
+    carry no last flag and fall between passes, whose first partial restarts
+    each lane (`formal/lane_m108.sby`, one task per lane).
+  - 110, `cfe_aligner`'s `row_valid` stuck high: the extra loads of the
+    previous rows fall outside a descriptor's reads, which refill them before
+    the first group (`formal/aligner_m110.sby`).
+
+  The fourth, 92 (`cfe_partial_store` writing partials in a stalled cycle), is
+  caught in run `latency` by the bench's stall-exact latency: a stalled cycle
+  delays an estimate by exactly one cycle (specification, *Global stall*), and
+  the mutant's estimates finish early.
 - `cfe_result`'s holding register for an estimate that finishes behind an error
-  result is not reached by any run, and by our reading cannot be reached from
-  the pins.
+  result can never load: `formal/result_held.sby` (task `held`) proves it by
+  k-induction for `cfe_result` with the peak unit in front of it, and no run
+  or 122 directed back-pressure variants reached it. The register and its
+  part of the stall source are dead logic; removing them would change the
+  frozen RTL, which is not done here.
 - The specification's limits file plans 66,000 cells where the requirements
   estimate about 33,000; the measured size is between the two.
 - `flow/settings.tcl` still defines `setup_margin`, which no stage reads since
