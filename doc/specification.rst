@@ -300,15 +300,17 @@ cycle.
 
 The result queue's stall source also covers a finished estimate result that
 waits behind error results, in a holding register of ``cfe_result``. No
-estimate ever waits there: an estimate's own entry is queued when its
-descriptor is accepted, the error entries ahead of it leave one per cycle
-whenever the output queue has room, and every cycle in which the peak unit
-takes one of its 14 steps is unstalled, so the output queue has room in it.
-By the time the estimate is handed over, its entry is at the head. The proof
-is ``formal/result_held.sby`` (*Formal proofs* in the verification notes).
+estimate ever waits there. An estimate's own entry enters the order queue when
+its descriptor is accepted, long before the peak unit starts on it, so at most
+three error entries are ahead of it (the queue holds four). Error entries leave
+one per cycle whenever the output queue has room, and every cycle in which the
+peak unit takes one of its 14 steps is unstalled, so the output queue has room
+in it. By the time the estimate is handed over, its entry is at the head. The
+proof is ``formal/result_held.sby`` (*Formal proofs* in the verification
+notes).
 
 A row-completing sample word taken at the sample port in cycle ``t`` is
-written in cycle ``t + 1`` and stalls cycle ``t + 2``.
+written to the window in cycle ``t + 2``, the cycle that its write stalls.
 
 Nothing from the window sequencer to the peak unit does any work in a stalled
 cycle: no window row is read, no partial is written to or read from a partial

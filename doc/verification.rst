@@ -162,8 +162,8 @@ Formal proofs
 
 ``make formal`` (``scripts/formal.sh``) writes mutants 105 and 110 from the
 frozen RTL into ``build/formal/mutants`` and runs every task of the three
-``.sby`` files in ``formal/`` with SymbiYosys, six at a time, in about ten to
-fifteen minutes. It ends with ``formal: N passed, M failed``, counting tasks
+``.sby`` files in ``formal/`` with SymbiYosys, six at a time, in about
+fifteen minutes on an idle machine. It ends with ``formal: N passed, M failed``, counting tasks
 that gave their expected verdict. The RTL is read by Yosys-slang as it stands;
 the kit's clock gate has a formal model after its Verilog model
 (``formal/sg13g2_slgcp_1.sv``), and the clock is modelled with both edges
