@@ -1,7 +1,7 @@
 // Result ordering and output queue. Every accepted descriptor and every bad packet pushes a tag and a
 // status into the order queue, and beats leave it in that order: an error entry as soon as the output
-// queue has room, an estimate entry when its estimate arrives. An estimate that arrives behind error
-// entries waits in a holding register and stalls the pipeline until it can follow them.
+// queue has room, an estimate entry when its estimate arrives. An estimate always finds its own entry
+// at the head: the errors ahead of it leave in the unstalled cycles of the peak unit's 14 steps.
 module cfe_result #(
   parameter int ORDER_DEPTH  = 4,
   parameter int STALL_COPIES = 6
@@ -78,24 +78,16 @@ module cfe_result #(
   logic        error_move;
   logic        estimate_move;
   logic        beat_push;
-  logic        held_valid;
-  logic        held_load;
-  logic        held_next;
-  logic [50:0] held_fields;
   logic [50:0] estimate_fields;
   logic [2:0]  beat_status;
   logic [BEAT_BITS-1:0] beat;
 
   assign room          = !second_valid;
   assign error_move    = head_error && room;
-  assign estimate_move = head_estimate && (held_valid ? room : est_valid);
+  assign estimate_move = head_estimate && est_valid;
   assign beat_push     = error_move || estimate_move;
-  assign held_load     = est_valid && !head_estimate;
-  assign held_next     = held_load || (held_valid && !estimate_move);
 
-  assign estimate_fields = held_valid
-                         ? held_fields
-                         : {est_amp, est_freq, est_delay, est_freq_edge, est_delay_edge, est_overrun};
+  assign estimate_fields = {est_amp, est_freq, est_delay, est_freq_edge, est_delay_edge, est_overrun};
 
   always_comb begin
     if (error_move) begin
@@ -111,24 +103,6 @@ module cfe_result #(
   assign beat = (error_move || estimate_fields[0])
               ? {50'd0, beat_status, head_tag}
               : {estimate_fields[50:1], beat_status, head_tag};
-
-  // Estimate holding register
-  logic held_clk;
-
-  cfe_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (held_load),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_fields <= '0;
-    end else begin
-      held_fields <= {est_amp, est_freq, est_delay, est_freq_edge, est_delay_edge, est_overrun};
-    end
-  end
 
   // Output queue, head register drives the port
   logic                 head_take;
@@ -186,7 +160,6 @@ module cfe_result #(
       read_pointer  <= '0;
       order_count   <= '0;
       order_full    <= 1'b0;
-      held_valid    <= 1'b0;
       res_valid     <= 1'b0;
       second_valid  <= 1'b0;
     end else begin
@@ -198,7 +171,6 @@ module cfe_result #(
       end
       order_count  <= order_count_next;
       order_full   <= order_count_next == COUNT_BITS'(ORDER_DEPTH);
-      held_valid   <= held_next;
       res_valid    <= head_take ? (second_valid || beat_push) : 1'b1;
       second_valid <= second_next;
     end
@@ -209,7 +181,7 @@ module cfe_result #(
   // the replication that keeps the stall local. Keep on the signal alone is not enough.
   logic stall_next;
 
-  assign stall_next = second_next || held_next;
+  assign stall_next = second_next;
 
   for (genvar i = 0; i < STALL_COPIES; i++) begin : g_stall
     (* keep *) logic copy;
@@ -236,6 +208,13 @@ module cfe_result #(
   estimate_not_stalled: assert property (
     @(posedge clk) disable iff (!rst_n)
     !(est_valid && stall_full[0])
+  );
+
+  // Proved by formal/result_held.sby (task held) of the frozen RTL, whose holding register this
+  // replaces: an estimate is only ever handed over with its own entry at the head
+  estimate_at_head: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !est_valid || head_estimate
   );
   /* verilator lint_on SYNCASYNCNET */
 
