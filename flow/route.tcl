@@ -29,13 +29,15 @@ if {$step eq "global"} {
   clock_report "after global route"
 
   # Repair against the routed wires
-  # Nets between cells that the placer put on both sides of a macro row detour through the gaps,
-  # which the placement estimate did not see. Slew, capacitance and hold are repaired on the routed
-  # lengths, and the design is then routed afresh, because incremental routing stopped here with
-  # GRT-0228. Setup repair on routed lengths made no pass in ten minutes, so it is left out. The
-  # margins cover the sign-off extraction's slow corner, which takes the nominal capacitance times
-  # 1.12; r05 ended with 21 pins over capacitance and 68 over slew there.
+  # Paths between bands cross a macro row, which the placement estimate does not see: setup at the
+  # slow corner went from -0.30 ns after the tree to -1.97 ns here (run r08), on weak gates that
+  # drive 100 to 210 fF across a row. Slew, capacitance and setup are repaired on the routed lengths,
+  # and the design is then routed afresh, because incremental routing stopped here with GRT-0228.
+  # The slew and capacitance margins cover the sign-off extraction's slow corner, which takes the
+  # nominal capacitance times 1.12; r05 ended with 21 pins over capacitance and 68 over slew there.
+  # Setup repair took a minute and left -0.10 ns after the new route (r08's database).
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
   detailed_placement
   check_placement -verbose
