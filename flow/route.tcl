@@ -35,7 +35,8 @@ if {$step eq "global"} {
   # and the design is then routed afresh, because incremental routing stopped here with GRT-0228.
   # The slew and capacitance margins cover the sign-off extraction's slow corner, which takes the
   # nominal capacitance times 1.12; r05 ended with 21 pins over capacitance and 68 over slew there.
-  # Setup repair took a minute and left -0.10 ns after the new route (r08's database).
+  # With a margin of 0.2 ns, setup repair took a minute and left -0.10 ns after the new route
+  # (r08's database), so the margin is 0.3 ns.
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
