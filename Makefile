@@ -215,7 +215,7 @@ test: model bench xcheck flow-ci scan-shift
 signoff: $(BUILD)/8_final.gds
 	$(MAKE) handoff clock-report reset-report image-route image-bands
 	@status=0; \
-	signoff run signoff/cfe.toml -j 8 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/cfe.toml -j 8 --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	CFE_PLACED_DB=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log || status=1; \
 	SCAN_WORK=build/verif/scan_final scripts/scan_shift.sh $(BUILD)/8_final.odb 2>&1 \

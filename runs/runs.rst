@@ -81,3 +81,30 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 798,534 placed
+   * - :doc:`r06_band_fences` (r06)
+     - b20de6b
+     - global route, repair at global route
+     - -2.865
+     - -49.5
+     - -0.008
+     - 0 after 6 extra iterations
+     - not run
+     - 611,513 at floorplan
+   * - :doc:`r06_band_fences` (r07)
+     - trial of d32fde1's labels, result queue north
+     - global route, repair at global route
+     - -3.154
+     - -11.6
+     - +0.034
+     - 0
+     - not run
+     - 611,513 at floorplan
+   * - :doc:`r06_band_fences` (r08)
+     - d32fde1
+     - global route, repair at global route
+     - -1.144
+     - -8.8
+     - -0.007
+     - 0
+     - not run
+     - 611,513 at floorplan
