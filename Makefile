@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff clock-report image image-route flow-ci test bench model xcheck scan-shift signoff
+.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views clock-report image image-route flow-ci test bench model xcheck scan-shift signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -124,16 +124,49 @@ GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=cfe -rd in_def
 test -z "$$(grep -m1 ERROR $(LOGS)/8_gds.log)"
 endef
 
-# Hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty at each corner, each corner in its own session
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/8_final.gds $(BUILD)/8_final.odb flow/views.tcl
-	@mkdir -p $(HANDOFF) $(LOGS)
-	cp $(BUILD)/8_final.gds $(HANDOFF)/cfe.gds
-	VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_lef.log
-	VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_netlist.log
-	VIEW=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_spef.log
-	VIEW=liberty VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
-	VIEW=liberty VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
+# Hand-off views: GDS, LEF, netlists, SPEF, the SDC of each mode and the Liberty of each corner, each
+# in an OpenROAD session of its own. VIEWS_DB takes another database; one that is not routed needs
+# VIEWS_PARASITICS=placement and gets neither SPEF nor GDS.
+HANDOFF ?= $(BUILD)/handoff
+VIEWS_DB ?= $(BUILD)/8_final.odb
+VIEWS_PARASITICS ?= spef
+VIEWS_GDS := $(if $(filter $(BUILD)/8_final.odb,$(VIEWS_DB)),$(BUILD)/8_final.gds)
+VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) HANDOFF=$(HANDOFF) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
+handoff: $(VIEWS_DB) $(VIEWS_GDS) flow/views.tcl
+	@mkdir -p $(LOGS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(HANDOFF)/cfe.gds,@echo "no GDS for $(VIEWS_DB)")
+	$(VIEWS_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_lef.log
+	$(VIEWS_ENV) VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_netlist.log
+	$(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS_ENV) VIEW=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_spef.log)
+	$(VIEWS_ENV) VIEW=sdc VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_func.log
+	$(VIEWS_ENV) VIEW=sdc VIEW_MODE=scan $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_scan.log
+	$(VIEWS_ENV) VIEW=liberty VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
+	$(VIEWS_ENV) VIEW=liberty VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
+
+# Read-back check of the hand-off views. VIEWS_FAULT=pin checks a copy of the views whose abstract
+# has smp_data[0] and smp_data[1] exchanged, VIEWS_FAULT=corner one with the two Liberty files
+# swapped; either passes only when the check fails on that fault.
+VIEWS_CHECK ?= $(BUILD)/check_views
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+FAULT_LINE_pin := FAIL north pins west to east differ
+FAULT_LINE_corner := FAIL slow corner: the Liberty's setup, hold and clock-to-output agree
+check-views:
+	@mkdir -p $(LOGS)
+ifeq ($(VIEWS_FAULT),)
+	$(VIEWS_ENV) VIEWS_CHECK=$(VIEWS_CHECK) $(CHECK_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views.log
+else
+	@test -n "$(FAULT_LINE_$(VIEWS_FAULT))" || { echo "VIEWS_FAULT must be pin or corner"; exit 1; }
+	rm -rf $(HANDOFF)_$(VIEWS_FAULT) && cp -r $(HANDOFF) $(HANDOFF)_$(VIEWS_FAULT)
+	$(if $(filter pin,$(VIEWS_FAULT)),sed -i -e 's/smp_data\[0\]/smp_data_swap/g' -e 's/smp_data\[1\]/smp_data[0]/g' \
+	  -e 's/smp_data_swap/smp_data[1]/g' $(HANDOFF)_pin/cfe.lef)
+	$(if $(filter corner,$(VIEWS_FAULT)),mv $(HANDOFF)_corner/cfe_slow.lib $(HANDOFF)_corner/swap.lib && \
+	  mv $(HANDOFF)_corner/cfe_fast.lib $(HANDOFF)_corner/cfe_slow.lib && mv $(HANDOFF)_corner/swap.lib $(HANDOFF)_corner/cfe_fast.lib)
+	! VIEWS_DB=$(VIEWS_DB) HANDOFF=$(HANDOFF)_$(VIEWS_FAULT) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	  VIEWS_CHECK=$(VIEWS_CHECK)_$(VIEWS_FAULT) $(CHECK_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views_$(VIEWS_FAULT).log
+	grep -F "$(FAULT_LINE_$(VIEWS_FAULT))" $(LOGS)/check_views_$(VIEWS_FAULT).log
+	@echo "the check fails on the $(VIEWS_FAULT) fault, as it must"
+endif
 
 # Clock arrivals and utilization, one corner a session
 clock-report: $(BUILD)/8_final.odb

@@ -39,25 +39,57 @@ written beside them is the functional constraint set as read for that session.
 Port budgets
 ------------
 
-The block meets its timing with these budgets, counted from the mean clock
-arrival at its registers. The top must deliver inputs and take outputs within
-the remainder of the 8.138 ns period.
-
-.. list-table::
+.. list-table:: Port budgets in mode ``func`` (8.138 ns)
    :header-rows: 1
 
    * - ports
-     - budget inside the block (mode ``func``)
-   * - ``smp_*``
+     - direction
+     - outside the block
+     - inside the block
+   * - ``smp_data``, ``smp_valid``
+     - in
      - 3.3 ns
-   * - ``cmd_*``
+     - 4.588 ns
+   * - ``smp_ready``
+     - out
+     - 3.3 ns
+     - 4.588 ns
+   * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
+     - in
      - 3.7 ns
-   * - ``res_*``
+     - 4.188 ns
+   * - ``cmd_ready``
+     - out
+     - 3.7 ns
+     - 4.188 ns
+   * - ``res_data``, ``res_valid``
+     - out
      - 4.1 ns
-   * - every other port
+     - 3.788 ns
+   * - ``res_ready``
+     - in
+     - 4.1 ns
+     - 3.788 ns
+   * - ``bist_*``, ``scan_in_*``
+     - in
      - 3.3 ns
-   * - every port in mode ``scan`` (40 ns)
-     - 40% of the period
+     - 4.588 ns
+   * - ``bist_fail``, ``scan_out_*``
+     - out
+     - 3.3 ns
+     - 4.588 ns
+
+.. list-table:: Port budgets in mode ``scan`` (40 ns)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - outside the block
+     - inside the block
+   * - every port
+     - in and out
+     - 16 ns
+     - 23.75 ns
 
 Reset and test
 --------------
