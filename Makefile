@@ -224,8 +224,9 @@ signoff: $(BUILD)/8_final.gds
 	SCAN_WORK=build/verif/scan_final scripts/scan_shift.sh $(BUILD)/8_final.odb 2>&1 \
 	  | tee $(LOGS)/scan_shift_final.log || status=1; \
 	scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
+	$(MAKE) check-views || status=1; \
 	echo "sign-off report: build/signoff/cfe/report.json"; \
-	echo "GDS and views: $(HANDOFF)"; \
+	echo "GDS and views: $(HANDOFF), read back in $(LOGS)/check_views.log"; \
 	echo "clock and utilization: $(LOGS)/clock_report_slow.log, $(LOGS)/clock_report_fast.log"; \
 	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log"; \
 	exit $$status

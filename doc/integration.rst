@@ -1,43 +1,133 @@
 Integration notes
 =================
 
-Mulhouse-CFE is delivered as a hard block for the demodulator top: GDS, LEF,
-Liberty at the slow and fast corners, the final netlist, SPEF and the SDC of
-both modes. The README says which of these views have been built so far.
+Mulhouse-CFE is a hard block of 1,866.95 x 1,436.11 um for the demodulator top,
+which places four instances, one per beam channel, each directly south of its
+own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
+one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
+place, power, clock and time the instances. Unless a figure names another run,
+it comes from run r05 (its final database, after the ECO stage).
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/cfe/handoff`` from the final
+database (``VIEWS_DB``, by default ``build/cfe/8_final.odb``), each in an
+OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cfe.gds``
+     - the layout with its filler cells (``sg13g2_fill_1`` to ``_8``), streamed by KLayout
+       with the kit's cell and SRAM layouts; it holds no metal fill
+   * - ``cfe.lef``
+     - abstract: the die as ``SIZE``, every signal pin on Metal4 at the edge, ``VDD``
+       and ``VSS`` on TopMetal2, obstructions over the whole outline on Metal1 to
+       Metal5 and on the block's TopMetal1 supply wires
+   * - ``cfe.v``
+     - final netlist, without supply pins and filler cells
+   * - ``cfe_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell and as ports
+       (``write_verilog -include_pwr_gnd``), for the top's LVS
+   * - ``cfe.spef``
+     - parasitics extracted by OpenRCX from the routed database
+   * - ``cfe_slow.lib``, ``cfe_fast.lib``
+     - timing models of mode ``func`` at 1.08 V, 125 C and at 1.32 V, -40 C
+       (SRAMs at -55 C, their nearest corner)
+   * - ``cfe_func.sdc``, ``cfe_scan.sdc``
+     - the constraints of each mode as OpenROAD resolved them, readable on
+       ``cfe.v`` alone
+
+The platform has one extraction rules file, with a single process corner, and
+one SPEF serves both corners. The slow view is timed with it at the slow
+Liberty corner and the fast view at the fast one. The flow's finishing stage
+places only filler cells, and the GDS carries no metal fill. The top's fill
+run must therefore cover the block's area.
+
+``make check-views`` reads every view back in fresh sessions. It fails if a
+view is missing or has a line it cannot read, if the abstract's size is not the
+die, if a pin's name, direction, edge or north-edge order differs from the
+interface document, if a netlist's ports differ from the RTL top and its eight
+scan chains, if either SDC needs anything outside the folder or raises a
+warning on ``cfe.v``, or if a Liberty view disagrees with flat timing of the
+database at its corner or with the port budgets below.
+``make check-views VIEWS_FAULT=pin`` and ``VIEWS_FAULT=corner`` check a copy
+with two north pins exchanged or the two Liberty files swapped, and pass only
+when the check fails on that fault.
 
 Placement and pins
 ------------------
 
-The three streams leave on the north edge in the canceller's pin order, west to
-east: ``smp_``, ``cmd_``, ``res_``, each bus least significant bit first, so the
-block can sit directly south of its cancellation engine. Clock, reset, scan and
-SRAM test pins are on the south edge, with ``clk`` in the middle. Signal pins
-are on Metal4. The block uses Metal1 to Metal5
-for signals; TopMetal1 and TopMetal2 carry its power grid, and the supply pins
-``VDD`` and ``VSS`` are its TopMetal2 stripes. The top must not route signals
-over the block on Metal5 or below.
+The 167 stream pins are on the north edge in the canceller's pin order, west to
+east: ``smp_``, ``cmd_``, ``res_``, each bus least significant bit first, from
+``smp_data[0]`` at x = 52.8 um to ``res_ready`` at x = 1,813.9 um, about
+10.6 um apart. Each pin is a Metal4 shape of 0.24 x 1.0 um at the die edge.
+
+The south edge holds ``clk`` in the middle (x = 933.6 um), the reset, test mode
+and SRAM test pins west of it, and the sixteen scan pins east of it.
+
+Keep-outs and layers
+--------------------
+
+The block uses Metal1 to Metal5 for signals over its whole area, and the
+abstract obstructs those layers up to the outline. The top therefore keeps its
+cells and its Metal1 to Metal5 wires outside the outline. TopMetal1 carries the
+block's vertical supply stripes (4 um wide, every 75.6 um) and the ring's east
+and west sides, which the abstract gives as obstructions. TopMetal2 carries the
+horizontal stripes and the ring's north and south sides, which together are the
+supply pins. The top may cross the block only on TopMetal1 and TopMetal2, in
+the gaps between these wires.
+
+The north edge faces the canceller's pins. Where the canceller's pins do not
+line up with the block's at their 10.6 um pitch, the top needs a routing
+channel between the two for the 167 stream nets. The south edge needs room for
+the clock, reset, scan and SRAM test nets, which are all driven from the top.
 
 Clock
 -----
 
-``clk`` is the only clock, 122.88 MHz. Inside the block the seven SRAM macros
-hang on a branch about 0.5 ns ahead of the register tree. The block's timing
-views include its own insertion delay, and every stream port is registered
-next to its pin except ``res_ready``, which reaches the output queue's pop
-through a short path.
+``clk`` is the only clock. The register tree has a root buffer in each of the
+block's four logic bands, and the seven SRAM macros hang on a branch of their
+own that reaches them ahead of the registers, for their read-data setup and
+input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
+database with its SPEF, one corner per session (run r05).
 
-Timing views
-------------
+.. list-table::
+   :header-rows: 1
 
-``make handoff`` writes the Liberty views from the routed database and its
-extracted parasitics, each corner in an OpenROAD session of its own, so that
-the fast view cannot take the slow corner's clock-to-output. The views are
-written without the clock port's driving cell, which would otherwise count into
-every arc and make hold at the top look better than flat timing shows. The SDC
-written beside them is the functional constraint set as read for that session.
+   * - corner
+     - register insertion delay, min / mean / max
+     - register skew
+     - SRAM branch ahead of the register mean
+   * - slow
+     - 2.671 / 2.911 / 3.280 ns
+     - 0.609 ns
+     - 0.605 ns
+   * - fast
+     - 1.224 / 1.337 / 1.507 ns
+     - 0.283 ns
+     - 0.361 ns
+
+The top balances the instances' ``clk`` pins against its own registers with the
+mean insertion delay. The Liberty's setup, hold and clock-to-output arcs count
+from the ``clk`` pin and already include this delay, and the views also carry it
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
+tree builder. Time the views with propagated clocks: with an ideal clock,
+OpenSTA takes the block's own insertion delay out of its arcs.
 
 Port budgets
 ------------
+
+The SDC's input and output delays are the time given to the logic outside the
+block. Both count from the mean clock arrival at the block's registers: the SDC
+names, as the reference pin of every delay, the register whose clock arrival is
+nearest that mean at every corner. The block uses the rest of the period, less
+the 250 ps setup uncertainty. Every ``-min`` delay is 0 ns, with 50 ps hold
+uncertainty. The top may therefore change an input at the mean register clock
+arrival, and the block holds each output at least 50 ps past it.
 
 .. list-table:: Port budgets in mode ``func`` (8.138 ns)
    :header-rows: 1
@@ -91,19 +181,114 @@ Port budgets
      - 16 ns
      - 23.75 ns
 
-Reset and test
---------------
+``res_ready`` is the only stream port without a register at its pin: it drives
+the output queue's pop. ``rst_n`` is asynchronous and has no budget. Its
+assertion reaches the reset synchronizer within one period, counted from the
+pin without clock latency, and its release is retimed by the synchronizer.
+``scan_mode`` and ``scan_en`` are constant in mode ``func``. In that mode the
+scan inputs are still timed into the first flop of each chain, and
+``scan_out_*`` follow the last flop of each chain.
 
-``rst_n`` may be asserted at any time and is released through the block's own
-synchronizer. In mission mode ``scan_mode``, ``scan_en`` and ``bist_en`` must be
-tied low. Scan uses eight chains (``scan_in_0`` to ``scan_in_7``, ``scan_out_0`` to
-``scan_out_7``) shifted at 25 MHz with ``scan_mode`` and ``scan_en`` high. The SRAM
-test sequence is given in the interface document.
+``make check-views`` reads each Liberty view as the top sees it, an instance
+of the block behind the SDC's ``sg13g2_buf_4`` drivers with a propagated
+clock, and holds its figures to these tables: an input's setup plus the mean
+register clock arrival, and an output's clock-to-output less that arrival, must
+fit the time inside the block, and the hold figures must meet the 0 ns minimum
+outside.
+
+Timing views
+------------
+
+Each Liberty view is written in a session with only its corner loaded, because
+with both loaded the fast view would take the slow corner's clock-to-output.
+``write_timing_model`` sets port delays, loads, derates and source latency
+aside, and the arcs hold no OCV derate and no clock uncertainty. The top applies its own derates and
+uncertainty to them as to any cell. Note that a ``-cell_delay`` derate scales
+the clock-to-output arcs, while the setup and hold arcs follow ``-cell_check``. The views are written without driving
+cells, with a 50 ps transition on every input: a driving cell would count its
+delay into every arc of its port, on top of the top's own driver, and the clock
+port's into every arc of the block, which makes hold at the top look better
+than flat timing.
+
+``make check-views`` times the database flat with the hand-off SPEF and each
+Liberty view as an instance, from the same functional constraints without port
+delays, derates and uncertainty, with the SDC's drivers and loads. Each input's
+setup and hold and each output's latest and earliest clock-to-output must agree
+within 60 ps. The model lumps each port's own net into the pin, which moves an
+input's figure by up to 30 ps, and its clock-to-output tables add the top's
+load through the driver's first timing arc, which reads up to 56 ps late on the
+single-drive flops behind ``res_data`` at the slow corner (figures from the
+clock tree database of the r05 flow with placement estimates). A view of the
+other corner is off by 0.8 to 2.4 ns. For hold at the top on ``res_data``, the
+Liberty's clock-to-output is therefore up to 56 ps later than flat timing.
+
+Each view models mode ``func`` with ``scan_mode`` and ``scan_en`` low. The top
+times scan shift flat or with ``cfe_scan.sdc`` on ``cfe.v``.
 
 Power
 -----
 
-The static IR drop budget of the requirements is 3% of the supply per rail for
-the whole chip. The block's share must be agreed with the top, because the drops
-of the levels add: the block is signed off with its supply fed at its TopMetal2
-stripes, and the figure it reaches is in the README.
+The requirements allow a static IR drop of 3% of the supply on each rail for
+the whole chip, and the drops of the block and the top add. The block keeps
+0.5% per rail, about four times its measured drop, and the top keeps 2.5% per
+rail from its supply to the block's TopMetal2 pins. The block was measured by
+the sign-off command at the workload's power (50.6 mW), fed over its TopMetal2
+supply pins, that is with every stripe held at the supply along its length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - share of the supply
+   * - ``VDD``
+     - FIGURE PENDING (final database)
+     - FIGURE PENDING
+   * - ``VSS``
+     - FIGURE PENDING (final database)
+     - FIGURE PENDING
+   * - worst (run r05)
+     - 1.46 mV
+     - 0.12%
+
+TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
+east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends
+alone, the stripes' own resistance adds to the block's drop, and the top counts
+that part in its 2.5%.
+
+Reset and test
+--------------
+
+``rst_n`` may be asserted at any time and is released through the block's
+two-stage synchronizer. While it is low, and for the two cycles after it rises,
+``smp_ready``, ``cmd_ready`` and ``res_valid`` are low and ``bist_fail`` is 0.
+
+In mission mode the top ties these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - tie
+   * - ``scan_mode``, ``scan_en``, ``bist_en``
+     - low
+   * - ``scan_in_0`` to ``scan_in_7``
+     - low
+   * - ``bist_sel``, ``bist_addr``, ``bist_data``, ``bist_men``, ``bist_wen``, ``bist_ren``
+     - low
+
+``scan_out_0`` to ``scan_out_7`` and ``bist_fail`` may be left open.
+
+Full scan has eight chains, shifted at 25 MHz with ``scan_mode`` and
+``scan_en`` high (mode ``scan``). Each runs from ``scan_in_N`` to
+``scan_out_N``. Chains 0 to 6 hold 546 flops and chain 7 holds 539, 4,361 in
+all (stitched at global placement, run r05).
+
+The SRAM test is entered with ``rst_n`` high by raising ``bist_en`` with
+``bist_men`` low. Eight cycles later the functional logic is held in reset and
+the collar drives the macros' BIST ports, and the top gives one access per
+cycle on ``bist_sel``, ``bist_addr``, ``bist_data`` and ``bist_men`` with
+``bist_wen`` or ``bist_ren``. A read given in cycle ``t`` sets the macro's bit of
+``bist_fail`` from cycle ``t + 4``. To leave, the top holds ``bist_men`` low for two
+cycles, drops ``bist_en`` and pulses ``rst_n``. The interface document gives the
+sequence in full, with the macro numbering.

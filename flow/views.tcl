@@ -157,8 +157,8 @@ set port_transition 0.05
 
 # The model is written without driving cells. A driving cell's delay counts into every arc of its
 # port, on top of the top's own driver, and the clock port's into every arc of the block, which makes
-# hold at the top look better than flat timing. Every input gets the transition that the SDC's
-# sg13g2_buf_4 gives on the ports' nets instead.
+# hold at the top look better than flat timing. Every input gets a 50 ps transition instead, which
+# the SDC's sg13g2_buf_4 gives on a short port net.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc constraints/cfe_func.sdc

@@ -1,6 +1,4 @@
-# Reads the hand-off views back and holds them to the interface, the RTL, the database and flat timing
-# Run by openroad from the repository root. Fresh sessions of sta and openroad are started for the
-# constraints and the timing comparison; CHECK_STEP names the part that such a session runs.
+# Read-back check of the hand-off views against the interface, the RTL, the database and flat timing
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -969,7 +967,8 @@ if {$step eq "model"} {
   finish
 }
 
-# Each fresh session's verdicts become this session's
+# The constraints and the timing comparison run in fresh sessions of sta and openroad, which
+# CHECK_STEP steers. Each session's verdicts become this session's, and one that stops early fails.
 proc run_session {tool step variables} {
   global check_dir
   set name [join [concat $step [dict values $variables]] _]
