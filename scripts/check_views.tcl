@@ -22,12 +22,12 @@ set scan_chains 8
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Agreement of the Liberty with flat timing, in ns
-# The model's setup and hold are scalars from the same paths as the flat figures, with each port's
-# own net lumped into its pin, which moves an input's figure by up to 30 ps. Its clock-to-output
-# tables add the top's load through the driver's first timing arc, which reads up to 56 ps late on the
-# single-drive flops behind res_data at the slow corner. A view of the other corner is off by 0.8 to
-# 2.4 ns.
-set tolerance 0.060
+# The model's setup and hold are scalars written with an ideal 50 ps edge at each input, and its
+# clock-to-output tables add the top's load to a lumped port net. Behind the SDC's sg13g2_buf_4, a
+# sample input's net of about 260 fF slows the edge at its first cell to 0.4 ns at the slow corner,
+# which moves that input's flat setup and hold by up to 78 ps from the model's. A view of the other
+# corner is off by 0.8 to 2.4 ns.
+set tolerance 0.080
 
 set failures 0
 set passes 0
