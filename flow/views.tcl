@@ -145,6 +145,7 @@ if {![dict exists $files $corner]} {
   utl::error FLW 67 "VIEW_CORNER must be slow or fast, not $corner"
 }
 lassign [dict get $files $corner] cell_lib macro_suffix
+
 define_corners $corner
 read_liberty $platform_dir/lib/$cell_lib.lib
 foreach master $sram_masters {
@@ -169,4 +170,18 @@ set_input_transition $port_transition [all_inputs]
 
 # A load set after the parasitics is timed only once they are read again
 load_parasitics
-write_timing_model -library_name cfe_$corner -cell_name cfe $handoff_dir/cfe_$corner.lib
+set liberty $handoff_dir/cfe_$corner.lib
+write_timing_model -library_name cfe_$corner -cell_name cfe $liberty
+
+# write_timing_model gives the supply ports as signal inputs, which the netlist does not have, so
+# they are taken out of the model.
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+set removed [regsub -all {\n    pin\("(VDD|VSS)"\) \{\n      direction : input;\n      capacitance : [\d.]+;\n    \}} $text {} text]
+if {$removed != 2} {
+  utl::error FLW 68 "expected the supply pins VDD and VSS in $liberty, found $removed"
+}
+set channel [open $liberty w]
+puts -nonewline $channel $text
+close $channel

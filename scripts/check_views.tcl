@@ -846,8 +846,33 @@ if {$step eq "model"} {
   judge [expr {$library eq "cfe_$corner" && abs($nominal - $voltage) < 0.001}] \
     "cfe_$corner.lib is library $library at $nominal V, which should be cfe_$corner at $voltage V"
 
-  # The block as one instance of its Liberty cell
+  # Pins of the model against the netlist's ports
   lassign [netlist_ports $handoff_dir/cfe.v] ports
+  set wanted {}
+  dict for {name value} $ports {
+    lassign $value dir width
+    foreach bit [bits $name $width] {
+      dict set wanted $bit [dict get {in input out output inout inout} $dir]
+    }
+  }
+  set pins {}
+  foreach {-> pin direction} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : (\w+);} [read_text $liberty]] {
+    dict set pins $pin $direction
+  }
+  set differ {}
+  dict for {pin direction} $pins {
+    if {![dict exists $wanted $pin] || [dict get $wanted $pin] ne $direction} {
+      lappend differ "$pin $direction"
+    }
+  }
+  dict for {pin direction} $wanted {
+    if {![dict exists $pins $pin]} {
+      lappend differ "$pin is missing"
+    }
+  }
+  judge [expr {![llength $differ]}] "cfe_$corner.lib has the netlist's [dict size $wanted] port bits as pins, with their directions[findings $differ]"
+
+  # The block as one instance of its Liberty cell
   set wrapper $check_dir/model_$corner.v
   set channel [open $wrapper w]
   puts $channel "module cfe_model_top ([join [dict keys $ports] {, }]);"
