@@ -5,8 +5,13 @@ Mulhouse-CFE is a hard block of 1,866.95 x 1,436.11 um for the demodulator top,
 which places four instances, one per beam channel, each directly south of its
 own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
-place, power, clock and time the instances. Unless a figure names another run,
-it comes from run r05 (its final database, after the ECO stage).
+place, power, clock and time the instances.
+
+The figures come from run r05, whose flow is the one described here. The views,
+their check and the drop per rail were made on the same flow rebuilt from an
+empty build folder (``make finish``, then ``make handoff``, ``make check-views``
+and ``make clock-report``), whose slack and clock reports print r05's figures
+exactly. That rebuild is called r05 below as well.
 
 Views
 -----
@@ -22,11 +27,11 @@ OpenROAD session of its own.
      - contents
    * - ``cfe.gds``
      - the layout with its filler cells (``sg13g2_fill_1`` to ``_8``), streamed by KLayout
-       with the kit's cell and SRAM layouts; it holds no metal fill
+       with the kit's cell and SRAM layouts, without metal fill
    * - ``cfe.lef``
-     - abstract: the die as ``SIZE``, every signal pin on Metal4 at the edge, ``VDD``
-       and ``VSS`` on TopMetal2, obstructions over the whole outline on Metal1 to
-       Metal5 and on the block's TopMetal1 supply wires
+     - the abstract, with the die as ``SIZE``, every signal pin on Metal4 at the edge,
+       ``VDD`` and ``VSS`` on TopMetal2, and obstructions over the whole outline on
+       Metal1 to Metal5 and on the block's TopMetal1 supply wires
    * - ``cfe.v``
      - final netlist, without supply pins and filler cells
    * - ``cfe_pg.v``
@@ -35,8 +40,8 @@ OpenROAD session of its own.
    * - ``cfe.spef``
      - parasitics extracted by OpenRCX from the routed database
    * - ``cfe_slow.lib``, ``cfe_fast.lib``
-     - timing models of mode ``func`` at 1.08 V, 125 C and at 1.32 V, -40 C
-       (SRAMs at -55 C, their nearest corner)
+     - timing models of mode ``func`` at 1.08 V, 125 C and at 1.32 V, -40 C (the
+       SRAMs' fast view is the kit's 1.32 V, -55 C one, the only fast corner it has)
    * - ``cfe_func.sdc``, ``cfe_scan.sdc``
      - the constraints of each mode as OpenROAD resolved them, readable on
        ``cfe.v`` alone
@@ -49,8 +54,8 @@ run must therefore cover the block's area.
 
 ``make check-views`` reads every view back in fresh sessions. It fails if a
 view is missing or has a line it cannot read, if the abstract's size is not the
-die, if a pin's name, direction, edge or north-edge order differs from the
-interface document, if a netlist's ports differ from the RTL top and its eight
+die, if a pin's name, direction, edge or north-edge order differs from
+*Mulhouse-CFE interface*, if a netlist's ports differ from the RTL top and its eight
 scan chains, if either SDC needs anything outside the folder or raises a
 warning on ``cfe.v``, or if a Liberty view disagrees with flat timing of the
 database at its corner or with the port budgets below.
@@ -93,7 +98,7 @@ Clock
 block's four logic bands, and the seven SRAM macros hang on a branch of their
 own that reaches them ahead of the registers, for their read-data setup and
 input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, one corner per session (run r05).
+database with its SPEF, one corner per session (``make clock-report``, run r05).
 
 .. list-table::
    :header-rows: 1
@@ -101,30 +106,41 @@ database with its SPEF, one corner per session (run r05).
    * - corner
      - register insertion delay, min / mean / max
      - register skew
+     - SRAM clock pins
      - SRAM branch ahead of the register mean
    * - slow
      - 2.671 / 2.911 / 3.280 ns
      - 0.609 ns
+     - 2.295 to 2.343 ns
      - 0.605 ns
    * - fast
      - 1.224 / 1.337 / 1.507 ns
      - 0.283 ns
+     - 0.959 to 1.015 ns
      - 0.361 ns
 
-The top balances the instances' ``clk`` pins against its own registers with the
-mean insertion delay. The Liberty's setup, hold and clock-to-output arcs count
-from the ``clk`` pin and already include this delay, and the views also carry it
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
-tree builder. Time the views with propagated clocks: with an ideal clock,
-OpenSTA takes the block's own insertion delay out of its arcs.
+These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
+does. From the pin itself, with the 50 ps edge that the views are written with,
+the mean register arrival is 2.746 ns at the slow corner and 1.293 ns at the
+fast corner (``make check-views``, run r05). The top's clock tree builder
+balances each instance's ``clk`` pin as a sink with that much insertion delay
+behind it.
+
+The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
+and already include the insertion delay. The views also carry it as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
+tree builder: 2.123 to 3.220 ns at the slow corner and 0.919 to 1.493 ns at the
+fast corner, the SRAM branch giving the low end. Time the views with propagated
+clocks, because with an ideal clock OpenSTA takes the block's own insertion
+delay out of its arcs.
 
 Port budgets
 ------------
 
 The SDC's input and output delays are the time given to the logic outside the
-block. Both count from the mean clock arrival at the block's registers: the SDC
-names, as the reference pin of every delay, the register whose clock arrival is
-nearest that mean at every corner. The block uses the rest of the period, less
+block. Both count from the mean clock arrival at the block's registers. The SDC
+names the register whose clock arrival is nearest that mean at every corner as
+the reference pin of every delay. The block uses the rest of the period, less
 the 250 ps setup uncertainty. Every ``-min`` delay is 0 ns, with 50 ps hold
 uncertainty. The top may therefore change an input at the mean register clock
 arrival, and the block holds each output at least 50 ps past it.
@@ -181,8 +197,8 @@ arrival, and the block holds each output at least 50 ps past it.
      - 16 ns
      - 23.75 ns
 
-``res_ready`` is the only stream port without a register at its pin: it drives
-the output queue's pop. ``rst_n`` is asynchronous and has no budget. Its
+``res_ready`` is the only stream port without a register at its pin, because it
+drives the output queue's pop directly. ``rst_n`` is asynchronous and has no budget. Its
 assertion reaches the reset synchronizer within one period, counted from the
 pin without clock latency, and its release is retimed by the synchronizer.
 ``scan_mode`` and ``scan_en`` are constant in mode ``func``. In that mode the
@@ -191,10 +207,65 @@ scan inputs are still timed into the first flop of each chain, and
 
 ``make check-views`` reads each Liberty view as the top sees it, an instance
 of the block behind the SDC's ``sg13g2_buf_4`` drivers with a propagated
-clock, and holds its figures to these tables: an input's setup plus the mean
+clock, and holds its figures to these tables. An input's setup plus the mean
 register clock arrival, and an output's clock-to-output less that arrival, must
 fit the time inside the block, and the hold figures must meet the 0 ns minimum
-outside.
+outside. The time that the views take inside the block, per port group and at
+its worst port (run r05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - inside the block
+     - slow view
+     - fast view
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - 4.588 ns
+     - 2.373 ns
+     - 1.050 ns
+   * - ``smp_ready``
+     - out
+     - 4.588 ns
+     - 1.113 ns
+     - 0.464 ns
+   * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
+     - in
+     - 4.188 ns
+     - 2.247 ns
+     - 0.917 ns
+   * - ``cmd_ready``
+     - out
+     - 4.188 ns
+     - 0.494 ns
+     - 0.227 ns
+   * - ``res_data``, ``res_valid``
+     - out
+     - 3.788 ns
+     - 1.060 ns
+     - 0.452 ns
+   * - ``res_ready``
+     - in
+     - 3.788 ns
+     - 2.419 ns
+     - 1.022 ns
+   * - ``bist_*``, ``scan_in_*``
+     - in
+     - 4.588 ns
+     - 2.611 ns
+     - 1.067 ns
+   * - ``bist_fail``, ``scan_out_*``
+     - out
+     - 4.588 ns
+     - 1.402 ns
+     - 0.608 ns
+
+For hold, the views let every input change up to 0.478 ns before the mean
+register clock arrival at the slow corner and 0.243 ns at the fast corner,
+hold uncertainty included, and no output changes earlier than 0.291 ns and
+0.139 ns after it.
 
 Timing views
 ------------
@@ -202,54 +273,78 @@ Timing views
 Each Liberty view is written in a session with only its corner loaded, because
 with both loaded the fast view would take the slow corner's clock-to-output.
 ``write_timing_model`` sets port delays, loads, derates and source latency
-aside, and the arcs hold no OCV derate and no clock uncertainty. The top applies its own derates and
-uncertainty to them as to any cell. Note that a ``-cell_delay`` derate scales
-the clock-to-output arcs, while the setup and hold arcs follow ``-cell_check``. The views are written without driving
-cells, with a 50 ps transition on every input: a driving cell would count its
-delay into every arc of its port, on top of the top's own driver, and the clock
-port's into every arc of the block, which makes hold at the top look better
-than flat timing.
+aside, and the arcs hold no OCV derate and no clock uncertainty. The top applies
+its own derates and uncertainty to them as to any cell. Note that a
+``-cell_delay`` derate scales the clock-to-output arcs, while the setup and hold
+arcs follow ``-cell_check``.
 
-``make check-views`` times the database flat with the hand-off SPEF and each
-Liberty view as an instance, from the same functional constraints without port
-delays, derates and uncertainty, with the SDC's drivers and loads. Each input's
-setup and hold and each output's latest and earliest clock-to-output must agree
-within 60 ps. The model lumps each port's own net into the pin, which moves an
-input's figure by up to 30 ps, and its clock-to-output tables add the top's
-load through the driver's first timing arc, which reads up to 56 ps late on the
-single-drive flops behind ``res_data`` at the slow corner (figures from the
-clock tree database of the r05 flow with placement estimates). A view of the
-other corner is off by 0.8 to 2.4 ns. For hold at the top on ``res_data``, the
-Liberty's clock-to-output is therefore up to 56 ps later than flat timing.
+The views are written without driving cells, with a 50 ps transition on every
+input. A driving cell would count its delay into every arc of its port, on top
+of the top's own driver, and the clock port's into every arc of the block,
+which makes hold at the top look better than flat timing. The supply ports,
+which ``write_timing_model`` lists as signal inputs, are taken out of the
+views. Each view models mode ``func`` with ``scan_mode`` and ``scan_en`` low.
+The top times scan shift flat or with ``cfe_scan.sdc`` on ``cfe.v``.
 
-Each view models mode ``func`` with ``scan_mode`` and ``scan_en`` low. The top
-times scan shift flat or with ``cfe_scan.sdc`` on ``cfe.v``.
+``make check-views`` times the database flat with the hand-off SPEF, and each
+Liberty view as an instance behind the same drivers, from the functional
+constraints without port delays, derates and uncertainty. Each input's setup
+and hold and each output's latest and earliest clock-to-output must agree
+within 80 ps. The views were written with an ideal 50 ps edge at each input,
+while behind the SDC's ``sg13g2_buf_4`` the sample inputs, whose nets inside
+the block carry up to 390 fF, reach their first cell with an edge of up to
+0.5 ns at the slow corner. A view of the other corner is off by 0.8 to 2.4 ns.
+
+.. list-table:: Liberty against flat timing, 418 figures per corner (run r05)
+   :header-rows: 1
+
+   * - corner
+     - median
+     - 95% within
+     - largest
+   * - slow
+     - 9.2 ps
+     - 54.9 ps
+     - 77.5 ps, the setup of ``smp_data[50]``
+   * - fast
+     - 10.8 ps
+     - 28.8 ps
+     - 37.1 ps, the setup of ``smp_data[35]``
+
+The outputs agree within 5 ps. The sample inputs account for the larger
+differences. At the slow corner the views' setup times of these inputs are up
+to 78 ps shorter than flat timing's, and their hold times up to 71 ps longer,
+so the top keeps 80 ps of its margin on the sample inputs' setup. The top's
+drivers of ``smp_data`` see the pin capacitance that the views give, up to
+394 fF.
 
 Power
 -----
 
-The requirements allow a static IR drop of 3% of the supply on each rail for
-the whole chip, and the drops of the block and the top add. The block keeps
+The specification limits the static IR drop to 3% of the supply on each rail
+for the whole chip, and the drops of the block and the top add. The block keeps
 0.5% per rail, about four times its measured drop, and the top keeps 2.5% per
-rail from its supply to the block's TopMetal2 pins. The block was measured by
-the sign-off command at the workload's power (50.6 mW), fed over its TopMetal2
-supply pins, that is with every stripe held at the supply along its length:
+rail from its supply to the block's TopMetal2 pins. The block's drops were
+measured at the workload's power of 50.6 mW, with every supply pin shape held
+at the supply along its length:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - drop
-     - share of the supply
+     - share of the 1.2 V supply
    * - ``VDD``
-     - FIGURE PENDING (final database)
-     - FIGURE PENDING
+     - 1.31 mV
+     - 0.11%
    * - ``VSS``
-     - FIGURE PENDING (final database)
-     - FIGURE PENDING
-   * - worst (run r05)
      - 1.46 mV
      - 0.12%
+
+The figures come from ``signoff run signoff/cfe.toml --only power,ir`` on the
+final database (run r05), static and at the typical corner, with the 20
+``VDD`` and 21 ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
+(1,314.96, 575.07) um for ``VDD`` and (1,174.53, 1,311.45) um for ``VSS``.
 
 TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
 east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends
@@ -290,5 +385,5 @@ the collar drives the macros' BIST ports, and the top gives one access per
 cycle on ``bist_sel``, ``bist_addr``, ``bist_data`` and ``bist_men`` with
 ``bist_wen`` or ``bist_ren``. A read given in cycle ``t`` sets the macro's bit of
 ``bist_fail`` from cycle ``t + 4``. To leave, the top holds ``bist_men`` low for two
-cycles, drops ``bist_en`` and pulses ``rst_n``. The interface document gives the
-sequence in full, with the macro numbering.
+cycles, drops ``bist_en`` and pulses ``rst_n``. *Mulhouse-CFE interface*, section
+*SRAM test*, gives the sequence in full, with the macro numbering.

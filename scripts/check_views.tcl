@@ -23,10 +23,10 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # Agreement of the Liberty with flat timing, in ns
 # The model's setup and hold are scalars written with an ideal 50 ps edge at each input, and its
-# clock-to-output tables add the top's load to a lumped port net. Behind the SDC's sg13g2_buf_4, a
-# sample input's net of about 260 fF slows the edge at its first cell to 0.4 ns at the slow corner,
-# which moves that input's flat setup and hold by up to 78 ps from the model's. A view of the other
-# corner is off by 0.8 to 2.4 ns.
+# clock-to-output tables add the top's load to a lumped port net. Behind the SDC's sg13g2_buf_4, the
+# sample inputs' nets of up to 390 fF slow the edge at their first cell to 0.5 ns at the slow corner,
+# which moves their flat setup and hold by up to 78 ps from the model's. A view of the other corner
+# is off by 0.8 to 2.4 ns.
 set tolerance 0.080
 
 set failures 0
