@@ -65,7 +65,7 @@ proc read_text {file} {
 }
 
 # Interface tables
-# An RST list-table as rows of cells; the header row is kept.
+# An RST list-table as rows of cells, header row included
 proc list_table {lines start} {
   set rows {}
   for {set i $start} {$i < [llength $lines]} {incr i} {
@@ -752,7 +752,8 @@ proc read_boundary {} {
   set_input_transition $port_transition [get_ports clk]
 }
 
-# {port {setup hold}} for inputs and {port {late early}} for outputs, from the slack at each port
+# {port {direction late early}}: an input's setup and hold, or an output's latest and earliest
+# clock-to-output, from the slack at each port
 proc port_figures {} {
   global constant_ports
   set period [get_property [get_clocks clk] period]
