@@ -1,77 +1,389 @@
 Integration notes
 =================
 
-Mulhouse-CFE is delivered as a hard block for the demodulator top: GDS, LEF,
-Liberty at the slow and fast corners, the final netlist, SPEF and the SDC of
-both modes. The README says which of these views have been built so far.
+Mulhouse-CFE is a hard block of 1,866.95 x 1,436.11 um for the demodulator top,
+which places four instances, one per beam channel, each directly south of its
+own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
+one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
+place, power, clock and time the instances.
+
+The figures come from run r05, whose flow is the one described here. The views,
+their check and the drop per rail were made on the same flow rebuilt from an
+empty build folder (``make finish``, then ``make handoff``, ``make check-views``
+and ``make clock-report``), whose slack and clock reports print r05's figures
+exactly. That rebuild is called r05 below as well.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/cfe/handoff`` from the final
+database (``VIEWS_DB``, by default ``build/cfe/8_final.odb``), each in an
+OpenROAD session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cfe.gds``
+     - the layout with its filler cells (``sg13g2_fill_1`` to ``_8``), streamed by KLayout
+       with the kit's cell and SRAM layouts, without metal fill
+   * - ``cfe.lef``
+     - the abstract, with the die as ``SIZE``, every signal pin on Metal4 at the edge,
+       ``VDD`` and ``VSS`` on TopMetal2, and obstructions over the whole outline on
+       Metal1 to Metal5 and on the block's TopMetal1 supply wires
+   * - ``cfe.v``
+     - final netlist, without supply pins and filler cells
+   * - ``cfe_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell and as ports
+       (``write_verilog -include_pwr_gnd``), for the top's LVS
+   * - ``cfe.spef``
+     - parasitics extracted by OpenRCX from the routed database
+   * - ``cfe_slow.lib``, ``cfe_fast.lib``
+     - timing models of mode ``func`` at 1.08 V, 125 C and at 1.32 V, -40 C (the
+       SRAMs' fast view is the kit's 1.32 V, -55 C one, the only fast corner it has)
+   * - ``cfe_func.sdc``, ``cfe_scan.sdc``
+     - the constraints of each mode as OpenROAD resolved them, readable on
+       ``cfe.v`` alone
+
+The platform has one extraction rules file, with a single process corner, and
+one SPEF serves both corners. The slow view is timed with it at the slow
+Liberty corner and the fast view at the fast one. The flow's finishing stage
+places only filler cells, and the GDS carries no metal fill. The top's fill
+run must therefore cover the block's area.
+
+``make check-views`` reads every view back in fresh sessions. It fails if a
+view is missing or has a line it cannot read, if the abstract's size is not the
+die, if a pin's name, direction, edge or north-edge order differs from
+*Mulhouse-CFE interface*, if a netlist's ports differ from the RTL top and its eight
+scan chains, if either SDC needs anything outside the folder or raises a
+warning on ``cfe.v``, or if a Liberty view disagrees with flat timing of the
+database at its corner or with the port budgets below.
+``make check-views VIEWS_FAULT=pin`` and ``VIEWS_FAULT=corner`` check a copy
+with two north pins exchanged or the two Liberty files swapped, and pass only
+when the check fails on that fault.
 
 Placement and pins
 ------------------
 
-The three streams leave on the north edge in the canceller's pin order, west to
-east: ``smp_``, ``cmd_``, ``res_``, each bus least significant bit first, so the
-block can sit directly south of its cancellation engine. Clock, reset, scan and
-SRAM test pins are on the south edge, with ``clk`` in the middle. Signal pins
-are on Metal4. The block uses Metal1 to Metal5
-for signals; TopMetal1 and TopMetal2 carry its power grid, and the supply pins
-``VDD`` and ``VSS`` are its TopMetal2 stripes. The top must not route signals
-over the block on Metal5 or below.
+The 167 stream pins are on the north edge in the canceller's pin order, west to
+east: ``smp_``, ``cmd_``, ``res_``, each bus least significant bit first, from
+``smp_data[0]`` at x = 52.8 um to ``res_ready`` at x = 1,813.9 um, about
+10.6 um apart. Each pin is a Metal4 shape of 0.24 x 1.0 um at the die edge.
+
+The south edge holds ``clk`` in the middle (x = 933.6 um), the reset, test mode
+and SRAM test pins west of it, and the sixteen scan pins east of it.
+
+Keep-outs and layers
+--------------------
+
+The block uses Metal1 to Metal5 for signals over its whole area, and the
+abstract obstructs those layers up to the outline. The top therefore keeps its
+cells and its Metal1 to Metal5 wires outside the outline. TopMetal1 carries the
+block's vertical supply stripes (4 um wide, every 75.6 um) and the ring's east
+and west sides, which the abstract gives as obstructions. TopMetal2 carries the
+horizontal stripes and the ring's north and south sides, which together are the
+supply pins. The top may cross the block only on TopMetal1 and TopMetal2, in
+the gaps between these wires.
+
+The north edge faces the canceller's pins. Where the canceller's pins do not
+line up with the block's at their 10.6 um pitch, the top needs a routing
+channel between the two for the 167 stream nets. The south edge needs room for
+the clock, reset, scan and SRAM test nets, which are all driven from the top.
 
 Clock
 -----
 
-``clk`` is the only clock, 122.88 MHz. Inside the block the seven SRAM macros
-hang on a branch about 0.5 ns ahead of the register tree. The block's timing
-views include its own insertion delay, and every stream port is registered
-next to its pin except ``res_ready``, which reaches the output queue's pop
-through a short path.
+``clk`` is the only clock. The register tree has a root buffer in each of the
+block's four logic bands, and the seven SRAM macros hang on a branch of their
+own that reaches them ahead of the registers, for their read-data setup and
+input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
+database with its SPEF, one corner per session (``make clock-report``, run r05).
 
-Timing views
-------------
+.. list-table::
+   :header-rows: 1
 
-``make handoff`` writes the Liberty views from the routed database and its
-extracted parasitics, each corner in an OpenROAD session of its own, so that
-the fast view cannot take the slow corner's clock-to-output. The views are
-written without the clock port's driving cell, which would otherwise count into
-every arc and make hold at the top look better than flat timing shows. The SDC
-written beside them is the functional constraint set as read for that session.
+   * - corner
+     - register insertion delay, min / mean / max
+     - register skew
+     - SRAM clock pins
+     - SRAM branch ahead of the register mean
+   * - slow
+     - 2.671 / 2.911 / 3.280 ns
+     - 0.609 ns
+     - 2.295 to 2.343 ns
+     - 0.605 ns
+   * - fast
+     - 1.224 / 1.337 / 1.507 ns
+     - 0.283 ns
+     - 0.959 to 1.015 ns
+     - 0.361 ns
+
+These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
+does. From the pin itself, with the 50 ps edge that the views are written with,
+the mean register arrival is 2.746 ns at the slow corner and 1.293 ns at the
+fast corner (``make check-views``, run r05). The top's clock tree builder
+balances each instance's ``clk`` pin as a sink with that much insertion delay
+behind it.
+
+The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
+and already include the insertion delay. The views also carry it as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
+tree builder: 2.123 to 3.220 ns at the slow corner and 0.919 to 1.493 ns at the
+fast corner, the SRAM branch giving the low end. Time the views with propagated
+clocks, because with an ideal clock OpenSTA takes the block's own insertion
+delay out of its arcs.
 
 Port budgets
 ------------
 
-The block meets its timing with these budgets, counted from the mean clock
-arrival at its registers. The top must deliver inputs and take outputs within
-the remainder of the 8.138 ns period.
+The SDC's input and output delays are the time given to the logic outside the
+block. Both count from the mean clock arrival at the block's registers. The SDC
+names the register whose clock arrival is nearest that mean at every corner as
+the reference pin of every delay. The block uses the rest of the period, less
+the 250 ps setup uncertainty. Every ``-min`` delay is 0 ns, with 50 ps hold
+uncertainty. The top may therefore change an input at the mean register clock
+arrival, and the block holds each output at least 50 ps past it.
+
+.. list-table:: Port budgets in mode ``func`` (8.138 ns)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - outside the block
+     - inside the block
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - 3.3 ns
+     - 4.588 ns
+   * - ``smp_ready``
+     - out
+     - 3.3 ns
+     - 4.588 ns
+   * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
+     - in
+     - 3.7 ns
+     - 4.188 ns
+   * - ``cmd_ready``
+     - out
+     - 3.7 ns
+     - 4.188 ns
+   * - ``res_data``, ``res_valid``
+     - out
+     - 4.1 ns
+     - 3.788 ns
+   * - ``res_ready``
+     - in
+     - 4.1 ns
+     - 3.788 ns
+   * - ``bist_*``, ``scan_in_*``
+     - in
+     - 3.3 ns
+     - 4.588 ns
+   * - ``bist_fail``, ``scan_out_*``
+     - out
+     - 3.3 ns
+     - 4.588 ns
+
+.. list-table:: Port budgets in mode ``scan`` (40 ns)
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - outside the block
+     - inside the block
+   * - every port
+     - in and out
+     - 16 ns
+     - 23.75 ns
+
+``res_ready`` is the only stream port without a register at its pin, because it
+drives the output queue's pop directly. ``rst_n`` is asynchronous and has no budget. Its
+assertion reaches the reset synchronizer within one period, counted from the
+pin without clock latency, and its release is retimed by the synchronizer.
+``scan_mode`` and ``scan_en`` are constant in mode ``func``. In that mode the
+scan inputs are still timed into the first flop of each chain, and
+``scan_out_*`` follow the last flop of each chain.
+
+``make check-views`` reads each Liberty view as the top sees it, an instance
+of the block behind the SDC's ``sg13g2_buf_4`` drivers with a propagated
+clock, and holds its figures to these tables. An input's setup plus the mean
+register clock arrival, and an output's clock-to-output less that arrival, must
+fit the time inside the block, and the hold figures must meet the 0 ns minimum
+outside. The time that the views take inside the block, per port group and at
+its worst port (run r05):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget inside the block (mode ``func``)
-   * - ``smp_*``
-     - 3.3 ns
-   * - ``cmd_*``
-     - 3.7 ns
-   * - ``res_*``
-     - 4.1 ns
-   * - every other port
-     - 3.3 ns
-   * - every port in mode ``scan`` (40 ns)
-     - 40% of the period
+     - direction
+     - inside the block
+     - slow view
+     - fast view
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - 4.588 ns
+     - 2.373 ns
+     - 1.050 ns
+   * - ``smp_ready``
+     - out
+     - 4.588 ns
+     - 1.113 ns
+     - 0.464 ns
+   * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
+     - in
+     - 4.188 ns
+     - 2.247 ns
+     - 0.917 ns
+   * - ``cmd_ready``
+     - out
+     - 4.188 ns
+     - 0.494 ns
+     - 0.227 ns
+   * - ``res_data``, ``res_valid``
+     - out
+     - 3.788 ns
+     - 1.060 ns
+     - 0.452 ns
+   * - ``res_ready``
+     - in
+     - 3.788 ns
+     - 2.419 ns
+     - 1.022 ns
+   * - ``bist_*``, ``scan_in_*``
+     - in
+     - 4.588 ns
+     - 2.611 ns
+     - 1.067 ns
+   * - ``bist_fail``, ``scan_out_*``
+     - out
+     - 4.588 ns
+     - 1.402 ns
+     - 0.608 ns
 
-Reset and test
---------------
+For hold, the views let every input change up to 0.478 ns before the mean
+register clock arrival at the slow corner and 0.243 ns at the fast corner,
+hold uncertainty included, and no output changes earlier than 0.291 ns and
+0.139 ns after it.
 
-``rst_n`` may be asserted at any time and is released through the block's own
-synchronizer. In mission mode ``scan_mode``, ``scan_en`` and ``bist_en`` must be
-tied low. Scan uses eight chains (``scan_in_0`` to ``scan_in_7``, ``scan_out_0`` to
-``scan_out_7``) shifted at 25 MHz with ``scan_mode`` and ``scan_en`` high. The SRAM
-test sequence is given in the interface document.
+Timing views
+------------
+
+Each Liberty view is written in a session with only its corner loaded, because
+with both loaded the fast view would take the slow corner's clock-to-output.
+``write_timing_model`` sets port delays, loads, derates and source latency
+aside, and the arcs hold no OCV derate and no clock uncertainty. The top applies
+its own derates and uncertainty to them as to any cell. Note that a
+``-cell_delay`` derate scales the clock-to-output arcs, while the setup and hold
+arcs follow ``-cell_check``.
+
+The views are written without driving cells, with a 50 ps transition on every
+input. A driving cell would count its delay into every arc of its port, on top
+of the top's own driver, and the clock port's into every arc of the block,
+which makes hold at the top look better than flat timing. The supply ports,
+which ``write_timing_model`` lists as signal inputs, are taken out of the
+views. Each view models mode ``func`` with ``scan_mode`` and ``scan_en`` low.
+The top times scan shift flat or with ``cfe_scan.sdc`` on ``cfe.v``.
+
+``make check-views`` times the database flat with the hand-off SPEF, and each
+Liberty view as an instance behind the same drivers, from the functional
+constraints without port delays, derates and uncertainty. Each input's setup
+and hold and each output's latest and earliest clock-to-output must agree
+within 80 ps. The views were written with an ideal 50 ps edge at each input,
+while behind the SDC's ``sg13g2_buf_4`` the sample inputs, whose nets inside
+the block carry up to 390 fF, reach their first cell with an edge of up to
+0.5 ns at the slow corner. A view of the other corner is off by 0.8 to 2.4 ns.
+
+.. list-table:: Liberty against flat timing, 418 figures per corner (run r05)
+   :header-rows: 1
+
+   * - corner
+     - median
+     - 95% within
+     - largest
+   * - slow
+     - 9.2 ps
+     - 54.9 ps
+     - 77.5 ps, the setup of ``smp_data[50]``
+   * - fast
+     - 10.8 ps
+     - 28.8 ps
+     - 37.1 ps, the setup of ``smp_data[35]``
+
+The outputs agree within 5 ps. The sample inputs account for the larger
+differences. At the slow corner the views' setup times of these inputs are up
+to 78 ps shorter than flat timing's, and their hold times up to 71 ps longer,
+so the top keeps 80 ps of its margin on the sample inputs' setup. The top's
+drivers of ``smp_data`` see the pin capacitance that the views give, up to
+394 fF.
 
 Power
 -----
 
-The static IR drop budget of the requirements is 3% of the supply per rail for
-the whole chip. The block's share must be agreed with the top, because the drops
-of the levels add: the block is signed off with its supply fed at its TopMetal2
-stripes, and the figure it reaches is in the README.
+The specification limits the static IR drop to 3% of the supply on each rail
+for the whole chip, and the drops of the block and the top add. The block keeps
+0.5% per rail, about four times its measured drop, and the top keeps 2.5% per
+rail from its supply to the block's TopMetal2 pins. The block's drops were
+measured at the workload's power of 50.6 mW, with every supply pin shape held
+at the supply along its length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - share of the 1.2 V supply
+   * - ``VDD``
+     - 1.31 mV
+     - 0.11%
+   * - ``VSS``
+     - 1.46 mV
+     - 0.12%
+
+The figures come from ``signoff run signoff/cfe.toml --only power,ir`` on the
+final database (run r05), static and at the typical corner, with the 20
+``VDD`` and 21 ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
+(1,314.96, 575.07) um for ``VDD`` and (1,174.53, 1,311.45) um for ``VSS``.
+
+TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
+east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends
+alone, the stripes' own resistance adds to the block's drop, and the top counts
+that part in its 2.5%.
+
+Reset and test
+--------------
+
+``rst_n`` may be asserted at any time and is released through the block's
+two-stage synchronizer. While it is low, and for the two cycles after it rises,
+``smp_ready``, ``cmd_ready`` and ``res_valid`` are low and ``bist_fail`` is 0.
+
+In mission mode the top ties these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - tie
+   * - ``scan_mode``, ``scan_en``, ``bist_en``
+     - low
+   * - ``scan_in_0`` to ``scan_in_7``
+     - low
+   * - ``bist_sel``, ``bist_addr``, ``bist_data``, ``bist_men``, ``bist_wen``, ``bist_ren``
+     - low
+
+``scan_out_0`` to ``scan_out_7`` and ``bist_fail`` may be left open.
+
+Full scan has eight chains, shifted at 25 MHz with ``scan_mode`` and
+``scan_en`` high (mode ``scan``). Each runs from ``scan_in_N`` to
+``scan_out_N``. Chains 0 to 6 hold 546 flops and chain 7 holds 539, 4,361 in
+all (stitched at global placement, run r05).
+
+The SRAM test is entered with ``rst_n`` high by raising ``bist_en`` with
+``bist_men`` low. Eight cycles later the functional logic is held in reset and
+the collar drives the macros' BIST ports, and the top gives one access per
+cycle on ``bist_sel``, ``bist_addr``, ``bist_data`` and ``bist_men`` with
+``bist_wen`` or ``bist_ren``. A read given in cycle ``t`` sets the macro's bit of
+``bist_fail`` from cycle ``t + 4``. To leave, the top holds ``bist_men`` low for two
+cycles, drops ``bist_en`` and pulses ``rst_n``. *Mulhouse-CFE interface*, section
+*SRAM test*, gives the sequence in full, with the macro numbering.
