@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and a
-second review of the plan added three cases (S1 to S3). Each finding below gives
-the failing case as it was worked through the plan, its severity, the fix now in
-the specification, and the bench run or run record that covers it. Bench runs
+second review of the plan added three cases (S1 to S3). Findings C1 to C6 come
+from reading the routed design of run r05. Each finding below gives the failing
+case as it was worked through the plan, its severity, the fix now in the
+specification, and the bench run or run record that covers it. Bench runs
 are named as in ``design.json`` (``+test=NAME``).
 
 .. list-table::
@@ -164,3 +165,35 @@ are named as in ``design.json`` (``+test=NAME``).
        span in its reads with ``OVERRUN``. A row gathered partly before the
        load is not counted valid.
      - ``config``, ``window``, ``errors``
+   * - C1
+     - No placement constraint held the units to the bands, so lanes 4 and 5
+       and the window sequencer lay on both sides of window row A (run r05).
+       Their nets detoured through the row's gaps: the setup misses at the
+       slow corner, the slew at ``u_win0``'s address and the one clock pin over
+       150 ps.
+     - serious
+     - Every cell is labelled with a band from the synthesized hierarchy, and
+       global placement fences each band. The bands are sized from their
+       cells' area.
+     - band-share check in ``scripts/check_floorplan.tcl``, closing run
+   * - C2
+     - The synchronized reset was buffered by fanout repair, and the ECO's
+       repair buffered it again: recovery into ``u_part0`` went from +0.80 to
+       -0.70 ns (run r05).
+     - serious
+     - A planned buffer tree per reset net at placement, one branch per band,
+       kept from every later repair.
+     - recovery and removal in both modes at every stage
+       (``make reset-report``), closing run
+   * - C3
+     - The ECO's route had no antenna round after it, and 20 nets over the
+       ratio became 37 (run r05).
+     - minor
+     - An antenna round (diodes, then a detailed route of what they changed)
+       follows every detailed route, the ECO's included.
+     - antenna check of the closing run
+   * - C6
+     - ``flow/settings.tcl`` defined a setup margin that no stage read.
+     - minor
+     - Removed with the next flow change.
+     - ``grep setup_margin flow/settings.tcl`` finds nothing
