@@ -412,7 +412,8 @@ proc report_band_shares {labels boxes} {
   array set named {}
   array set named_in {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    # Registers and clock gates only: repair names a tie cell after the register that it feeds.
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
     set name [string map {\\ {}} [$inst getName]]
     set path [lindex [split $name .] 0]
     if {[regexp {^g_\w+\[\d+\]$} $path]} {
