@@ -491,10 +491,14 @@ the lanes, the power unit and the peak unit.
 
 The RTL is frozen with two later changes, both for timing once wired: a
 registered copy of the group's chips for each despreader, and a register for
-each despreader's group sum ahead of its accumulator. The frozen RTL
-synthesizes to 88,831 cells, of which the floorplan removes 45,395 ABC buffers,
+each despreader's group sum ahead of its accumulator. That RTL (commit 5a03017)
+synthesized to 88,831 cells, of which the floorplan removes 45,395 ABC buffers,
 leaving 43,436 cells: 4,361 flops, 101 clock gates and 611,513 um2 of standard
-cells.
+cells. One change after freeze removed ``cfe_result``'s estimate holding
+register, which a formal proof showed could never load (commit 623cdf5). The
+RTL now synthesizes to 89,116 cells, of which 45,532 are ABC buffers, leaving
+43,584 cells: 4,310 flops, 100 clock gates and 614,561 um2 of standard cells.
+Logic synthesis mapped the smaller RTL to 0.5% more area.
 
 Test
 ----
@@ -515,17 +519,20 @@ derives the core from the synthesized cell area ``Ac`` and the macro area
 
 where ``W`` and ``H`` are the die's width and height and ``m`` = 17.5 um is the
 margin that the power ring takes around the core. The die is therefore exactly
-1.3:1 and the core very slightly less. The frozen RTL gives
+1.3:1 and the core very slightly less. The first frozen RTL gave
 ``Ac = 611,513 um2``, so the core is 1,831.7 x 1,398.6 um and the die
 1,867.0 x 1,436.1 um, an area of 2,681,199 um2 (2.681 mm2), which the sign-off
-configuration holds as the goal ``die_area_um2``. (The first synthesis gave
+limits hold as the goal ``die_area_um2``. The RTL without the holding register
+gives ``Ac = 614,561 um2`` and a die of 1,869.0 x 1,437.7 um (2,687,063 um2),
+0.2% over the goal, so the script must take the goal's outline where the
+derived one exceeds it (not yet done; run r09 used the derived outline). (The first synthesis gave
 ``Ac = 594,321 um2`` and a die of 1,855.4 x 1,427.2 um; the plan had estimated
 500,000 um2.)
 
 The four logic bands share the height that the macro rows and their halos
 leave in proportion to the area of the cells that each holds, counted with one
 site of padding on either side, so that they start at one density (0.65 to
-0.70 for the frozen RTL). The north and south bands keep at least 35 um,
+0.70 for the frozen RTL, run r09). The north and south bands keep at least 35 um,
 because they carry the pin registers and the wires to the edges, and the south
 band also the clock entry and the BIST wires to all seven macros. With fixed
 proportions (70 : 300 : 265 : 35 in run r05) the lanes band stood at 80% against
@@ -550,21 +557,21 @@ clock tree add belong to no band.
    * - north
      - 36.4 um
      - sample port word registers and skid stage (``cfe_sample_in``), command
-       parser (``cfe_cmd``), result queue (``cfe_result``)
+       parser (``cfe_cmd``)
    * - small SRAM row
      - 119 um
      - ``u_part0``, ``u_part1``, ``u_grid``, R0, pins facing south
    * - lanes
-     - 391.3 um
+     - 398.8 um
      - the eight lanes, estimate scheduler and lane sequencer
-       (``cfe_control``), power and peak units, the partial buffers' read
-       side (capture flags, selected data, broadcast) and the capture registers
-       of the small row's wrappers
+       (``cfe_control``), power and peak units, result queue (``cfe_result``),
+       the partial buffers' read side (capture flags, selected data,
+       broadcast) and the capture registers of the small row's wrappers
    * - window row A
      - 191 um
      - ``u_win0``, ``u_win1``, R0, pins facing south
    * - central channel
-     - 255.2 um
+     - 247.6 um
      - window sequencer (``cfe_window``), the window wrappers' capture
        registers, the gathered row and its write, aligner, code replica, the
        eight despreaders, the partial buffers' write side (serializer and
@@ -585,7 +592,12 @@ central channel, which leaves 64 bits and a valid to cross the lanes band. The
 partial store writes the partial macros in the small row from the despreaders
 in the central channel and reads them for the lanes. Its serializer stays with
 the despreaders, because it narrows their 160 bits to one 32-bit word a cycle,
-and its read side sits with the lanes that it feeds.
+and its read side sits with the lanes that it feeds. The result queue drives
+pins on the north edge but sits in the lanes band with the peak unit, whose
+interpolation logic also feeds the queue. With the queue in the north band that
+logic crossed the small row six times, and its path missed by 3.2 ns after
+global routing (run r07). The 61 bits of the queue's head register cross the
+small row once instead, to the pins.
 
 Over a macro only Metal5 is free for signals, and it runs east-west, so every
 north-south net crosses a macro row in a gap. About 240 nets cross the window
