@@ -194,8 +194,8 @@ model:
 bench:
 	signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# Formal proofs with sby: C5 (cfe_result's holding register never loads) and the mutants that are
-# equivalent at their units' outputs (105, 108, 110); about ten minutes with FORMAL_JOBS=6
+# Formal proofs with sby: cfe_result's estimate_at_head, the removed holding register of commit 52345c4,
+# and the mutants that are equivalent at their units' outputs (104, 105, 108, 110); FORMAL_JOBS=6
 formal:
 	scripts/formal.sh
 

@@ -1,5 +1,7 @@
-// Environment and checks for result_probe: the C5 question (can cfe_result's holding register ever
-// load?) and mutant 105 (head_estimate without the order count). Read by read_verilog -formal.
+// Environment and checks for result_probe: the rule estimate_at_head of cfe_result (an estimate is
+// only handed over with its own entry at the head of the order queue), mutant 105 (head_estimate
+// without the order count), and the holding register of commit 52345c4, which that rule made
+// unreachable. Read by read_verilog -formal.
 //
 // Free inputs stand for everything upstream, limited only by these assumptions, each from the RTL:
 //   E1 rst_n is low in the first two steps and high after; clk toggles every step. A later reset
@@ -47,8 +49,6 @@ module result_held (
   logic        stall;
   logic        peak_start;
   logic        est_valid;
-  logic        held_load;
-  logic        held_valid;
   logic        head_estimate;
   logic [2:0]  order_count;
   logic [1:0]  read_pointer;
@@ -61,10 +61,12 @@ module result_held (
   logic [5:0]  stall_full;
   logic [63:0] res_data;
   logic        res_valid;
-  logic        mutant_order_full;
-  logic [5:0]  mutant_stall_full;
-  logic [63:0] mutant_res_data;
-  logic        mutant_res_valid;
+  logic        second_order_full;
+  logic [5:0]  second_stall_full;
+  logic [63:0] second_res_data;
+  logic        second_res_valid;
+  logic        held_load;
+  logic        held_valid;
 
   result_probe u_probe (
     .clk               (clk),
@@ -89,8 +91,6 @@ module result_held (
     .stall             (stall),
     .peak_start        (peak_start),
     .est_valid         (est_valid),
-    .held_load         (held_load),
-    .held_valid        (held_valid),
     .head_estimate     (head_estimate),
     .order_count       (order_count),
     .read_pointer      (read_pointer),
@@ -103,10 +103,12 @@ module result_held (
     .stall_full        (stall_full),
     .res_data          (res_data),
     .res_valid         (res_valid),
-    .mutant_order_full (mutant_order_full),
-    .mutant_stall_full (mutant_stall_full),
-    .mutant_res_data   (mutant_res_data),
-    .mutant_res_valid  (mutant_res_valid)
+    .second_order_full (second_order_full),
+    .second_stall_full (second_stall_full),
+    .second_res_data   (second_res_data),
+    .second_res_valid  (second_res_valid),
+    .held_load         (held_load),
+    .held_valid        (held_valid)
   );
 
   // E1
@@ -144,10 +146,9 @@ module result_held (
     end
   end
 
-`ifdef CHECK_HELD
-  // Helper invariants for the k-induction of task held. errors_ahead is the number of error
-  // entries at the head of the order queue before its first estimate entry, estimates the number of
-  // estimate entries, and busy says that the peak unit holds an estimate.
+  // errors_ahead is the number of error entries at the head of the order queue before its first
+  // estimate entry, estimates the number of estimate entries, and busy says that the peak unit holds
+  // an estimate
   logic [2:0] errors_ahead;
   logic [2:0] estimates;
   logic       found;
@@ -172,9 +173,10 @@ module result_held (
   assign busy = peak_count != 4'd0 || peak_valid;
 
 `ifdef HELPERS
+  // Helper invariants for the k-induction of estimate_at_head, which the same induction proves
   always @(posedge clk) begin
     if (rst_n) begin
-      h_stall_copies: assert (stall_full == {6{second_valid || held_valid}});
+      h_stall_copies: assert (stall_full == {6{second_valid}});
       h_count:        assert (order_count <= 3'd4 && order_full == (order_count == 3'd4)
                               && write_pointer == read_pointer + order_count[1:0]);
       h_second:       assert (!second_valid || res_valid);
@@ -186,21 +188,10 @@ module result_held (
   end
 `endif
 
-  // C5: the holding register never loads, so it never holds, and an estimate always finds its own
-  // entry at the head of the order queue
-  always @(posedge clk) begin
-    if (rst_n) begin
-      held_never_loads: assert (!held_load);
-      held_never_valid: assert (!held_valid);
-      estimate_at_head: assert (!est_valid || head_estimate);
-    end
-  end
-`endif
-
 `ifdef COVERS
   // The environment is not vacuous: estimates reach the result queue, also with error results
   // queued behind them, and an error result can wait at the head of the order queue behind a full
-  // output queue while the peak unit holds an estimate (the case that C5 asked about)
+  // output queue while the peak unit holds an estimate (the case that the holding register was for)
   always @(posedge clk) begin
     if (rst_n) begin
       estimate_handed_over: cover (est_valid);
@@ -210,18 +201,27 @@ module result_held (
   end
 `endif
 
-`ifdef CHECK_M105
-  // Mutant 105 changes no output of cfe_result. The facts that task held proves of the unmutated
-  // copy are taken as given here: they hold in every reachable state of that copy, and the miter's
-  // reachable states are pairs whose first half is one of those.
+`ifdef CHECK_SECOND
+  // The second copy changes no output of cfe_result. estimate_at_head, which task at_head proves of
+  // the first copy under the same assumptions, is taken as given (the .sby file turns it into an
+  // assumption): it holds in every reachable state of that copy, and the reachable states of the
+  // pair are pairs whose first half is one of those.
   always @(posedge clk) begin
     if (rst_n) begin
-      assume (!held_valid);
-      assume (!est_valid || head_estimate);
-      m105_order_full: assert (mutant_order_full == order_full);
-      m105_stall_full: assert (mutant_stall_full == stall_full);
-      m105_res_valid:  assert (mutant_res_valid == res_valid);
-      m105_res_data:   assert (mutant_res_data == res_data);
+      same_order_full: assert (second_order_full == order_full);
+      same_stall_full: assert (second_stall_full == stall_full);
+      same_res_valid:  assert (second_res_valid == res_valid);
+      same_res_data:   assert (second_res_data == res_data);
+    end
+  end
+`endif
+
+`ifdef PREVIOUS_RTL
+  // The holding register of commit 52345c4 never loads, so it never holds
+  always @(posedge clk) begin
+    if (rst_n) begin
+      held_never_loads: assert (!held_load);
+      held_never_valid: assert (!held_valid);
     end
   end
 `endif

@@ -1,6 +1,8 @@
 // cfe_result as it stands in cfe, with the peak unit that drives its estimate input and the stall that
-// both see (its valid and stall logic; the estimate's fields are left free), plus a second cfe_result with mutant 105 (formal/Makefile.inc writes it from the frozen RTL)
-// on the same inputs. Read by Yosys-slang; result_held.sv wraps it with the environment and the checks.
+// both see (its valid and stall logic; the estimate's fields are left free). SECOND, when defined, names
+// a second copy on the same inputs: mutant 105, or cfe_result of commit 52345c4 with its holding
+// register (PREVIOUS_RTL), both written by scripts/formal.sh. Read by Yosys-slang; result_held.sv wraps
+// it with the environment and the checks.
 module result_probe (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +19,7 @@ module result_probe (
   input  logic [15:0] in_step,
   input  logic [31:0] grid_q,
   input  logic        tail_overrun,
-  // The estimate's fields: any values, since neither question depends on them
+  // The estimate's fields: any values, since no check here depends on them
   input  logic [9:0]  est_delay,
   input  logic [21:0] est_freq,
   input  logic [15:0] est_amp,
@@ -29,8 +31,6 @@ module result_probe (
   output logic        stall,
   output logic        peak_start,
   output logic        est_valid,
-  output logic        held_load,
-  output logic        held_valid,
   output logic        head_estimate,
   output logic [2:0]  order_count,
   output logic [1:0]  read_pointer,
@@ -43,12 +43,14 @@ module result_probe (
   output logic [5:0]  stall_full,
   output logic [63:0] res_data,
   output logic        res_valid,
-  output logic        mutant_order_full,
-  output logic [5:0]  mutant_stall_full,
-  output logic [63:0] mutant_res_data,
-  output logic        mutant_res_valid
+  // The second copy
+  output logic        second_order_full,
+  output logic [5:0]  second_stall_full,
+  output logic [63:0] second_res_data,
+  output logic        second_res_valid,
+  output logic        held_load,
+  output logic        held_valid
 );
-
 
   // As in cfe: the peak region's stall is its copy of the row-write stall OR its copy of the full stall
   assign stall      = stall_write | stall_full[5];
@@ -101,8 +103,6 @@ module result_probe (
     .res_ready      (res_ready)
   );
 
-  assign held_load     = u_result.held_load;
-  assign held_valid    = u_result.held_valid;
   assign head_estimate = u_result.head_estimate;
   assign order_count   = u_result.order_count;
   assign read_pointer  = u_result.read_pointer;
@@ -111,17 +111,18 @@ module result_probe (
   assign second_valid  = u_result.second_valid;
   assign peak_count    = u_peak.count;
 
-  cfe_result_m105 #(
+`ifdef SECOND
+  `SECOND #(
     .ORDER_DEPTH  (4),
     .STALL_COPIES (6)
-  ) u_mutant (
+  ) u_second (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .push           (push),
     .push_tag       (push_tag),
     .push_status    (push_status),
-    .order_full     (mutant_order_full),
+    .order_full     (second_order_full),
     .est_valid      (est_valid),
     .est_overrun    (tail_overrun),
     .est_delay      (est_delay),
@@ -129,10 +130,24 @@ module result_probe (
     .est_amp        (est_amp),
     .est_delay_edge (est_delay_edge),
     .est_freq_edge  (est_freq_edge),
-    .stall_full     (mutant_stall_full),
-    .res_data       (mutant_res_data),
-    .res_valid      (mutant_res_valid),
+    .stall_full     (second_stall_full),
+    .res_data       (second_res_data),
+    .res_valid      (second_res_valid),
     .res_ready      (res_ready)
   );
+`else
+  assign second_order_full = 1'b0;
+  assign second_stall_full = '0;
+  assign second_res_data   = '0;
+  assign second_res_valid  = 1'b0;
+`endif
+
+`ifdef PREVIOUS_RTL
+  assign held_load  = u_second.held_load;
+  assign held_valid = u_second.held_valid;
+`else
+  assign held_load  = 1'b0;
+  assign held_valid = 1'b0;
+`endif
 
 endmodule
