@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and a
-second review of the plan added three cases (S1 to S3). Each finding below gives
+second review of the plan added three cases (S1 to S3). Findings C4 and C5 come
+from the sign-off command's mutant check and the formal proofs of the frozen
+RTL. Each finding below gives
 the failing case as it was worked through the plan, its severity, the fix now in
 the specification, and the bench run or run record that covers it. Bench runs
 are named as in ``design.json`` (``+test=NAME``).
@@ -164,3 +166,31 @@ are named as in ``design.json`` (``+test=NAME``).
        span in its reads with ``OVERRUN``. A row gathered partly before the
        load is not counted valid.
      - ``config``, ``window``, ``errors``
+   * - C4
+     - Four mutants of the control draw survived the bench on the frozen RTL
+       of commit 5a03017: 92 (``cfe_partial_store`` writing partials in a
+       stalled cycle), 105 (``head_estimate`` without the order count), 108
+       (``lane_valid`` stuck at 1) and 110 (``row_valid`` stuck at 1). With
+       92, an estimate finished one or two cycles early, which no run
+       measured. On the RTL of commit 623cdf5 the same draw leaves 104 (a
+       lane's ``twiddle_valid`` never reset) in place of 92.
+     - minor
+     - The bench holds every estimate alone in the pipeline to the stall-exact
+       latency, which catches 92. The others change no output of their unit,
+       each proved by SymbiYosys.
+     - ``latency`` (92), ``make formal``: ``lane_m104.sby`` (104),
+       ``result_held.sby`` task ``m105`` (105), ``lane_m108.sby`` (108),
+       ``aligner_m110.sby`` (110)
+   * - C5
+     - ``cfe_result`` had a holding register, with a clock gate and a stall
+       term, for an estimate that finishes behind error results. No bench
+       run loaded it, and a proof showed that it cannot load: an estimate's entry
+       is queued at acceptance, and the errors ahead of it leave during the
+       peak unit's 14 unstalled steps.
+     - minor
+     - Removed after freeze, at commit 623cdf5. ``cfe_result`` asserts
+       instead that an estimate always finds its own entry at the head
+       (``estimate_at_head``).
+     - ``make formal``: ``result_held.sby`` tasks ``at_head`` (the assertion)
+       and ``previous`` (the register of commit 52345c4 never loads, and the
+       removal changes no output)

@@ -298,16 +298,15 @@ placement region has its own copies of the source registers, so the stall is
 decoded locally and reaches the clock gates of its register groups in the same
 cycle.
 
-The result queue's stall source also covers a finished estimate result that
-waits behind error results, in a holding register of ``cfe_result``. No
-estimate ever waits there. An estimate's own entry enters the order queue when
-its descriptor is accepted, long before the peak unit starts on it, so at most
-three error entries are ahead of it (the queue holds four). Error entries leave
-one per cycle whenever the output queue has room, and every cycle in which the
-peak unit takes one of its 14 steps is unstalled, so the output queue has room
-in it. By the time the estimate is handed over, its entry is at the head. The
-proof is ``formal/result_held.sby`` (*Formal proofs* in the verification
-notes).
+A finished estimate never waits behind error results, so it needs no holding
+register. Its own entry enters the order queue when its descriptor is accepted,
+long before the peak unit starts on it, so at most three error entries are
+ahead of it (the queue holds four). Error entries leave one per cycle whenever
+the output queue has room, and every cycle in which the peak unit takes one of
+its 14 steps is unstalled, so the output queue has room in it. By the time the
+estimate is handed over, its entry is at the head. ``cfe_result`` asserts this
+(``estimate_at_head``), and ``formal/result_held.sby`` proves it (*Formal
+proofs* in the verification notes).
 
 A row-completing sample word taken at the sample port in cycle ``t`` is
 written to the window in cycle ``t + 2``, the cycle that its write stalls.

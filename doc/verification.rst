@@ -101,7 +101,9 @@ Runs
 Assertions in the RTL cover the rules that cannot be seen at the pins: no SRAM
 request in a stalled cycle, the power grid never written and read in one cycle,
 the macros' ``A_BIST_EN`` switched only after a quiet cycle, the divider never
-given a zero denominator, and the partial rounding never leaving 10 bits.
+given a zero denominator, the partial rounding never leaving 10 bits, and an
+estimate handed to the result queue only with its own entry at the head of the
+order queue (``estimate_at_head``).
 The sign-off command's mutant runs leave RTL assertions out and the bench may
 not reach inside the design, so only what the pins show can catch a mutant
 there.
@@ -109,12 +111,74 @@ there.
 The whole bench runs under ``signoff run signoff/cfe.toml --only
 lock,design,bench``, which also runs coverage and mutants when they are named.
 
+Results on the frozen RTL
+-------------------------
+
+The frozen RTL is that of commit 623cdf5, which removed the estimate holding
+register of ``cfe_result`` (design review, C5). Its bench, coverage and mutant
+figures come from::
+
+   signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+which is ``make bench`` with six jobs in place of eight, and the formal figures
+from ``make formal``. The last column gives the figures of the RTL before the
+removal (commit 52345c4, whose RTL is that of commit 5a03017).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - check
+     - commit 623cdf5
+     - commit 52345c4
+   * - bench runs
+     - 12 of 12 pass, bit-exact
+     - 12 of 12
+   * - descriptor to result (``latency``)
+     - 1,333 cycles
+     - 1,333 cycles
+   * - cycles per estimate (``workload``)
+     - 1,026
+     - 1,026
+   * - stall-exact latency
+     - 26 estimates in nine runs, each 1,326 cycles less its row writes
+     - the same
+   * - lines
+     - 100% (795 of 795)
+     - 99.6% (801 of 804, the holding register's three missed)
+   * - branches
+     - 99.4% (361 of 363, the reset synchronizer's two missed)
+     - 98.9% (363 of 367)
+   * - mutants, whole draw
+     - 30 of 30 caught, 2 more proved equivalent by the command
+     - the same
+   * - mutants, control draw
+     - 16 of 20 caught (the bar is 14), 1 more proved equivalent, survivors
+       104, 105, 108 and 110
+     - 17 of 20, 1 proved equivalent, 104 and 111 set aside, survivors 105,
+       108 and 110
+   * - formal proofs (``make formal``)
+     - 20 of 20 tasks with their expected verdict
+     - 15 of 15
+
+The bench runs check the RTL's assertions too, ``estimate_at_head`` among them,
+and none failed. ``make model`` passes (23 model checks, vectors unchanged),
+and so does ``make xcheck`` (3 passed, 0 failed). Gate simulation, equivalence
+and every layout check were not run on this RTL. The synthesized and routed
+databases, and with them the layout figures of the README, are still those of
+run r05, built from the RTL of commit 5a03017 with the holding register.
+``make flow-ci`` and ``make scan-shift`` were not run either.
+
 Mutants
 -------
 
-The sign-off command's mutant check (``make bench``) left four survivors of its
-draw on the frozen RTL, all in the control draw. Each now has a test that
-catches it or a proof that it changes no output of its unit.
+The mutant draw is the same on both RTLs: every mutant has the same number and
+change, and only the lines of three ``cfe_result`` mutants (4, 95 and 106)
+moved up with the removed lines. On the RTL of commit 52345c4 the command set
+mutant 104 aside and drew replacements for it (111, also set aside, and 112,
+caught). On the frozen RTL its analysis did not settle 104, which stays a
+survivor. Every survivor has a test that catches it or a proof that it changes
+no output of its unit.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +188,23 @@ catches it or a proof that it changes no output of its unit.
      - answer
    * - 92, ``cfe_partial_store.sv:49``: ``~stall`` stuck at 1 in
        ``write_issue``, a partial written in a stalled cycle
-     - caught by the stall-exact latency in run ``latency``. The mutant
-       writes the last partials of a buffer during the row-write stalls that
-       fall on them, so an estimate alone in the pipeline finishes one or two
-       cycles early (1,330 or 1,331 cycles with six row writes, where the rule
-       asks 1,326 + 6). Rule: *Global stall*, nothing from the window
-       sequencer to the peak unit works in a stalled cycle.
+     - caught by the stall-exact latency in run ``latency`` on both RTLs.
+       The mutant writes the last partials of a buffer during the row-write
+       stalls that fall on them, so an estimate alone in the pipeline finishes
+       one or two cycles early (1,330 or 1,331 cycles with six row writes,
+       where the rule asks 1,326 + 6). Rule: *Global stall*, nothing from the
+       window sequencer to the peak unit works in a stalled cycle.
+   * - 104, ``cfe_lane.sv:146``: ``twiddle_valid`` of lane 1 never reset
+     - equivalent: ``formal/lane_m104.sby``, task ``prove``. The mutant's
+       flag can differ from the lane's only up to the first unstalled cycle
+       after a reset. In that cycle it can only let the accumulator load the
+       sum of the cleared twiddle stage, which is zero, the value that the
+       accumulator holds, and the last flag is cleared, so no bin is presented.
    * - 105, ``cfe_result.sv:73``: ``order_count != '0`` stuck at 1 in
        ``head_estimate``
      - equivalent: ``formal/result_held.sby``, task ``m105``. The mutant
        differs only when an estimate arrives with the order queue empty,
-       which task ``held`` proves never happens.
+       which task ``at_head`` proves never happens.
    * - 108, ``cfe_partial_store.sv:120``: ``lane_valid`` stuck at 1
      - equivalent: ``formal/lane_m108.sby``, tasks ``lane0`` to ``lane7``.
        The extra valid cycles carry no last flag and come only between
@@ -145,7 +215,7 @@ catches it or a proof that it changes no output of its unit.
        loads of the previous rows fall outside a descriptor's reads, and the
        reads refill them before the first group is emitted.
 
-Each new check was seen to fail once on a bad input:
+Each check was seen to fail once on a bad input:
 
 - the stall-exact latency, on mutant 92 applied to a copy of the RTL outside
   the repository with RTL assertions compiled out:
@@ -155,37 +225,61 @@ Each new check was seen to fail once on a bad input:
   and 268 cycles; the sign-off command's own mutant run catches mutant 92 in
   run ``test=latency``;
 - each formal check, by a task that must fail (``make formal`` holds them to
-  FAIL): ``held_without_e3``, ``without_e2`` and ``bad_last`` below.
+  FAIL on a named assertion): ``at_head_without_e3``, ``m105_without_e3``,
+  ``previous_without_e3``, ``bad_last`` of ``lane_m104.sby`` and of
+  ``lane_m108.sby``, and ``without_e2`` below.
 
 Formal proofs
 -------------
 
-``make formal`` (``scripts/formal.sh``) writes mutants 105 and 110 from the
-frozen RTL into ``build/formal/mutants`` and runs every task of the three
-``.sby`` files in ``formal/`` with SymbiYosys, six at a time, in about
-fifteen minutes on an idle machine. It ends with ``formal: N passed, M failed``, counting tasks
-that gave their expected verdict. The RTL is read by Yosys-slang as it stands;
-the kit's clock gate has a formal model after its Verilog model
-(``formal/sg13g2_slgcp_1.sv``), and the clock is modelled with both edges
-(``multiclock on``), so every clock-gated register keeps its gate. Each unit
-runs with the rest of the block replaced by free inputs, limited only by
-assumptions that are written in the harness with the RTL they come from.
+``make formal`` (``scripts/formal.sh``) writes mutants 104, 105 and 110 from
+the frozen RTL into ``build/formal/mutants`` and ``cfe_result`` of commit
+52345c4, read from git, into ``build/formal/previous``, and runs every task of
+the four ``.sby`` files in ``formal/`` with SymbiYosys, six at a time, in about
+fifteen minutes. It ends with ``formal: N passed, M failed``,
+counting tasks that gave their expected verdict. A task that must fail counts
+only if the assertion that it names is among the failed ones. A checkout
+without commit 52345c4 cannot write the earlier copy, and ``make formal`` then
+fails. The RTL is read by Yosys-slang as it stands; the kit's clock gate has a
+formal model after its Verilog model (``formal/sg13g2_slgcp_1.sv``), and the
+clock is modelled with both edges (``multiclock on``), so every clock-gated
+register keeps its gate. Each unit runs with the rest of the block replaced by
+free inputs, limited only by assumptions that are written in the harness with
+the RTL they come from.
 
 - ``result_held.sby``: ``cfe_result`` with ``cfe_peak`` in front of it
   (the estimate's fields left free). Assumptions: a push never meets a full
   order queue (the RTL's own rule ``push_not_full``); a peak start belongs to
   an estimate started in an earlier cycle (peak starts never outnumber earlier
-  estimate pushes); a peak start finds the peak unit idle (the RTL's own rule
-  ``idle_at_start``); the row-write stall, the statuses, the tags and
-  ``res_ready`` are free. Task ``held`` proves by k-induction (depth 8) that
-  ``held_load`` is never 1, that ``held_valid`` is never 1 and that an
-  estimate always finds an estimate entry at the head (C5: the holding
-  register is unreachable). Task ``m105`` proves with abc pdr that mutant 105
-  changes no output of ``cfe_result``. Task ``cover`` reaches an estimate hand
-  over, one with error entries behind it, and an error waiting at the head of
-  a full output queue while the peak unit is busy. Task ``held_without_e3``
-  must fail, and does: without the start accounting an estimate arrives with
-  no entry of its own and the register loads.
+  estimate pushes, E3); a peak start finds the peak unit idle (the RTL's own
+  rule ``idle_at_start``); the row-write stall, the statuses, the tags and
+  ``res_ready`` are free. Task ``at_head`` proves by k-induction (depth 8)
+  the RTL's assertions ``estimate_at_head`` and ``estimate_not_stalled``,
+  with helper invariants that the same induction proves. Task ``cover``
+  reaches an estimate hand over, one with error entries behind it, and an
+  error waiting at the head of a full output queue while the peak unit is
+  busy. Task ``at_head_without_e3`` must fail, and does: without E3 an
+  estimate arrives with no entry of its own, and ``estimate_at_head`` fails.
+  The remaining tasks compare a second ``cfe_result`` with the first, on the
+  same inputs, and take ``estimate_at_head`` of the first as given (it holds
+  in every reachable state of the pair, by task ``at_head``). Task ``m105``
+  proves with abc pdr that mutant 105 changes no output. Task ``previous``
+  proves with abc pdr that ``cfe_result`` of commit 52345c4 gives the same
+  outputs as the frozen one and never loads or holds its holding register, so
+  the removal changed no output. Tasks ``m105_without_e3`` and
+  ``previous_without_e3`` drop E3 and ``estimate_at_head`` and must fail, and
+  do: an estimate can then arrive with no entry of its own at the head, and
+  mutant 105 presents a beat for it that the frozen RTL drops
+  (``same_res_valid``), and the earlier copy's holding register loads
+  (``held_never_loads``).
+- ``lane_m104.sby``: lane 1 and mutant 104 side by side. Assumptions: the
+  reset at the start, with the mutant's flag at any value through it, and
+  lane inputs that change only at a rising clock edge (each is a register
+  output in ``cfe``); the stall and every input are free otherwise. Task
+  ``prove`` proves by k-induction (depth 4), with helper invariants that the
+  same induction proves, that the outputs are equal. Task ``bad_last`` must
+  fail, and does: if the last flag also kept its value through the reset,
+  the mutant's lane would present a bin after it.
 - ``aligner_m110.sby``: ``cfe_window`` driving an unmutated ``cfe_aligner`` and
   mutant 110 side by side. Assumption: a descriptor starts only while the
   window sequencer is idle and at least four unstalled cycles after its last
