@@ -262,9 +262,10 @@ the RTL they come from.
   estimate arrives with no entry of its own, and ``estimate_at_head`` fails.
   The remaining tasks compare a second ``cfe_result`` with the first, on the
   same inputs, and take ``estimate_at_head`` of the first as given (it holds
-  in every reachable state of the pair, by task ``at_head``). Task ``m105``
-  proves with abc pdr that mutant 105 changes no output. Task ``previous``
-  proves with abc pdr that ``cfe_result`` of commit 52345c4 gives the same
+  in every reachable state of the pair, by task ``at_head``). Each proves by
+  k-induction (depth 8), with the helper invariant that both copies hold the
+  same state. Task ``m105`` proves that mutant 105 changes no output. Task
+  ``previous`` proves that ``cfe_result`` of commit 52345c4 gives the same
   outputs as the frozen one and never loads or holds its holding register, so
   the removal changed no output. Tasks ``m105_without_e3`` and
   ``previous_without_e3`` drop E3 and ``estimate_at_head`` and must fail, and

@@ -67,6 +67,7 @@ module result_held (
   logic        second_res_valid;
   logic        held_load;
   logic        held_valid;
+  logic        second_agrees;
 
   result_probe u_probe (
     .clk               (clk),
@@ -108,7 +109,8 @@ module result_held (
     .second_res_data   (second_res_data),
     .second_res_valid  (second_res_valid),
     .held_load         (held_load),
-    .held_valid        (held_valid)
+    .held_valid        (held_valid),
+    .second_agrees     (second_agrees)
   );
 
   // E1
@@ -204,14 +206,19 @@ module result_held (
 `ifdef CHECK_SECOND
   // The second copy changes no output of cfe_result. estimate_at_head, which task at_head proves of
   // the first copy under the same assumptions, is taken as given (the .sby file turns it into an
-  // assumption): it holds in every reachable state of that copy, and the reachable states of the
-  // pair are pairs whose first half is one of those.
+  // assumption, except in the tasks that must fail): it holds in every reachable state of that copy,
+  // and the reachable states of the pair are pairs whose first half is one of those.
   always @(posedge clk) begin
     if (rst_n) begin
       same_order_full: assert (second_order_full == order_full);
       same_stall_full: assert (second_stall_full == stall_full);
       same_res_valid:  assert (second_res_valid == res_valid);
       same_res_data:   assert (second_res_data == res_data);
+`ifdef SECOND_HELPERS
+      // Helper invariant: both copies hold the same state. The induction proves it too, and in a
+      // bounded test it keeps each step's check short.
+      h_second_agrees: assert (second_agrees && !held_valid);
+`endif
     end
   end
 `endif

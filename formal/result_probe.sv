@@ -49,7 +49,9 @@ module result_probe (
   output logic [63:0] second_res_data,
   output logic        second_res_valid,
   output logic        held_load,
-  output logic        held_valid
+  output logic        held_valid,
+  // For the helper invariant of the comparing tasks
+  output logic        second_agrees
 );
 
   // As in cfe: the peak region's stall is its copy of the row-write stall OR its copy of the full stall
@@ -135,7 +137,19 @@ module result_probe (
     .res_valid      (second_res_valid),
     .res_ready      (res_ready)
   );
+  // The second copy's state equals the first's, so the comparison is inductive
+  assign second_agrees = u_second.write_pointer == u_result.write_pointer
+                      && u_second.read_pointer == u_result.read_pointer
+                      && u_second.order_count == u_result.order_count
+                      && u_second.order_entries == u_result.order_entries
+                      && u_second.second_valid == u_result.second_valid
+                      && u_second.head_beat == u_result.head_beat
+                      && u_second.second_beat == u_result.second_beat
+                      && second_order_full == order_full
+                      && second_res_valid == res_valid
+                      && second_stall_full == stall_full;
 `else
+  assign second_agrees     = 1'b1;
   assign second_order_full = 1'b0;
   assign second_stall_full = '0;
   assign second_res_data   = '0;
