@@ -227,7 +227,11 @@ Each check was seen to fail once on a bad input:
 - each formal check, by a task that must fail (``make formal`` holds them to
   FAIL on a named assertion): ``at_head_without_e3``, ``m105_without_e3``,
   ``previous_without_e3``, ``bad_last`` of ``lane_m104.sby`` and of
-  ``lane_m108.sby``, and ``without_e2`` below.
+  ``lane_m108.sby``, and ``without_e2`` below;
+- the name check of ``scripts/formal.sh``, with ``previous_without_e3`` held
+  to ``estimate_at_head``, which it reported as failed without that
+  assertion; the script also stops when the RTL no longer holds a line that a
+  mutant changes, or when git cannot show commit 52345c4.
 
 Formal proofs
 -------------
