@@ -3,8 +3,8 @@
 # Units by module, from the data flow. A SRAM wrapper goes where its macro's pins face: the window
 # rows face the central channel and the small row faces the lanes. The estimate scheduler goes with
 # the lanes, whose sequencer it is. The result queue goes with the peak unit, whose interpolation
-# logic also feeds the queue's holding register: with the queue in the north band, that logic
-# crossed the small row six times, and its path missed by 3.2 ns after global routing (run r07).
+# logic also feeds the queue: with the queue in the north band, that logic crossed the small row
+# six times, and its path missed by 3.2 ns after global routing (run r07).
 set unit_bands {
   cfe_sample_in     north
   cfe_cmd           north
