@@ -522,7 +522,7 @@ margin that the power ring takes around the core. The die is therefore exactly
 ``Ac = 611,513 um2``, so the core is 1,831.7 x 1,398.6 um and the die
 1,867.0 x 1,436.1 um, an area of 2,681,199 um2 (2.681 mm2), which the sign-off
 limits hold as the goal ``die_area_um2``. The RTL without the holding register
-gives ``Ac = 614,561 um2`` and a die of 1,869.0 x 1,437.7 um (2,687,063 um2),
+gives ``Ac = 614,561 um2`` and a die of 1,869.0 x 1,437.7 um (2,687,028 um2),
 0.2% over the goal, so the script must take the goal's outline where the
 derived one exceeds it (not yet done; run r09 used the derived outline). (The first synthesis gave
 ``Ac = 594,321 um2`` and a die of 1,855.4 x 1,427.2 um; the plan had estimated

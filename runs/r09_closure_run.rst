@@ -24,7 +24,7 @@ Synthesis and floorplan
 
 Without the holding register the synthesized area rose by 3,048 um2 (0.5%),
 with 51 flops and one clock gate fewer, so the outline that the floorplan
-derives, 2,687,063 um2, is 0.2% over the goal ``die_area_um2`` (2,681,199 um2)
+derives, 2,687,028 um2, is 0.2% over the goal ``die_area_um2`` (2,681,199 um2)
 that the first frozen RTL set. The floorplan script should take the goal's
 outline when the derived one exceeds it (53.2% utilization). That change was
 not made in this run.
@@ -85,7 +85,46 @@ rounds (24, 1, 0 nets) and the ECO three (22, 2, 0).
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run signoff/cfe.toml -j 8 --record`` on the final database:
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 19 items passed
+   FAIL  slack        41 of 42 items passed
+   PASS  drc          3 of 3 items passed, 3248 s
+   FAIL  goals        2 of 3 items passed
+   SIGNOFF FAIL cfe (not signed off): 26 passed; failed: slack, electrical, goals;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+Worst slack per mode and corner, in ns (setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow
+     - typical
+     - fast
+   * - func
+     - -1.853 / +0.079
+     - +1.993 / +0.075
+     - +2.883 / +0.047
+   * - scan
+     - +20.344 / +0.079
+     - +21.594 / +0.075
+     - +22.283 / +0.047
+
+The setup misses at the slow corner, in the report's order: ``bist_fail[5]``
+-1.853, ``bist_fail[2]`` -1.605, ``u_cmd.check_expired`` -1.164,
+``bist_fail[4]`` -1.025, ``bist_fail[1]`` -0.954 ns. Antennas, clocks (the
+clock-pin slew included), DRC (0 markers), LVS, routing, IR (0.121%, 1.451
+mV), power (50.0 mW), gate simulation (24 of 24), equivalence, coverage (100%
+lines, 99.4% branches) and mutants (30 of 30, 17 of 20 control) pass.
+Electrical at the slow corner: 5 pins over slew (``u_aligner.used[215]`` 2.83
+ns against 2.51, ``g_despreader[6]`` ``group_sum_i[6]`` 2.68 ns, ``u_part1``
+``A_BIST_DIN[12]`` 0.66 ns against 0.60), 16 over 300 fF (worst 372 fF); at
+the typical corner 5 over capacitance; at every corner 5 over the fanout of 8
+(``clkbuf_0_u_bist.test_clk`` 16, three of repair's fanout buffers 12).
 
 Clock, from ``scripts/clock_report.tcl`` on the final database and its SPEF:
 

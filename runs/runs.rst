@@ -108,3 +108,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - not run
      - 611,513 at floorplan
+   * - :doc:`r09_closure_run`
+     - 872527b (RTL 623cdf5)
+     - routed, ECO, GDS, whole sign-off run
+     - -1.853 (sign-off)
+     - -4.077 (flow's extraction)
+     - +0.047 (sign-off)
+     - 0
+     - 0 markers
+     - 614,561 at floorplan

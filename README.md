@@ -7,55 +7,117 @@ a 32-bin zoomed spectrum for each delay in eight frequency lanes, and returns
 the interpolated peak as fine delay, fine frequency and amplitude. It is one flat
 block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
-![Routed layout](runs/cfe_route.png)
+![Floorplan of run r09](runs/cfe_bands.png)
 
-The routed layout of run r05: the small SRAM row (two partial buffers and the
-power grid) at the top, the two rows of window SRAMs below, the lanes between
-the first two rows, and the despreaders and the aligner in the central channel.
-
-## RTL freeze
-
-The RTL is frozen at commit 5a03017. The outline that the specification derives
-from its synthesized area, at 53% utilization and 1.3:1, is 1,867.0 x 1,436.1 um,
-a die area of 2,681,199 um2; `signoff/cfe.toml` holds it as the goal
-`die_area_um2`, which run r05 meets (2,681,146 um2 as drawn).
+The final layout of run r09, with every standard cell coloured by its band:
+north (green) for the sample and command ports, lanes (blue) for the lanes, the
+power, peak and result units and the partial buffers' read side, the central
+channel (red) between the window rows for the window sequencer, aligner, code
+replica, despreaders and the partial buffers' write side, and south (purple)
+for the BIST collar and the reset synchronizer. The plain routed view is
+[runs/cfe_route.png](runs/cfe_route.png).
 
 ## Targets and results
 
-Nothing is signed off. The figures below come from run r05: the whole sign-off
-run `make signoff` on the flow of commit 5f5349d (RTL of 5a03017), through the
-ECO stage, and a second whole run of the same routed database finished without
-the ECO (`make ECO=0 finish` at commit bdbf909, whose stages up to detailed
-routing equal 5f5349d's, with the die-area goal of 5f5349d). Bench figures come from the same runs. Slack is from the sign-off
-command, on its own extraction.
+Nothing is signed off: r09's verdict is SIGNOFF FAIL, with 26 checks passed
+and slack, electrical and goals failed. The figures below come from run r09:
+`make finish` on the flow of commit 872527b with the RTL of 623cdf5, then the
+steps of
+`make signoff` run side by side on its final database (the sign-off command
+with `--record`, the views and their read-back check, the clock and reset
+reports, the pictures, and our own floorplan, scan-shift and four-state
+checks). Slack, electrical and DRC figures are the sign-off command's, on its
+own extraction, unless a row says otherwise.
 
-| target | limit | r05, with the ECO | r05, without the ECO |
-|---|---|---|---|
-| setup, mode `func`, slow corner | 0 | -1.335 ns, 96 endpoints, TNS -49.7 ns | -3.302 ns, 120 endpoints, TNS -160.9 ns |
-| hold, both modes and corners | 0 | met | -0.023 ns, 1 endpoint (scan_in_0, fast) |
-| recovery and removal | 0 | recovery -0.703 ns, 24 endpoints (reset tree to u_part0) | removal -0.224 ns in mode `scan` (reset synchronizer) |
-| cycles per estimate | at most 1,088 | 1,026 | 1,026 |
-| descriptor to result | at most 1,400 cycles | 1,333 | 1,333 |
-| results bit-exact under back-pressure and write steals | all runs | 12 of 12 runs | 12 of 12 runs |
-| coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 control; 4 survivors (below) | same |
-| gate simulation, synthesized and routed netlists | all runs | 24 of 24 | 24 of 24 |
-| equivalence, RTL against the routed netlist | proved | pass (564 of 15,070 compare points by 20,000 random cycles) | pass (563 of 15,070 by random cycles) |
-| routing, LVS | clean | 0 router violations, LVS pass | same |
-| DRC, the kit's deck with the extra rules | no marker | 0 markers | 0 markers |
-| antennas | none | 37 nets (worst ratio 436) | 20 nets (worst 371) |
-| slew, capacitance | Liberty limits | 68 slew, 21 capacitance pins over at the slow corner; u_win0 A_ADDR 2.51 ns against 0.60 | 64 slew, 23 capacitance |
-| clock-pin slew, typical corner | 150 ps | 184 ps, 1 pin over | 165 ps, 8 pins over |
-| register clock skew (sign-off figure) | | 0.674 ns | 0.681 ns |
-| static IR drop | 3% per rail | 0.12% (1.46 mV), fed at the TopMetal2 stripes | 0.12% (1.46 mV), fed at the TopMetal2 stripes |
-| power | | 50.6 mW at the workload's activity | 50.5 mW at the workload's activity |
-| outline | 1.3:1, long edge north, 53% | die 1,866.95 x 1,436.11 um, 2,681,146 um2 (goal 2,681,199); 53.1% at floorplan, 60.4% routed | same |
-| cells | planned 33,000 (limit file: 66,000) | 43,436 logic cells after 45,395 ABC buffers are removed; 611,513 um2 at floorplan | same |
-| scan shift, final netlist | every chain | 8 chains of the final netlist: 16 passed, 0 failed (`make signoff`) | not run |
-| no unknown control output after reset | none | 3 passed, 0 failed (`make xcheck`) | same |
+| target | limit | r09 |
+|---|---|---|
+| setup, mode `func`, slow corner | 0 | -1.853 ns (`u_bist.bist_fail[5]`), then -1.605 (`bist_fail[2]`), -1.164 (`u_cmd.check_expired`), -1.025 and -0.954 (`bist_fail[4]`, `[1]`) |
+| setup, other modes and corners | 0 | met |
+| hold, both modes and corners | 0 | met |
+| recovery, slow corner | 0 | +4.198 ns in `func`, +20.533 ns in `scan` (`make reset-report`) |
+| removal, fast corner | 0 | +0.564 ns in `func`, +0.238 ns in `scan` (`make reset-report`) |
+| cycles per estimate | at most 1,088 | 1,026 |
+| descriptor to result | at most 1,400 cycles | 1,333 |
+| bench, results bit-exact | all runs | 12 of 12 runs |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 control; survivors 105, 108 and 110, with 104 set aside, each proved equivalent by `make formal` (another run of the same check drew 104 as a survivor and caught 16 of 20) |
+| gate simulation, synthesized and routed netlists | all runs | 24 of 24 |
+| equivalence, RTL against the routed netlist | proved | pass |
+| routing, LVS | clean | 0 router violations, LVS pass |
+| DRC, the kit's deck with the extra rules | no marker | 0 markers |
+| antennas | none | 0 nets |
+| slew, capacitance, fanout | Liberty limits | slow corner: 5 pins over slew (worst `u_aligner.used[215]` 2.83 ns against 2.51, `u_part1` `A_BIST_DIN[12]` 0.66 ns against 0.60), 16 over capacitance (worst 372 fF against 300); typical corner: 5 over capacitance; every corner: 5 over fanout (16 and 12 against 8) |
+| clock-pin slew, typical corner | 150 ps | met |
+| register clock skew, `scripts/clock_report.tcl` | | 0.469 ns slow, 0.200 ns fast; SRAM branch 0.496 and 0.307 ns ahead |
+| static IR drop | 3% per rail | 0.12% (1.45 mV) worst rail, fed at the TopMetal2 stripes |
+| power | | 50.0 mW at the workload's activity (clock 19.6 mW) |
+| outline | 1.3:1, long edge north, 53%, at most 2,681,199 um2 | die 1,868.99 x 1,437.69 um, 2,687,028 um2, over the goal by 0.2%; 53.2% at floorplan, 61.2% routed |
+| cells | planned 33,000 (limit file: 66,000) | 43,584 logic cells after 45,532 ABC buffers are removed, 4,310 flops, 100 clock gates; 614,561 um2 at floorplan |
+| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers | 34 units at 100%, one at 99.3% |
+| hand-off views read back (`make check-views`) | all | 37 passed, 0 failed |
+| scan shift, final netlist | every chain | 16 passed, 0 failed |
+| no unknown control output after reset | none | 3 passed, 0 failed |
 
-Earlier runs are in [runs/runs.rst](runs/runs.rst); r05's record is
-[runs/r05_bands_and_clock.rst](runs/r05_bands_and_clock.rst).
+Earlier runs are in [runs/runs.rst](runs/runs.rst); the placement work that led
+to r09 is in [runs/r06_band_fences.rst](runs/r06_band_fences.rst) and r09's
+record in [runs/r09_closure_run.rst](runs/r09_closure_run.rst).
+
+## Status
+
+This README's figures come from run r09 (flow of commit 872527b, RTL of
+623cdf5). Later commits change documents, the band-share check's selection
+(a7c9cfe) and records only.
+
+Closed:
+
+- Specification, interface, the model and vectors, the RTL at eight lanes
+  (frozen at 623cdf5), the bench with both figures, coverage and mutants in CI.
+- Every unit held to its band: the floorplan sizes the bands from their cells'
+  area, and global placement fences them (design review C1). All 35 units have
+  at least 99.3% of their registers in their band on the final layout.
+- The reset as a planned tree per reset net, kept from later repair (C2):
+  recovery and removal met in both modes at every stage from placement on,
+  except removal in mode `scan` on the routed database before the ECO
+  (-0.037 ns), which the ECO's delay cell mends.
+- An antenna round after every detailed route (C3): 0 nets over the ratio.
+- Clock-pin slew at the typical corner, hold in both modes at both corners,
+  routing, LVS, gate simulation, equivalence, power and IR.
+- The four surviving mutants and the holding register (C4, C5, see
+  doc/verification.rst).
+- Hand-off views (GDS, abstract LEF, netlist and power-aware netlist, SPEF,
+  Liberty at the slow and fast corners, SDC of both modes) built by
+  `make handoff` and read back by `make check-views`; the integration notes
+  give the port budgets from both sides (doc/integration.rst).
+
+Open (each with its figure in `signoff/pending`):
+
+- Setup at the slow corner in mode `func`, -1.853 ns on the BIST fail flags and `u_cmd.check_expired`. The BIST compare runs
+  from the pattern register in the south band to the compare trees beside all
+  seven macros' capture registers and back to the fail flags within one cycle,
+  through repair's fanout buffers (`sg13g2_buf_2`, 12 loads, 330 fF). The
+  second path is the sample-count comparison into `u_cmd.check_expired`.
+- Slew, capacitance and fanout at the slow corner (and capacitance and fanout
+  at the typical corner): 5 pins over slew, 16 over capacitance at the slow corner, 5 over fanout at every corner, the worst on repair's fanout buffers and on the BIST clock's first buffer (16 loads).
+- The outline: without the holding register the synthesized area grew by 0.5%,
+  and the derived die, 2,687,028 um2, is 0.2% over the goal `die_area_um2`.
+  The floorplan should take the goal's outline when the derived one exceeds it.
+- The GDS holds filler cells but no metal fill; the top's fill run must cover
+  the block.
+- `make signoff` was not run as one command from a clean checkout in this
+  session: r09 is `make finish` from an empty build folder followed by the
+  steps of `make signoff` side by side. Release 1.0 is not declared, because
+  nothing is signed off.
+- The specification's limits file plans 66,000 cells where the requirements
+  estimate about 33,000; the measured size is between the two.
+
+## RTL freeze
+
+The RTL is frozen at commit 623cdf5. It differs from the first frozen RTL
+(5a03017) in one change after freeze: `cfe_result`'s estimate holding register
+is gone, because a formal proof showed that it could never load (design review,
+C5). The floorplan derives the outline from the synthesized area at 53%
+utilization and 1.3:1; the sign-off limits hold the first frozen RTL's outline,
+2,681,199 um2, as the goal `die_area_um2`, and the smaller RTL stays within it.
 
 ## Running
 
@@ -75,32 +137,36 @@ The formal proofs run outside CI, in about fifteen minutes with six jobs
 
     make formal
 
-They prove with SymbiYosys that `cfe_result`'s holding register never loads
-(C5) and that the three surviving mutants change no output of their units, and
-see each check fail once on a bad input (doc/verification.rst, *Formal
-proofs*).
+They prove with SymbiYosys that `cfe_result`'s estimate always finds its own
+entry at the head (`estimate_at_head`), that removing the holding register
+changed no output, and that the four mutants that can survive the sign-off
+command's mutant check (104, 105, 108, 110) change no output of their units,
+and see each check fail once on a bad input (doc/verification.rst, *Formal
+proofs*). The script reads the holding register's RTL from commit 52345c4, so
+it needs the repository's history.
 
-The whole sign-off runs outside CI, in about three hours on 15 cores
-from a clean checkout:
+The whole sign-off runs outside CI, in about three and a half hours on 15
+cores from a clean checkout:
 
     make signoff
 
-It rebuilds every stage (synthesis, floorplan, scan, power grid, placement,
-clock tree, global and detailed routing, the ECO stage, fill and a GDS by
-KLayout), writes the hand-off views (LEF, netlist, SPEF, Liberty per corner in
-a session each, SDC), measures the clock and utilization
-(`scripts/clock_report.tcl`), draws the routed layout, runs
-`signoff run signoff/cfe.toml`, and then our own checks on the routed design:
-the floorplan and scan check, the scan shift through all eight chains of the
-final netlist and the four-state check. It prints where each result is.
-`make ECO=0 finish` streams the routed database without the ECO stage. Each
-stage reruns only when the content of its inputs changes.
+It rebuilds every stage (synthesis, floorplan, scan, power grid, placement with
+the band fences and the reset trees, clock tree, global and detailed routing,
+the ECO stage, fill cells and a GDS by KLayout), writes the hand-off views and
+reads them back (`make handoff check-views`), measures the clock
+(`make clock-report`) and recovery and removal in both modes at every stage
+(`make reset-report`), draws the layout, runs
+`signoff run signoff/cfe.toml --record`, and then our own checks on the routed
+design: the floorplan, band-share and scan check, the scan shift through all
+eight chains of the final netlist and the four-state check. Each stage reruns
+only when the content of its inputs changes.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
-Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and
-is never committed.
+(`$FLOW_HOME`), Yosys with `read_slang`, SymbiYosys, Verilator, Icarus
+Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and Tcl, and
+the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is never
+committed.
 
 ## Layout of the repository
 
@@ -111,68 +177,9 @@ is never committed.
 | `tb/` | the top-level testbench and its run list |
 | `model/` | the bit-exact Python model, its checks, and the generator of `tests/cases/` |
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
-| `formal/` | SymbiYosys proofs of C5 and of the equivalent mutants (`make formal`) |
+| `formal/` | SymbiYosys proofs (`make formal`) |
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages, the ECO stage included |
-| `scripts/` | our own checks (floorplan and scan, scan shift, four-state, clock report) |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages: bands, reset trees, the ECO stage, the views |
+| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views) |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `runs/` | run table, run records and the layout picture |
-
-## Status
-
-Closed: specification and interface, the model and vectors, the complete RTL at
-eight lanes (frozen), the bench with both figures, coverage and mutants in CI,
-constraints by mode, scan in eight chains, the clock tree with the SRAM branch,
-routing, the ECO stage, the GDS, the hand-off views, `make signoff`, and our own
-scan-shift, four-state and floorplan checks, which also run on the routed
-design. LVS, routing, gate simulation, equivalence, power and IR pass; the DRC
-deck finds no marker.
-
-Open (each with its figure in `signoff/pending`):
-
-- Setup at the slow corner, -1.335 ns in lanes 4 and 5. The placer spreads
-  those two lanes over both sides of window row A, and their nets detour through
-  the row's middle gap (a smallest buffer into 190 to 250 fF of routed wire).
-  The next step is placement regions that hold each unit to its band; the
-  central channel was widened for the aligner, which let lanes into it.
-- The window address into `u_win0` is driven from north of row A to the
-  macro's pins on its south edge, and the ECO's long-wire buffer made its slew
-  2.5 ns against 0.6. The same placement regions, with the window sequencer in
-  the central channel, are the remedy.
-- Recovery of -0.703 ns on 24 of `u_part0`'s capture clears after the ECO's
-  fanout buffers on the reset tree (+0.80 ns before the ECO), 37 antenna nets
-  after the ECO's route (its diodes went in before the route, with no round
-  after), 21 capacitance pins, one clock pin at 184 ps.
-- `runs/signoff.csv` holds r05's main figures, written by
-  `signoff run signoff/cfe.toml --record --only placement,slack,power,ir,clocks,size,bench,routing,electrical`
-  on the same final database after the whole run, whose `record` check had
-  found no row; the recorded figures equal the whole run's.
-- With the present bench, `make bench` catches 30 of 30 mutants and 17 of 20
-  in control logic (r05's bench: 16 of 20). Three survive the sign-off
-  command's mutant check, whose own proof does not finish within its time;
-  `make formal` proves each equivalent at its unit's outputs
-  (doc/verification.rst, *Mutants* and *Formal proofs*):
-  - 105, `cfe_result` ignoring the order queue's count when it checks that the
-    head is an estimate: an estimate only arrives with its own entry at the
-    head (`formal/result_held.sby`, tasks `held` and `m105`).
-  - 108, `cfe_partial_store`'s `lane_valid` stuck high: the extra valid cycles
-    carry no last flag and fall between passes, whose first partial restarts
-    each lane (`formal/lane_m108.sby`, one task per lane).
-  - 110, `cfe_aligner`'s `row_valid` stuck high: the extra loads of the
-    previous rows fall outside a descriptor's reads, which refill them before
-    the first group (`formal/aligner_m110.sby`).
-
-  The fourth, 92 (`cfe_partial_store` writing partials in a stalled cycle), is
-  caught in run `latency` by the bench's stall-exact latency: a stalled cycle
-  delays an estimate by exactly one cycle (specification, *Global stall*), and
-  the mutant's estimates finish early.
-- `cfe_result`'s holding register for an estimate that finishes behind an error
-  result can never load: `formal/result_held.sby` (task `held`) proves it by
-  k-induction for `cfe_result` with the peak unit in front of it, and no run
-  or 122 directed back-pressure variants reached it. The register and its
-  part of the stall source are dead logic; removing them would change the
-  frozen RTL, which is not done here.
-- The specification's limits file plans 66,000 cells where the requirements
-  estimate about 33,000; the measured size is between the two.
-- `flow/settings.tcl` still defines `setup_margin`, which no stage reads since
-  the tree's repair took a margin of its own.
+| `runs/` | run table, run records, the layout pictures and `signoff.csv` |
