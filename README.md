@@ -65,8 +65,11 @@ record in [runs/r09_closure_run.rst](runs/r09_closure_run.rst).
 ## Status
 
 This README's figures come from run r09 (flow of commit 872527b, RTL of
-623cdf5). Later commits change documents, the band-share check's selection
-(a7c9cfe) and records only.
+623cdf5). Later commits change documents and records, the band-share check's
+cell selection (a7c9cfe), a comment in `flow/bands.tcl`, and the scripts of the
+hand-off views and of the formal proofs. None of them changes what a stage up
+to the GDS does, but `make` reruns from the floorplan, because
+`flow/bands.tcl`'s content changed.
 
 Closed:
 
@@ -91,13 +94,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at the slow corner in mode `func`, -1.853 ns on the BIST fail flags and `u_cmd.check_expired`. The BIST compare runs
-  from the pattern register in the south band to the compare trees beside all
+- Setup at the slow corner in mode `func`, -1.853 ns on the BIST fail flags
+  and `u_cmd.check_expired`. The BIST compare runs from the pattern register in the south band to the compare trees beside all
   seven macros' capture registers and back to the fail flags within one cycle,
   through repair's fanout buffers (`sg13g2_buf_2`, 12 loads, 330 fF). The
   second path is the sample-count comparison into `u_cmd.check_expired`.
 - Slew, capacitance and fanout at the slow corner (and capacitance and fanout
-  at the typical corner): 5 pins over slew, 16 over capacitance at the slow corner, 5 over fanout at every corner, the worst on repair's fanout buffers and on the BIST clock's first buffer (16 loads).
+  at the typical corner): 5 pins over slew and 16 over capacitance at the
+  slow corner, 5 over fanout at every corner, the worst on repair's fanout
+  buffers and on the BIST clock's first buffer (16 loads).
 - The outline: without the holding register the synthesized area grew by 0.5%,
   and the derived die, 2,687,028 um2, is 0.2% over the goal `die_area_um2`.
   The floorplan should take the goal's outline when the derived one exceeds it.
@@ -117,7 +122,9 @@ The RTL is frozen at commit 623cdf5. It differs from the first frozen RTL
 is gone, because a formal proof showed that it could never load (design review,
 C5). The floorplan derives the outline from the synthesized area at 53%
 utilization and 1.3:1; the sign-off limits hold the first frozen RTL's outline,
-2,681,199 um2, as the goal `die_area_um2`, and the smaller RTL stays within it.
+2,681,199 um2, as the goal `die_area_um2`. The RTL without the register
+synthesized 0.5% larger, and its derived outline is 0.2% over the goal (open,
+below).
 
 ## Running
 
