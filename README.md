@@ -108,6 +108,10 @@ Open (each with its figure in `signoff/pending`):
   The floorplan should take the goal's outline when the derived one exceeds it.
 - The GDS holds filler cells but no metal fill; the top's fill run must cover
   the block.
+- The integration notes' figures (clock insertion, IR share, Liberty against
+  the budgets) come from a rebuild of r05's database, not yet from r09's. The
+  views themselves in `make handoff` come from the database that the build
+  holds, and r09's passed the read-back check (37 of 37).
 - `make signoff` was not run as one command from a clean checkout in this
   session: r09 is `make finish` from an empty build folder followed by the
   steps of `make signoff` side by side. Release 1.0 is not declared, because
