@@ -65,7 +65,7 @@ cp $(ORFS_RESULTS)/1_2_yosys.v $@
 endef
 
 # Our own stages
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl signoff/cfe.limits.toml $(FLOW_COMMON)
 	$(call stage,$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log)
 
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_COMMON)

@@ -38,7 +38,11 @@ OpenROAD session of its own.
      - the same netlist with ``VDD`` and ``VSS`` on every cell and as ports
        (``write_verilog -include_pwr_gnd``), for the top's LVS
    * - ``cfe.spef``
-     - parasitics extracted by OpenRCX from the routed database
+     - parasitics extracted by OpenRCX from the routed database, at the rules'
+       nominal capacitance
+   * - ``cfe_slow.spef``, ``cfe_fast.spef``
+     - the same parasitics for the slow and fast corners: ``*C_UNIT`` is 1.12 pF and
+       0.88 pF, so the capacitance is the nominal figure times 1.12 and 0.88
    * - ``cfe_slow.lib``, ``cfe_fast.lib``
      - timing models of mode ``func`` at 1.08 V, 125 C and at 1.32 V, -40 C (the
        SRAMs' fast view is the kit's 1.32 V, -55 C one, the only fast corner it has)
@@ -46,9 +50,12 @@ OpenROAD session of its own.
      - the constraints of each mode as OpenROAD resolved them, readable on
        ``cfe.v`` alone
 
-The platform has one extraction rules file, with a single process corner, and
-one SPEF serves both corners. The slow view is timed with it at the slow
-Liberty corner and the fast view at the fast one. The flow's finishing stage
+The platform has one extraction rules file, with a single process corner. The
+slow and fast corners take its capacitance times 1.12 and 0.88, as the
+sign-off extraction does, and the flow times and repairs each corner on that
+capacitance. The slow view is timed with ``cfe_slow.spef`` at the slow Liberty
+corner and the fast view with ``cfe_fast.spef`` at the fast one; the top should
+read the same file at each corner. The flow's finishing stage
 places only filler cells, and the GDS carries no metal fill. The top's fill
 run must therefore cover the block's area.
 

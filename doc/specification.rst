@@ -523,8 +523,9 @@ margin that the power ring takes around the core. The die is therefore exactly
 1,867.0 x 1,436.1 um, an area of 2,681,199 um2 (2.681 mm2), which the sign-off
 limits hold as the goal ``die_area_um2``. The RTL without the holding register
 gives ``Ac = 614,561 um2`` and a die of 1,869.0 x 1,437.7 um (2,687,028 um2),
-0.2% over the goal, so the script must take the goal's outline where the
-derived one exceeds it (not yet done; run r09 used the derived outline). (The first synthesis gave
+0.2% over the goal, so the floorplan script takes the goal's outline,
+1,866.95 x 1,436.12 um, where the derived one exceeds it, and the core starts
+at 53.2% instead of 53.0% (run r09 used the derived outline). (The first synthesis gave
 ``Ac = 594,321 um2`` and a die of 1,855.4 x 1,427.2 um; the plan had estimated
 500,000 um2.)
 
@@ -574,15 +575,16 @@ clock tree add belong to no band.
      - window sequencer (``cfe_window``), the window wrappers' capture
        registers, the gathered row and its write, aligner, code replica, the
        eight despreaders, the partial buffers' write side (serializer and
-       write counter)
+       write counter), the BIST collar's compare registers
    * - window row B
      - 191 um
      - ``u_win2``, ``u_win3``, MX, pins facing north
    * - south
      - 34.3 um
-     - BIST collar and its test pin registers, reset synchronizer, clock entry
+     - BIST collar and its test pin registers (its compare registers sit in the
+       central channel), reset synchronizer, clock entry
 
-Three units meet macros in two rows. The window sequencer drives the address
+Four units meet macros in two rows or more. The window sequencer drives the address
 and controls of both window rows, whose pins face the central channel, so it
 sits there, between them. The sample port takes its words at the north edge,
 but its gathered row of 256 bits goes to all four window macros, so the word
@@ -596,7 +598,13 @@ pins on the north edge but sits in the lanes band with the peak unit, whose
 interpolation logic also feeds the queue. With the queue in the north band that
 logic crossed the small row six times, and its path missed by 3.2 ns after
 global routing (run r07). The 61 bits of the queue's head register cross the
-small row once instead, to the pins.
+small row once instead, to the pins. The BIST collar reaches all seven macros.
+Its pin registers stay in the south band with the test pins, and its compare
+registers (the pattern, the read flags and the fail flags) sit in the central
+channel, which both window rows' pins face and which lies nearest the small
+row. From the south band the compare ran in one cycle from the pattern register
+to the small row's read data and back to the fail flags, across the whole die,
+and missed by 1.85 ns at sign-off (run r09).
 
 Over a macro only Metal5 is free for signals, and it runs east-west, so every
 north-south net crosses a macro row in a gap. About 240 nets cross the window

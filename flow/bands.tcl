@@ -25,8 +25,15 @@ set unit_bands {
 }
 
 # Registers that leave their unit's band: the gathered row and its write go to the window macros,
-# and the partial buffers' read side (capture flags, selected data, broadcast) feeds the lanes.
+# and the partial buffers' read side (capture flags, selected data, broadcast) feeds the lanes. The
+# BIST's compare registers (the pattern, the read flags and the fail flags) go to the central
+# channel, where the window rows' pins face and which lies nearest the small row: from the south
+# band, the pattern reached the small row's compare and came back across the whole die in one
+# cycle, and bist_fail[5] missed by 1.85 ns at sign-off (run r09).
 set register_bands {
+  cfe_bist          pattern_captured central
+  cfe_bist          read_captured    central
+  cfe_bist          bist_fail        central
   cfe_sample_in     row_data  central
   cfe_sample_in     write_row central
   cfe_sample_in     u_gate_row.u_cell central

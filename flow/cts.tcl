@@ -180,6 +180,65 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 detailed_placement
+
+# Clock nets over the fanout limit
+# The kit's fanout limit of 8 holds on clock nets, and the tree builder can leave a root above it:
+# the BIST's gated clock reached its 64 registers through 16 leaf buffers on one root buffer, where
+# the short wires gave no reason for a level between them (run r09, fanout 16 at sign-off). Such a
+# net's loads are split, west to east, under as few new buffers as keep each net within the limit.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} continue
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    if {$groups > $limit} {
+      utl::error FLW 40 "[$net getName] has [llength $loads] loads, more than one level of buffers can split"
+    }
+    set placed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {![llength $members]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach member $members {
+        lassign $member x y pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins $pin]
+      }
+      set name clksplit_${added}
+      set made [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$sum_x / [llength $members] / 1000.0}] [expr {$sum_y / [llength $members] / 1000.0}]]]
+      set inst [sta::sta_to_db_inst $made]
+      [[$inst findITerm X] getNet] setSigType CLOCK
+      incr added
+    }
+    puts "clock fanout: [$net getName] had [llength $loads] loads, split under $groups buffers"
+  }
+  return $added
+}
+if {[split_clock_fanout $cts_cluster_size]} {
+  add_supply_connections
+  detailed_placement
+}
 estimate_parasitics -placement
 set register_arrival [mean_register_arrival]
 puts [format "register tree: mean arrival %.3f ns" $register_arrival]

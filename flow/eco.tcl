@@ -29,7 +29,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 proc extracted_timing {label spef} {
-  read_spef $spef
+  read_extracted $spef
   report_corner_slack $label
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

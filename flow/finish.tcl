@@ -20,6 +20,6 @@ write_verilog -remove_cells $fill_cells $build_dir/8_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/8_final.spef
-read_spef $build_dir/8_final.spef
+read_extracted $build_dir/8_final.spef
 report_corner_slack "final, extracted"
 clock_report "final, extracted"

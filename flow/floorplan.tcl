@@ -50,11 +50,39 @@ set qc [expr {4.0 * $m * $m - $core_target}]
 set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 set die_width [expr {$aspect_ratio * $die_height}]
 
+# The outline goal of the sign-off limits (die_area_um2) caps the die: the RTL without the result
+# queue's holding register synthesized 0.5% larger than the RTL that the goal was derived from, and
+# its derived die of 2,687,028 um2 missed the goal (run r09). The core then starts a little above
+# the target utilization.
+proc outline_goal {file} {
+  set in [open $file r]
+  set text [read $in]
+  close $in
+  set goal ""
+  foreach section [regexp -all -inline {\[\[goal\]\][^\[]*} $text] {
+    if {[regexp {figure\s*=\s*"die_area_um2"} $section] && [regexp -line {^max\s*=\s*([0-9.]+)\s*$} $section -> max]} {
+      set goal $max
+    }
+  }
+  if {$goal eq ""} {
+    utl::error FLW 11 "no die_area_um2 goal with a max in $file"
+  }
+  return $goal
+}
+set die_goal [outline_goal signoff/cfe.limits.toml]
+set derived_area [expr {$die_width * $die_height}]
+if {$derived_area > $die_goal} {
+  set die_height [expr {floor(sqrt($die_goal / $aspect_ratio) * 100) / 100.0}]
+  set die_width [expr {floor($aspect_ratio * $die_height * 100) / 100.0}]
+  puts [format "outline: derived %.0f um2 over the goal %.0f um2, capped at %.2f x %.2f um" \
+    $derived_area $die_goal $die_width $die_height]
+}
+
 # The core's corners snap inwards to the site grid, which leaves at least the margin for the ring.
 set site_width 0.48
 set row_height 3.78
-set die_width [expr {round($die_width * 100) / 100.0}]
-set die_height [expr {round($die_height * 100) / 100.0}]
+set die_width [expr {floor($die_width * 100) / 100.0}]
+set die_height [expr {floor($die_height * 100) / 100.0}]
 set core_left [expr {ceil($m / $site_width) * $site_width}]
 set core_bottom [expr {ceil($m / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - $m - $core_left) / $site_width) * $site_width}]

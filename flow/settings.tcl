@@ -62,16 +62,95 @@ proc read_technology {} {
   }
 }
 
+# Capacitance by corner
+# The sign-off extraction gives the slow and fast corners the nominal rules' capacitance times 1.12
+# and 0.88 (the C_UNIT of its SPEF files). The flow timed both corners on the nominal figure, and its
+# own extraction read bist_fail[5] at -1.225 ns where sign-off read -1.853 (run r09); with the slow
+# corner's capacitance scaled, the same database and SPEF gave -1.853, -1.605 and -1.164 ns on the
+# three worst endpoints, as sign-off did. Estimates and extracted wires are scaled alike.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+# The platform's layer and wire values, read once for each corner with the capacitance scaled
 proc set_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global platform_dir corner_cap_scale
+  rename ::set_layer_rc ::cfe_set_layer_rc
+  rename ::set_wire_rc ::cfe_set_wire_rc
+  proc ::cfe_scaled {command scale arguments} {
+    set index [lsearch -exact $arguments -capacitance]
+    if {$index >= 0} {
+      lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+    }
+    return $arguments
+  }
+  set status [catch {
+    dict for {corner scale} $corner_cap_scale {
+      proc ::set_layer_rc {args} "::cfe_set_layer_rc -corner $corner {*}\[::cfe_scaled layer $scale \$args\]"
+      proc ::set_wire_rc {args} "::cfe_set_wire_rc -corner $corner {*}\[::cfe_scaled wire $scale \$args\]"
+      source $platform_dir/setRC.tcl
+    }
+  } message]
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename ::cfe_set_layer_rc ::set_layer_rc
+  rename ::cfe_set_wire_rc ::set_wire_rc
+  if {$status} {
+    utl::error FLW 4 "reading the platform's RC values: $message"
+  }
 }
+
+# An extracted SPEF, at one corner's capacitance: a copy beside it whose C_UNIT carries the scale
+proc corner_spef {spef corner} {
+  global corner_cap_scale
+  if {![dict exists $corner_cap_scale $corner]} {
+    utl::error FLW 5 "no capacitance scale for corner $corner"
+  }
+  set scale [dict get $corner_cap_scale $corner]
+  set copy "[file rootname $spef]_$corner.spef"
+  set in [open $spef r]
+  set out [open $copy w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {!$found && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$found} {
+    file delete $copy
+    utl::error FLW 6 "$spef has no C_UNIT line"
+  }
+  return $copy
+}
+
+# An extracted SPEF read at every corner of the session, each at its own capacitance. A corner's
+# copy that is newer than the SPEF is read as it stands, so that sessions of one corner each can
+# read the hand-off copies side by side.
+proc read_extracted {spef} {
+  if {![file readable $spef]} {
+    utl::error FLW 7 "cannot read $spef"
+  }
+  foreach corner [sta::scenes] {
+    set copy "[file rootname $spef]_$corner.spef"
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+      set copy [corner_spef $spef $corner]
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# Fanout that repair keeps to, below the kit's limit of 8: sign-off counts antenna diodes as loads,
+# and the diodes that the antenna rounds put on long nets after repair took four nets to 11 and 12
+# (run r09).
+set repair_max_fanout 6
 
 # Constraints as the flow reads them: functional mode with scan_en free, so that shift paths are
 # timed at the functional clock. Any STA warning while reading, or any problem that check_setup
 # finds, stops the stage, so that a constraint matching nothing cannot pass unnoticed.
 proc read_constraints {} {
-  global cfe_scan_enable_free
+  global cfe_scan_enable_free repair_max_fanout
   set cfe_scan_enable_free 1
   set files {constraints/cfe_func.sdc}
   if {[llength [get_ports -quiet scan_in_*]]} {
@@ -86,6 +165,7 @@ proc read_constraints {} {
   if {[llength $warnings]} {
     utl::error FLW 1 "constraints raised [llength $warnings] warnings: [join $warnings {; }]"
   }
+  set_max_fanout $repair_max_fanout [current_design]
   check_constraints
 }
 

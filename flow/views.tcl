@@ -77,8 +77,9 @@ if {$view eq "netlist"} {
 }
 
 # Parasitics of a routed database
-# The platform has one rules file (rcx_patterns.rules, a single process corner), so one SPEF
-# serves the slow and the fast views alike.
+# The platform has one rules file (rcx_patterns.rules, a single process corner). The slow and fast
+# corners take its capacitance times 1.12 and 0.88 (flow/settings.tcl), so the nominal SPEF goes
+# out with a copy for each corner whose C_UNIT carries the scale.
 if {$view eq "spef"} {
   set routed 0
   foreach net [$block getNets] {
@@ -93,6 +94,9 @@ if {$view eq "spef"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $handoff_dir/cfe.spef
+  foreach corner [dict keys $corner_cap_scale] {
+    corner_spef $handoff_dir/cfe.spef $corner
+  }
   exit
 }
 
@@ -101,7 +105,7 @@ if {$view eq "spef"} {
 proc load_parasitics {} {
   global parasitics handoff_dir
   if {$parasitics eq "spef"} {
-    read_spef $handoff_dir/cfe.spef
+    read_extracted $handoff_dir/cfe.spef
   } elseif {$parasitics eq "placement"} {
     set_parasitics
     estimate_parasitics -placement

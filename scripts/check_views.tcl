@@ -343,9 +343,10 @@ proc read_lef {file} {
 # Static checks: files, abstract, netlists, GDS and the constraints as text
 proc check_files {} {
   global database handoff_dir parasitics scan_chains signal_layers
-  set views {cfe.gds cfe.lef cfe.v cfe_pg.v cfe.spef cfe_slow.lib cfe_fast.lib cfe_func.sdc cfe_scan.sdc}
+  set views {cfe.gds cfe.lef cfe.v cfe_pg.v cfe.spef cfe_slow.spef cfe_fast.spef cfe_slow.lib cfe_fast.lib
+    cfe_func.sdc cfe_scan.sdc}
   if {$parasitics ne "spef"} {
-    set views [lsearch -all -inline -not -exact $views cfe.spef]
+    set views [lsearch -all -inline -not -regexp $views {\.spef$}]
   }
   foreach view $views {
     set path $handoff_dir/$view
@@ -801,7 +802,8 @@ if {$step eq "flat"} {
   read_boundary
   set_propagated_clock [all_clocks]
   if {$parasitics eq "spef"} {
-    read_spef $handoff_dir/cfe.spef
+    # The corner's copy of the SPEF, whose capacitance carries the corner's scale
+    read_spef $handoff_dir/cfe_$corner.spef
     utl::teeStringBegin
     report_parasitic_annotation
     set annotation [utl::teeStringEnd]

@@ -130,7 +130,7 @@ if {[info exists ::env(CLOCK_REPORT_DB)]} {
   set ::clock_tree_built 1
   read_constraints
   if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-    read_spef $::env(CLOCK_REPORT_SPEF)
+    read_extracted $::env(CLOCK_REPORT_SPEF)
   } else {
     estimate_parasitics -placement
   }

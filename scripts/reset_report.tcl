@@ -21,7 +21,7 @@ foreach file $files($mode) {
   read_sdc $file
 }
 if {[info exists ::env(RESET_SPEF)] && $::env(RESET_SPEF) ne ""} {
-  read_spef $::env(RESET_SPEF)
+  read_extracted $::env(RESET_SPEF)
   set source "extracted"
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
