@@ -323,6 +323,11 @@ report_corner_slack "after the tree, before repair"
 set cts_setup_margin 0.6
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint
+if {[remove_buffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint \
+    -skip_buffering
+}
 detailed_placement
 estimate_parasitics -placement
 set hold_start [llength [$block getInsts]]

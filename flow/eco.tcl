@@ -53,37 +53,10 @@ extracted_timing "routed, extracted, before the ECO" $build_dir/7_route.spef
 # Repair
 set before [snapshot]
 
-# Buffer chains
-# Repair left chains of buffers that each drive one other buffer a few microns away: 34
-# sg13g2_buf_2 in series ahead of u_cmd.check_expired took 4 ns at the slow corner, and setup there
-# missed by 1.17 ns after global routing (run r09), while hold through the chain had 2 ns to spare.
-# Such buffers go before any routing in this session, because removing a buffer once the global
-# router holds the design stopped OpenROAD (in grt::GlobalRouter::removeNet). Hold repair below
-# puts back whatever delay hold needs.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] eq "CLOCK" || [$input getSigType] eq "CLOCK"} continue
-  if {[$input isDoNotTouch] || [$output isDoNotTouch] || [llength [$output getBTerms]]} continue
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  lassign [[lindex $loads 0] getLocation] load_x load_y
-  if {abs($x - $load_x) + abs($y - $load_y) <= 20000} {
-    lappend chained [$inst getName]
-  }
-}
-puts "buffer chains: [llength $chained] buffers that drive one buffer within 20 um"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
+# Buffer chains that the repair at global route left. They go before any routing in this session,
+# because removing a buffer once the global router holds the design stopped OpenROAD (in
+# grt::GlobalRouter::removeNet). Hold repair below puts back whatever delay hold needs.
+remove_buffer_chains
 
 # Antennas on the routed wires get their diodes ahead of the ECO's detailed route, so that one route
 # serves both; the first whole sign-off run (r03) had 23 nets over the ratio after the repair at

@@ -290,6 +290,10 @@ foreach net $kept {
 puts "reset trees: [llength $kept] nets kept from repair, [llength $reset_tree_nets] as built"
 
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -match_cell_footprint
+if {[remove_buffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -match_cell_footprint -skip_buffering
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

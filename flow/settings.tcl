@@ -288,6 +288,42 @@ proc antenna_rounds {report} {
   puts "antennas after the route: $nets nets over the ratio"
 }
 
+# Buffer chains
+# Setup repair strings buffers in series that each drive one other buffer a few microns away: 34
+# sg13g2_buf_2 ahead of u_cmd.check_expired took 4 ns at the slow corner and missed setup by
+# 1.17 ns after global routing (run r09), while hold through the chain had 2 ns to spare, and after
+# the tree 50 of them took 6 ns on the same path (run r10). Every buffer of such a chain but the last
+# goes, after each setup repair on placement estimates and in the ECO. Clock nets, nets kept from
+# repair (the reset trees) and port nets are left alone.
+proc remove_buffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] eq "CLOCK" || [$input getSigType] eq "CLOCK"} continue
+    if {[$input isDoNotTouch] || [$output isDoNotTouch] || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [[lindex $loads 0] getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) <= 20000} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "buffer chains: [llength $chained] buffers that drive one buffer within 20 um"
+  # remove_buffers with no argument would take every buffer, the clock tree's too
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}
+
 # Setup and hold slack at each corner, in ns
 proc report_corner_slack {label} {
   puts "== $label"
