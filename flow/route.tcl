@@ -33,19 +33,25 @@ if {$step eq "global"} {
   # slow corner went from -0.30 ns after the tree to -1.97 ns here (run r08), on weak gates that
   # drive 100 to 210 fF across a row. Slew, capacitance and setup are repaired on the routed lengths,
   # and the design is then routed afresh, because incremental routing stopped here with GRT-0228.
-  # The slew and capacitance margins cover the sign-off extraction's slow corner, which takes the
-  # nominal capacitance times 1.12; r05 ended with 21 pins over capacitance and 68 over slew there.
-  # With a margin of 0.2 ns, setup repair took a minute and left -0.10 ns after the new route
-  # (r08's database), so the margin is 0.3 ns.
+  # The slew and capacitance margins cover what the detailed route adds to the global route's
+  # wires; r05 ended with 21 pins over capacitance and 68 over slew at the slow corner. With a
+  # margin of 0.2 ns, setup repair took a minute and left -0.10 ns after the new route (r08's
+  # database), so the margin is 0.3 ns. A second round follows where the new route still misses:
+  # on the first trial of r10, repair took u_cmd.check_expired to -0.29 ns and the new route put it
+  # back at -1.21 ns.
   repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
-  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
-  detailed_placement
-  check_placement -verbose
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/logs/7_1_congestion_repair.rpt -verbose
-  estimate_parasitics -global_routing
-  report_corner_slack "after repair at global route"
-  clock_report "after repair at global route"
+  for {set round 1} {$round <= 2} {incr round} {
+    repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
+    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $build_dir/logs/7_1_congestion_repair$round.rpt
+    estimate_parasitics -global_routing
+    report_corner_slack "after repair at global route, round $round"
+    clock_report "after repair at global route, round $round"
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] >= 0.0} break
+  }
 
   # Antenna diodes
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 20

@@ -146,11 +146,18 @@ proc read_extracted {spef} {
 # (run r09).
 set repair_max_fanout 6
 
+# Slew that repair keeps to on signal nets, far below the kit's 2.51 ns: after global routing,
+# u_cmd.check_expired missed by 1.46 ns behind three gates of one drive strength (sg13g2_nand3_1 has
+# no larger size) that drove 33 to 67 fF across the north band at 0.6 to 0.9 ns of slew, and
+# setup repair's gains there were lost again on the next route (run r10, first trial). With this
+# limit repair buffers such wires wherever they are, before setup repair needs to.
+set repair_max_slew 0.75
+
 # Constraints as the flow reads them: functional mode with scan_en free, so that shift paths are
 # timed at the functional clock. Any STA warning while reading, or any problem that check_setup
 # finds, stops the stage, so that a constraint matching nothing cannot pass unnoticed.
 proc read_constraints {} {
-  global cfe_scan_enable_free repair_max_fanout
+  global cfe_scan_enable_free repair_max_fanout repair_max_slew
   set cfe_scan_enable_free 1
   set files {constraints/cfe_func.sdc}
   if {[llength [get_ports -quiet scan_in_*]]} {
@@ -166,6 +173,7 @@ proc read_constraints {} {
     utl::error FLW 1 "constraints raised [llength $warnings] warnings: [join $warnings {; }]"
   }
   set_max_fanout $repair_max_fanout [current_design]
+  set_max_transition $repair_max_slew [current_design]
   check_constraints
 }
 
