@@ -30,7 +30,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 route-global: $(BUILD)/7_1_global_route.odb
 route: $(BUILD)/7_route.odb
-eco: $(BUILD)/7_3_eco.odb
+eco: $(BUILD)/7_2_eco.odb
 finish: $(BUILD)/8_final.gds
 
 # Content stamps
@@ -93,15 +93,9 @@ $(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl
 	$(call stage,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_extract.log && \
 	  $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
 
-# A second ECO round on the first one's database, for what its route and antenna diodes changed
-$(BUILD)/7_3_eco.odb: $(BUILD)/7_2_eco.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON)
-	$(call stage,ECO_IN=7_2_eco ECO_OUT=7_3_eco ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 \
-	  | tee $(LOGS)/7_3_extract.log && \
-	  ECO_IN=7_2_eco ECO_OUT=7_3_eco $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_3_eco.log)
-
 # ECO=0 finishes the routed database as it stands, without the ECO stage
 ECO ?= 1
-FINISH_FROM := $(if $(filter 0,$(ECO)),7_route,7_3_eco)
+FINISH_FROM := $(if $(filter 0,$(ECO)),7_route,7_2_eco)
 $(BUILD)/8_final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)
 
@@ -184,7 +178,7 @@ clock-report: $(BUILD)/8_final.odb
 
 # Recovery and removal in both modes on every stage's database that exists, with the stage's SPEF
 # where there is one
-RESET_STAGES := 5_place: 6_cts: 7_1_global_route: 7_route:7_route.spef 7_2_eco:7_2_eco.spef 7_3_eco:7_3_eco.spef \
+RESET_STAGES := 5_place: 6_cts: 7_1_global_route: 7_route:7_route.spef 7_2_eco:7_2_eco.spef \
   8_final:handoff/cfe.spef
 reset-report:
 	@mkdir -p $(LOGS)

@@ -2,16 +2,13 @@
 #
 # One round: extract in a session of its own, repair antennas on the routed wires and timing inside an
 # incremental global route, legalize with the untouched cells locked, destroy the wires of the nets
-# whose pins changed, route those nets globally and in detail, save, and extract again. A round reads
-# ECO_IN (7_route) and writes ECO_OUT (7_2_eco); a second round reads the first one's database.
+# whose pins changed, route those nets globally and in detail, save, and extract again.
 
 source flow/settings.tcl
 source scripts/clock_report.tcl
 
-set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "7_route"}]
-set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_2_eco"}]
 set ::clock_tree_built 1
-load_stage $build_dir/$eco_in.odb
+load_stage $build_dir/7_route.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
@@ -23,7 +20,7 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$eco_in.spef
+  write_spef $build_dir/7_route.spef
   exit
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
@@ -51,7 +48,7 @@ proc snapshot {} {
   return $cells
 }
 
-extracted_timing "routed, extracted, before the ECO round $eco_out" $build_dir/$eco_in.spef
+extracted_timing "routed, extracted, before the ECO" $build_dir/7_route.spef
 
 # Repair
 set before [snapshot]
@@ -81,21 +78,9 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" u_reset_sync.*] {
 if {[llength $clears] != 2} {
   utl::error FLW 70 "expected the synchronizer's two clears, found [llength $clears]"
 }
-# The cell goes in once: a later round finds the clears behind it already.
-set behind_delay 0
-foreach pin $clears {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
-      set behind_delay 1
-    }
-  }
-}
-if {!$behind_delay} {
-  lassign [$first_stage getLocation] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -buffer_name rst_dly_sync \
-    -net_name rst_n_sync_clear -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
+lassign [$first_stage getLocation] x y
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -buffer_name rst_dly_sync \
+  -net_name rst_n_sync_clear -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
 repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
 # The margins cover the sign-off extraction, whose slow and fast corners take the nominal rules'
@@ -156,17 +141,17 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed; wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $build_dir/logs/${eco_out}_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/logs/7_2_congestion.rpt
 add_supply_connections
 check_supplies
 
 # Detailed route of the changed nets
-detailed_route -output_drc $build_dir/logs/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
-antenna_rounds $build_dir/logs/${eco_out}_drc.rpt
+detailed_route -output_drc $build_dir/logs/7_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+antenna_rounds $build_dir/logs/7_2_eco_drc.rpt
 check_constraints
 
-save_stage $eco_out
+save_stage 7_2_eco
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$eco_out.spef
-extracted_timing "routed, extracted, after the ECO round $eco_out" $build_dir/$eco_out.spef
+write_spef $build_dir/7_2_eco.spef
+extracted_timing "routed, extracted, after the ECO" $build_dir/7_2_eco.spef
 clock_report "after the ECO"
