@@ -163,11 +163,14 @@ removal (commit 52345c4, whose RTL is that of commit 5a03017).
 
 The bench runs check the RTL's assertions too, ``estimate_at_head`` among them,
 and none failed. ``make model`` passes (23 model checks, vectors unchanged),
-and so does ``make xcheck`` (3 passed, 0 failed). Gate simulation, equivalence
-and every layout check were not run on this RTL. The synthesized and routed
-databases, and with them the layout figures of the README, are still those of
-run r05, built from the RTL of commit 5a03017 with the holding register.
-``make flow-ci`` and ``make scan-shift`` were not run either.
+and so does ``make xcheck`` (3 passed, 0 failed). Run r09 took this RTL through
+layout and the whole sign-off command: gate simulation of the synthesized and
+routed netlists passed 24 of 24 runs, equivalence of the RTL and the routed
+netlist passed, and our scan-shift (16 passed, 0 failed) and four-state (3
+passed, 0 failed) checks passed on its final netlist. Run r10 (commit 42f14d2)
+was stopped in the ECO stage, so none of these ran on its layout; CI's
+``make flow-ci`` and ``make scan-shift`` passed on a clean clone of that commit
+(12 minutes).
 
 Mutants
 -------

@@ -53,8 +53,8 @@ The other r09 misses:
   row runs through the north band's 36 um, and its gates sat up to 550 um
   apart; behind them repair had left a chain of ``sg13g2_buf_2`` in series.
 
-Fixes in commit 6b2044d and 4315395
------------------------------------
+Fixes in commits 6b2044d, 4315395 and 42f14d2
+----------------------------------------------
 
 - ``flow/settings.tcl``: ``set_parasitics`` reads the platform's RC values once
   for each corner with the capacitance times 1.12 (slow) and 0.88 (fast), and
@@ -74,3 +74,127 @@ Fixes in commit 6b2044d and 4315395
   first trial of this run, setup repair after the tree had put 50
   ``sg13g2_buf_2`` in series ahead of ``u_cmd.check_expired`` (6 ns, -2.54 ns
   there); removing the 179 chained buffers took the stage to -1.39 ns.
+- Repair keeps signal slew to 0.75 ns (the kit allows 2.51 ns), and setup
+  repair at global route takes a second round when the new route still
+  misses (commit 42f14d2). On the first trial (below) ``u_cmd.check_expired``
+  was left at -1.46 ns behind three single-size gates driving 33 to 67 fF at
+  0.6 to 0.9 ns of slew, and repair's gains there were lost again on the next
+  route.
+
+Trials to global route
+----------------------
+
+Both trials reused r09's synthesized netlist (the RTL and synthesis settings
+are unchanged) in a scratch build folder, mode ``func``, slow corner, the
+flow's own figures on the scaled capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - after the tree and its repair
+     - global route
+     - after repair at global route
+   * - 6b2044d (no chain removal before hold repair)
+     - -2.267 (50 buffers in series ahead of ``check_expired``)
+     - not reached
+     - not reached
+   * - 4315395 (chains removed)
+     - -0.754 / TNS -1.501
+     - -0.877 / -2.882
+     - -1.636 / -1.946 after the antenna repair's reroute
+
+A variant of 42f14d2 with the slew limit at 0.6 ns (branch ``relB``) read
+-0.780 ns after its repair at global route against 42f14d2's -0.298 ns, and was
+stopped there.
+
+The release run
+---------------
+
+``make signoff`` on a clean clone of commit 42f14d2, with an empty build
+folder, started at 16:23 and was still in the ECO stage when this record was
+written; the session's end stops it. The figures that it reached (mode
+``func``; the flow's own timing, on the scaled capacitance):
+
+.. code-block:: text
+
+   outline: derived 2687030 um2 over the goal 2681199 um2, capped at 1866.95 x 1436.12 um
+   band north 36.4 um, lanes 398.8 um, central 247.6 um, south 34.3 um
+   crossings small_row 185 nets, window_row_a 225 nets, window_row_b 53 nets
+   placement: repair_design inserted 7889 buffers in 2620 nets (r09: 4046 in 1060)
+   buffer chains removed: 48 after placement repair, 192 after the tree's setup repair
+   clock fanout: three lanes' twiddle clocks had 16 loads on one buffer, split under 2 each
+   hold repair after the tree: 455 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS / TNS (ns)
+     - hold, worse corner (ns)
+   * - after the tree, before repair
+     - -0.969 / -20.980
+     - -0.476
+   * - after the tree's repair (placement parasitics)
+     - +0.388 / 0
+     - +0.080
+   * - global route
+     - -0.403 / -2.039
+     - -0.061
+   * - after setup repair at global route, round 1 and new route
+     - -0.736 / -2.183
+     - -0.054
+   * - round 2 and new route
+     - -0.382 / -0.431
+     - +0.052
+   * - after the antenna repair at global route
+     - -0.298 / -0.596
+     - +0.061
+   * - routed, extracted (scaled per corner), before the ECO
+     - -1.753 / -22.236
+     - -0.085
+
+Global routing had zero overflow (32.1% of the resources after repair). The
+detailed-route stage took 155 minutes from 16:56 to 19:31, its antenna rounds
+(24, 1, 0 nets) included; its first 50 minutes shared the machine with two other
+runs. The route of the second antenna round, for one diode, took about 28
+minutes, most of it in the router's single-threaded first passes over the whole
+design.
+
+The routed database reads 1.45 ns worse than the global route predicted. The
+worst paths on it (``report_checks`` on ``7_route.odb`` with its SPEF read per
+corner):
+
+.. code-block:: text
+
+   -1.753  u_aligner.shift[2] -> u_aligner.used[346]
+   -1.591  u_sample_in.valid_rows[5] -> u_cmd.check_expired
+   -1.289  u_aligner.shift[2] -> u_aligner.used[314]
+   -1.233  u_aligner.shift[3] -> u_aligner.used[186]
+   -0.920  u_aligner.shift[3] -> u_aligner.used[122]
+   -0.904  u_bist.pattern_captured[3] -> u_bist.bist_fail[2]
+   -0.707  u_cmd.word[2] -> u_cmd.span_end[23]
+
+The aligner's shift amount reaches its barrel shifter through ten levels of
+repair's ``sg13g2_buf_2`` fanout buffers (five before and five after an
+inverter, 3.5 ns at the slow corner): with fanout held to 6, the trees grew a
+level deeper, and repair built them from its smallest allowed buffer. On the
+routed database 713 pins break the flow's own slew, fanout and capacitance
+limits, among them fanout buffers with 9 to 14 loads (the diodes of the
+antenna rounds count), three window macros' ``A_DOUT`` above 64 fF and two
+``A_WEN`` pins at 0.75 ns against 0.60.
+
+What this run shows
+-------------------
+
+- The capacitance scale closes the gap between the flow and sign-off that hid
+  r09's misses; the flow's timing of a database now reads as sign-off reads it
+  (shown on r09's database, not yet on a sign-off run of a new one).
+- Removing chains after each setup repair, and the slew limit, took the tree's
+  repair from -0.754 to +0.388 ns.
+- Not solved: the routed database reads far worse than the global route
+  (-1.753 against -0.298 ns); the fanout limit of 6 deepened the fanout trees
+  and left them on ``sg13g2_buf_2``; the antenna rounds cost 25 minutes each.
+  These are the next run's causes to work on, with the global route's
+  estimate compared net by net against the extraction on the aligner's shift
+  tree first.

@@ -117,3 +117,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 614,561 at floorplan
+   * - :doc:`r10_corner_capacitance`
+     - 42f14d2 (RTL 623cdf5)
+     - routed, extracted; stopped in the ECO by the session's end
+     - -1.753 (flow's extraction, capacitance scaled per corner as sign-off scales it)
+     - -22.236 (same)
+     - -0.085 (same)
+     - 0
+     - not run
+     - 614,561 at floorplan

@@ -19,8 +19,12 @@ for the BIST collar and the reset synchronizer. The plain routed view is
 
 ## Targets and results
 
-Nothing is signed off: r09's verdict is SIGNOFF FAIL, with 26 checks passed
-and slack, electrical and goals failed. The figures below come from run r09:
+Nothing is signed off. The last sign-off run is r09, whose verdict is SIGNOFF
+FAIL, with 26 checks passed and slack, electrical and goals failed. Run r10,
+`make signoff` on a clean clone of commit 42f14d2 with an empty build folder,
+reached the ECO stage and was stopped there by the end of the session, so it
+has no verdict; its figures are in [Run r10](#run-r10-stopped-in-the-eco) below.
+The table's figures come from run r09:
 `make finish` on the flow of commit 872527b with the RTL of 623cdf5, then the
 steps of
 `make signoff` run side by side on its final database (the sign-off command
@@ -58,18 +62,46 @@ own extraction, unless a row says otherwise.
 | scan shift, final netlist | every chain | 16 passed, 0 failed |
 | no unknown control output after reset | none | 3 passed, 0 failed |
 
+### Run r10, stopped in the ECO
+
+r10 is the first run whose flow times the slow and fast corners on the
+capacitance that the sign-off extraction uses (the rules' figure times 1.12 and
+0.88): r09's flow had timed both on the nominal figure, which is why its own
+extraction read -1.225 ns where sign-off read -1.853 ns. Timed so, r09's
+database reads exactly the sign-off figures (-1.853, -1.605, -1.164 ns on the
+three worst endpoints). r10's figures, mode `func`, slow corner, the flow's own
+timing on the scaled capacitance ([runs/r10_corner_capacitance.rst](runs/r10_corner_capacitance.rst)):
+
+| stage | setup WNS / TNS | hold, worse corner |
+|---|---|---|
+| after the clock tree's repair (placement parasitics) | +0.388 / 0 ns | +0.080 ns |
+| after repair at global route and the antenna repair | -0.298 / -0.596 ns | +0.061 ns |
+| routed and extracted, before the ECO | -1.753 / -22.236 ns | -0.085 ns |
+
+The outline is capped at the goal: 1,866.95 x 1,436.12 um (2,681,164 um2) in
+r10's floorplan. The routed database reads 1.45 ns worse than the global
+route predicted, worst on `u_aligner`'s shift fanout trees (ten levels of
+`sg13g2_buf_2`), then `u_cmd.check_expired` (-1.591 ns) and the BIST compare
+(-0.904 ns). The ECO was running when the session ended.
+
 Earlier runs are in [runs/runs.rst](runs/runs.rst); the placement work that led
 to r09 is in [runs/r06_band_fences.rst](runs/r06_band_fences.rst) and r09's
 record in [runs/r09_closure_run.rst](runs/r09_closure_run.rst).
 
 ## Status
 
-This README's figures come from run r09 (flow of commit 872527b, RTL of
-623cdf5). Later commits change documents and records, the band-share check's
-cell selection (a7c9cfe), a comment in `flow/bands.tcl`, and the scripts of the
-hand-off views and of the formal proofs. None of them changes what a stage up
-to the GDS does, but `make` reruns from the floorplan, because
-`flow/bands.tcl`'s content changed.
+The sign-off figures above come from run r09 (flow of commit 872527b, RTL of
+623cdf5). Since then the flow has changed (commits 6b2044d, 4315395 and
+42f14d2; 719999b added a second ECO round, which 8cde836 took out again because
+no clean run used it): the corners are timed on the sign-off extraction's
+capacitance, the floorplan caps the die at the goal, the BIST's compare
+registers sit in the central channel, a clock net over the fanout limit is
+split after the tree, repair keeps fanout to 6 and signal slew to 0.75 ns,
+chains of single-load buffers are removed after each setup repair, setup
+repair at global route takes a second round, and the hand-off carries a SPEF
+per corner. r10 ran that flow (commit 42f14d2, whose stages are the head's)
+up to the ECO. The hand-off views, their check and the corner SPEFs have not
+been built on the changed flow.
 
 Closed:
 
@@ -94,28 +126,32 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at the slow corner in mode `func`, -1.853 ns on the BIST fail flags
-  and `u_cmd.check_expired`. The BIST compare runs from the pattern register in the south band to the compare trees beside all
-  seven macros' capture registers and back to the fail flags within one cycle,
-  through repair's fanout buffers (`sg13g2_buf_2`, 12 loads, 330 fF). The
-  second path is the sample-count comparison into `u_cmd.check_expired`.
-- Slew, capacitance and fanout at the slow corner (and capacitance and fanout
-  at the typical corner): 5 pins over slew and 16 over capacitance at the
-  slow corner, 5 over fanout at every corner, the worst on repair's fanout
-  buffers and on the BIST clock's first buffer (16 loads).
-- The outline: without the holding register the synthesized area grew by 0.5%,
-  and the derived die, 2,687,028 um2, is 0.2% over the goal `die_area_um2`.
-  The floorplan should take the goal's outline when the derived one exceeds it.
+- Setup at the slow corner in mode `func`: -1.853 ns at sign-off in r09 (the
+  BIST fail flags and `u_cmd.check_expired`); -1.753 ns in r10 on the routed
+  database before the ECO, by the flow's timing, which now reads as sign-off
+  does. The causes that r10 shows: the routed wires read 1.45 ns worse than
+  the global route predicted; `u_aligner`'s shift amount reaches its barrel
+  shifter through ten levels of `sg13g2_buf_2` fanout buffers; the
+  sample-row comparison into `u_cmd.check_expired` runs across 500 um of the
+  north band through single-size gates.
+- Slew, capacitance and fanout: r09 at sign-off had 5 pins over slew and 16
+  over capacitance at the slow corner and 5 over fanout at every corner. r10's
+  routed database before the ECO still had fanout buffers with 9 to 14 loads
+  (the antenna rounds' diodes count as loads) and window macros' `A_DOUT`
+  over 64 fF.
+- The outline: r09's die, 2,687,028 um2, was 0.2% over the goal
+  `die_area_um2`. The floorplan now caps it at the goal (2,681,164 um2 in
+  r10), which no sign-off run has measured yet.
 - The GDS holds filler cells but no metal fill; the top's fill run must cover
   the block.
 - The integration notes' figures (clock insertion, IR share, Liberty against
   the budgets) come from a rebuild of r05's database, not yet from r09's. The
   views themselves in `make handoff` come from the database that the build
   holds, and r09's passed the read-back check (37 of 37).
-- `make signoff` was not run as one command from a clean checkout in this
-  session: r09 is `make finish` from an empty build folder followed by the
-  steps of `make signoff` side by side. Release 1.0 is not declared, because
-  nothing is signed off.
+- `make signoff` has not completed as one command from a clean checkout: r10
+  (commit 42f14d2) ran from 16:23 until the session's end stopped it in the
+  ECO, after 3 hours 20 minutes to the routed database. Release 1.0 is not
+  declared, because no clean run has given a verdict on the current flow.
 - The specification's limits file plans 66,000 cells where the requirements
   estimate about 33,000; the measured size is between the two.
 
@@ -156,8 +192,9 @@ and see each check fail once on a bad input (doc/verification.rst, *Formal
 proofs*). The script reads the holding register's RTL from commit 52345c4, so
 it needs the repository's history.
 
-The whole sign-off runs outside CI, in about three and a half hours on 15
-cores from a clean checkout:
+The whole sign-off runs outside CI from a clean checkout. On 15 cores r10 took
+3 hours 20 minutes to the routed database, so the whole run takes over five
+hours:
 
     make signoff
 
