@@ -184,6 +184,16 @@ limits, among them fanout buffers with 9 to 14 loads (the diodes of the
 antenna rounds count), three window macros' ``A_DOUT`` above 64 fF and two
 ``A_WEN`` pins at 0.75 ns against 0.60.
 
+The same path timed on the global route's estimate (``7_1_global_route.odb``,
+routed again globally in a scratch session) and on the routed database's
+extraction, stage by stage, differs in the load capacitance: the extraction's
+is 1.2 to 2.3 times the estimate's on every net of the path (for example
+``net5691``, ``fanout5693`` to three buffers over about 450 um: wire
+capacitance 0.06 pF estimated, 0.12 pF extracted), and the path's arrival is
+1.45 ns later. The estimate takes the platform's layer values
+(``setRC.tcl``: 0.086 to 0.183 fF/um on Metal2 to Metal5), which on this
+design fall about half short of what OpenRCX extracts.
+
 What this run shows
 -------------------
 
@@ -195,6 +205,6 @@ What this run shows
 - Not solved: the routed database reads far worse than the global route
   (-1.753 against -0.298 ns); the fanout limit of 6 deepened the fanout trees
   and left them on ``sg13g2_buf_2``; the antenna rounds cost 25 minutes each.
-  These are the next run's causes to work on, with the global route's
-  estimate compared net by net against the extraction on the aligner's shift
-  tree first.
+  These are the next run's causes to work on; the first is the estimate's
+  layer capacitance, which should be calibrated against this design's own
+  extraction before repair at global route can be trusted.
