@@ -191,8 +191,21 @@ is 1.2 to 2.3 times the estimate's on every net of the path (for example
 ``net5691``, ``fanout5693`` to three buffers over about 450 um: wire
 capacitance 0.06 pF estimated, 0.12 pF extracted), and the path's arrival is
 1.45 ns later. The estimate takes the platform's layer values
-(``setRC.tcl``: 0.086 to 0.183 fF/um on Metal2 to Metal5), which on this
-design fall about half short of what OpenRCX extracts.
+(``setRC.tcl``: 0.086 to 0.183 fF/um on Metal2 to Metal5), and over the whole design
+the error depends on the net's length. The estimate's SPEF
+(``estimate_parasitics -global_routing -spef_file``) against the routed
+database's, slow corner, nets of at least 5 fF:
+
+.. code-block:: text
+
+   estimated 0.005-0.020 pF: 20828 nets, extracted/estimated 0.87 in total, median 0.77
+   estimated 0.020-0.050 pF:  6528 nets, 1.09 in total, median 0.98, 10% above 1.59
+   estimated 0.050-0.100 pF:  1357 nets, 1.29 in total, median 1.11, 10% above 2.07
+   estimated 0.100-1.000 pF:   541 nets, 1.18 in total, median 1.16, 10% above 1.55
+
+Short nets come out lighter than estimated and long ones heavier, so the
+long wires of the critical paths, which go to the upper layers, are the ones
+that the estimate underrates.
 
 What this run shows
 -------------------
