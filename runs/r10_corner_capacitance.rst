@@ -113,7 +113,11 @@ The release run
 
 ``make signoff`` on a clean clone of commit 42f14d2, with an empty build
 folder, started at 16:23 and was still in the ECO stage when this record was
-written; the session's end stops it. The figures that it reached (mode
+written; the session's end stops it. The ECO removed 20 chained buffers,
+changed 979 cells and destroyed the wires of 3,333 nets (r09's ECO: 581 cells,
+1,627 nets). Its incremental global route had then run for over 30 minutes on
+one thread, and was taking the non-default rules off clock nets to reduce
+congestion (GRT-0273), which r09's ECO never did. The figures that it reached (mode
 ``func``; the flow's own timing, on the scaled capacitance):
 
 .. code-block:: text

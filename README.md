@@ -82,7 +82,9 @@ The outline is capped at the goal: 1,866.95 x 1,436.12 um (2,681,164 um2) in
 r10's floorplan. The routed database reads 1.45 ns worse than the global
 route predicted, worst on `u_aligner`'s shift fanout trees (ten levels of
 `sg13g2_buf_2`), then `u_cmd.check_expired` (-1.591 ns) and the BIST compare
-(-0.904 ns). The ECO was running when the session ended.
+(-0.904 ns). The ECO changed 979 cells and destroyed the wires of 3,333 nets,
+and its incremental global route was still running, taking the non-default
+rules off clock nets for congestion, when the session ended.
 
 Earlier runs are in [runs/runs.rst](runs/runs.rst); the placement work that led
 to r09 is in [runs/r06_band_fences.rst](runs/r06_band_fences.rst) and r09's
