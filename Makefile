@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 ORFS_WORK := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/cfe/base
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-ROUTE_OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
 PYTHON_EXE ?= python3
 
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))

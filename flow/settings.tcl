@@ -70,31 +70,43 @@ proc read_technology {} {
 # three worst endpoints, as sign-off did. Estimates and extracted wires are scaled alike.
 set corner_cap_scale {slow 1.12 fast 0.88}
 
-# The platform's layer and wire values, read once for each corner with the capacitance scaled
+# Wire resistance and capacitance for the estimates
+# The platform's setRC.tcl gives Metal5 0.086 fF/um and Metal2 to Metal4 2.5 to 0.6 ohm/um. Fitted
+# by least squares to this design's own extraction (run r10's routed database, 52,472 nets of more
+# than 5 um: the SPEF's total capacitance and resistance of each net against its routed length on
+# each layer and its count of vias), the rules give 0.125, 0.179, 0.162 and 0.191 fF/um on Metal2 to
+# Metal5, 0.44 ohm/um on each, and 20 ohm and 0.17 fF per via. With the platform's values, the
+# global route of r10 read -0.354 ns at the slow corner where its extraction read -1.753; with the
+# fitted ones it read -1.211, and each range of estimated net capacitance from 10 fF up extracted
+# within 1.02 to 1.06 times the estimate in total. The estimate of a net before routing uses the
+# mean over that design's routed length: 0.184 fF/um and 2.58 ohm/um, vias included. Clock nets keep
+# the platform's figures. Metal1 carries no routing.
+set layer_rc {
+  Metal1 8.54576e-03 1e-10
+  Metal2 0.44e-3 0.125e-3
+  Metal3 0.44e-3 0.179e-3
+  Metal4 0.44e-3 0.162e-3
+  Metal5 0.44e-3 0.191e-3
+}
+set via_rc {Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set signal_wire_rc {2.58e-3 0.184e-3}
+set clock_wire_rc {2.48603e-3 1.44812e-4}
+
+# The values above, set once for each corner with the capacitance scaled
 proc set_parasitics {} {
-  global platform_dir corner_cap_scale
-  rename ::set_layer_rc ::cfe_set_layer_rc
-  rename ::set_wire_rc ::cfe_set_wire_rc
-  proc ::cfe_scaled {command scale arguments} {
-    set index [lsearch -exact $arguments -capacitance]
-    if {$index >= 0} {
-      lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+  global layer_rc via_rc signal_wire_rc clock_wire_rc corner_cap_scale
+  dict for {corner scale} $corner_cap_scale {
+    foreach {layer resistance capacitance} $layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
     }
-    return $arguments
-  }
-  set status [catch {
-    dict for {corner scale} $corner_cap_scale {
-      proc ::set_layer_rc {args} "::cfe_set_layer_rc -corner $corner {*}\[::cfe_scaled layer $scale \$args\]"
-      proc ::set_wire_rc {args} "::cfe_set_wire_rc -corner $corner {*}\[::cfe_scaled wire $scale \$args\]"
-      source $platform_dir/setRC.tcl
+    foreach {via resistance} $via_rc {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
     }
-  } message]
-  rename ::set_layer_rc {}
-  rename ::set_wire_rc {}
-  rename ::cfe_set_layer_rc ::set_layer_rc
-  rename ::cfe_set_wire_rc ::set_wire_rc
-  if {$status} {
-    utl::error FLW 4 "reading the platform's RC values: $message"
+    lassign $signal_wire_rc resistance capacitance
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lassign $clock_wire_rc resistance capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   }
 }
 
@@ -145,6 +157,10 @@ proc read_extracted {spef} {
 # and the diodes that the antenna rounds put on long nets after repair took four nets to 11 and 12
 # (run r09).
 set repair_max_fanout 6
+
+# Gain-based buffering of high-fanout nets at placement: the fanout trees that repair built of
+# sg13g2_buf_2 alone took u_aligner.shift[2] through ten levels and 3.5 ns (run r10). Empty for none.
+set fanout_buffer_gain 4.0
 
 # Slew that repair keeps to on signal nets, far below the kit's 2.51 ns: after global routing,
 # u_cmd.check_expired missed by 1.46 ns behind three gates of one drive strength (sg13g2_nand3_1 has
@@ -274,8 +290,13 @@ set sram_clock_pins {A_CLK A_BIST_CLK}
 set hold_margin 0.08
 
 # Routing
-set route_threads 8
-set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Twelve threads, fixed, so that a route repeats exactly: the router took 94 minutes on eight in
+# run r10, with 26,128 violations after its first pass. The global route keeps more of Metal2 and
+# Metal3 free for the detailed router's pin access and vias, as the platform's notes advise for this
+# size; the gaps between macro rows keep 35% of Metal2 and 85% of Metal4, against the 60% a layer
+# that the floorplan planned for their crossings.
+set route_threads 12
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 
 # Finishing
