@@ -160,7 +160,7 @@ set repair_max_fanout 6
 
 # Gain-based buffering of high-fanout nets at placement: the fanout trees that repair built of
 # sg13g2_buf_2 alone took u_aligner.shift[2] through ten levels and 3.5 ns (run r10). Empty for none.
-set fanout_buffer_gain 4.0
+set fanout_buffer_gain ""
 
 # Slew that repair keeps to on signal nets, far below the kit's 2.51 ns: after global routing,
 # u_cmd.check_expired missed by 1.46 ns behind three gates of one drive strength (sg13g2_nand3_1 has
