@@ -296,7 +296,7 @@ set hold_margin 0.08
 # size; the gaps between macro rows keep 35% of Metal2 and 85% of Metal4, against the 60% a layer
 # that the floorplan planned for their crossings.
 set route_threads 12
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 
 # Finishing
