@@ -38,9 +38,12 @@ if {$step eq "global"} {
   # margin of 0.2 ns, setup repair took a minute and left -0.10 ns after the new route (r08's
   # database), so the margin is 0.3 ns. A second round follows where the new route still misses:
   # on the first trial of r10, repair took u_cmd.check_expired to -0.29 ns and the new route put it
-  # back at -1.21 ns.
-  repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
-  for {set round 1} {$round <= 2} {incr round} {
+  # back at -1.21 ns. Each round repairs slew and capacitance again on the new route. With only
+  # the first round doing so, and the estimate fitted to the extraction, u_cmd.check_expired went
+  # from -0.28 ns to -3.22 after the first new route and ended at -2.25, behind an sg13g2_xnor2_1
+  # into 110 fF at 1.42 ns of slew (run r11, first trial).
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
     repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
     detailed_placement
