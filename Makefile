@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/bands.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views clock-report reset-report image image-route image-bands flow-ci test bench model xcheck scan-shift signoff formal
+.PHONY: rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views clock-report reset-report image image-route image-bands flow-ci test bench model xcheck scan-shift signoff formal
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -194,6 +194,15 @@ reset-report:
 	  done; \
 	done
 
+# Layer resistance and capacitance fitted to the flow's own extraction of the routed database, the
+# source of the estimate's figures in flow/settings.tcl
+RC_FIT_DB ?= $(BUILD)/7_route.odb
+RC_FIT_SPEF ?= $(BUILD)/7_route.spef
+rc-fit:
+	@mkdir -p $(LOGS)
+	openroad -python -no_init -no_splash scripts/rc_lengths.py $(RC_FIT_DB) $(BUILD)/rc_lengths.txt
+	$(PYTHON_EXE) scripts/rc_fit.py $(RC_FIT_SPEF) $(BUILD)/rc_lengths.txt | tee $(LOGS)/rc_fit.log
+
 # Pictures of the placed layout
 image: $(BUILD)/5_place.odb
 	@mkdir -p runs
@@ -244,17 +253,23 @@ scan-shift: $(SCAN_DB)
 test: model bench xcheck flow-ci scan-shift
 
 # The whole sign-off, outside CI: every result rebuilt to GDS, the sign-off command's every check, and
-# our own checks on the routed design. Every step runs, and the target fails if any of them failed.
+# our own checks on the routed design. The sign-off command runs alongside the views, reports and own
+# checks, which read the same final database and GDS and write nothing that it reads; its DRC alone
+# took 54 minutes in run r09. Every step runs, and the target fails if any of them failed.
 signoff: $(BUILD)/8_final.gds
-	$(MAKE) handoff clock-report reset-report image-route image-bands
+	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run signoff/cfe.toml -j 8 --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	echo "sign-off command started; its output goes to $(LOGS)/signoff.log"; \
+	signoff run signoff/cfe.toml -j 8 --record > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) handoff clock-report reset-report image-route image-bands || status=1; \
 	CFE_PLACED_DB=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log || status=1; \
 	SCAN_WORK=build/verif/scan_final scripts/scan_shift.sh $(BUILD)/8_final.odb 2>&1 \
 	  | tee $(LOGS)/scan_shift_final.log || status=1; \
 	scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
 	$(MAKE) check-views || status=1; \
+	wait $$signoff_pid || status=1; \
+	tail -40 $(LOGS)/signoff.log; \
 	echo "sign-off report: build/signoff/cfe/report.json"; \
 	echo "GDS and views: $(HANDOFF), read back in $(LOGS)/check_views.log"; \
 	echo "clock and utilization: $(LOGS)/clock_report_slow.log, $(LOGS)/clock_report_fast.log"; \

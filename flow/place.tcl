@@ -277,11 +277,7 @@ detailed_placement
 estimate_parasitics -placement
 report_reset_slack "after the reset trees"
 
-if {$fanout_buffer_gain ne ""} {
-  repair_design -match_cell_footprint -buffer_gain $fanout_buffer_gain
-} else {
-  repair_design -match_cell_footprint
-}
+repair_design -match_cell_footprint
 repair_tie_fanout -separation 5 [get_name [get_property [lindex [get_lib_cells sg13g2_tielo] 0] library]]/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 [get_name [get_property [lindex [get_lib_cells sg13g2_tiehi] 0] library]]/sg13g2_tiehi/L_HI
 detailed_placement

@@ -79,8 +79,9 @@ set corner_cap_scale {slow 1.12 fast 0.88}
 # global route of r10 read -0.354 ns at the slow corner where its extraction read -1.753; with the
 # fitted ones it read -1.211, and each range of estimated net capacitance from 10 fF up extracted
 # within 1.02 to 1.06 times the estimate in total. The estimate of a net before routing uses the
-# mean over that design's routed length: 0.184 fF/um and 2.58 ohm/um, vias included. Clock nets keep
-# the platform's figures. Metal1 carries no routing.
+# mean over that design's routed length: 0.184 fF/um and 2.58 ohm/um, vias included, counted over
+# all routed nets (scripts/rc_fit.py, which counts vias only on the nets that it fits, prints 0.183
+# and 2.53). Clock nets keep the platform's figures. Metal1 carries no routing.
 set layer_rc {
   Metal1 8.54576e-03 1e-10
   Metal2 0.44e-3 0.125e-3
@@ -157,10 +158,6 @@ proc read_extracted {spef} {
 # and the diodes that the antenna rounds put on long nets after repair took four nets to 11 and 12
 # (run r09).
 set repair_max_fanout 6
-
-# Gain-based buffering of high-fanout nets at placement: the fanout trees that repair built of
-# sg13g2_buf_2 alone took u_aligner.shift[2] through ten levels and 3.5 ns (run r10). Empty for none.
-set fanout_buffer_gain ""
 
 # Slew that repair keeps to on signal nets, far below the kit's 2.51 ns: after global routing,
 # u_cmd.check_expired missed by 1.46 ns behind three gates of one drive strength (sg13g2_nand3_1 has
@@ -291,10 +288,10 @@ set hold_margin 0.08
 
 # Routing
 # Twelve threads, fixed, so that a route repeats exactly: the router took 94 minutes on eight in
-# run r10, with 26,128 violations after its first pass. The global route keeps more of Metal2 and
-# Metal3 free for the detailed router's pin access and vias, as the platform's notes advise for this
-# size; the gaps between macro rows keep 35% of Metal2 and 85% of Metal4, against the 60% a layer
-# that the floorplan planned for their crossings.
+# run r10, with 26,128 violations after its first pass. Adjustments of 0.65 on Metal2 and 0.5 on
+# Metal3, which the platform's notes advise for this size, were tried in run r11: the first global
+# route had no overflow but read 0.84 ns worse at the slow corner, and the route after the first
+# repair round had not converged after 50 minutes. The values below stay.
 set route_threads 12
 set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
