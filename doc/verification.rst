@@ -170,7 +170,12 @@ netlist passed, and our scan-shift (16 passed, 0 failed) and four-state (3
 passed, 0 failed) checks passed on its final netlist. Run r10 (commit 42f14d2)
 was stopped in the ECO stage, so none of these ran on its layout; CI's
 ``make flow-ci`` and ``make scan-shift`` passed on a clean clone of that commit
-(12 minutes).
+(12 minutes). Run r11 (commit d3dbba5) did not finish its detailed route, so no layout
+check ran on it either; CI's ``make test`` passed on a clean clone of commit
+4357988, whose flow stages are d3dbba5's, with an empty home folder (17 minutes
+at low priority beside r11's route). The hand-off views' read-back check ran on
+r10's routed database: 37 of 39 passed, the two misses being the GDS and its
+filler cells, which a routed database before the finishing stage does not have.
 
 Mutants
 -------

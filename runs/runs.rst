@@ -126,3 +126,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - not run
      - 614,561 at floorplan
+   * - :doc:`r11_fitted_estimate`
+     - d3dbba5 (RTL 623cdf5)
+     - global route; the detailed route was stuck at 4 violations when the session ended
+     - -1.793 (global route, estimate fitted to the extraction)
+     - -9.493 (same)
+     - +0.014 (same)
+     - 0
+     - not run
+     - 614,561 at floorplan

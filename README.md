@@ -20,10 +20,14 @@ for the BIST collar and the reset synchronizer. The plain routed view is
 ## Targets and results
 
 Nothing is signed off. The last sign-off run is r09, whose verdict is SIGNOFF
-FAIL, with 26 checks passed and slack, electrical and goals failed. Run r10,
-`make signoff` on a clean clone of commit 42f14d2 with an empty build folder,
-reached the ECO stage and was stopped there by the end of the session, so it
-has no verdict; its figures are in [Run r10](#run-r10-stopped-in-the-eco) below.
+FAIL, with 26 checks passed and slack, electrical and goals failed. Runs r10
+and r11 have no verdict: r10 (`make signoff` on a clean clone of commit
+42f14d2) was stopped in the ECO by the end of its session, and r11 (the flow
+of commit d3dbba5, `make signoff` on a clone whose build folder held the
+stages up to the clock tree from a clean run of d26ddeb, which have the same
+inputs) was still in the detailed route when this session had to end. Their
+figures are in [Run r11](#run-r11-estimate-fitted-to-the-extraction) and
+[Run r10](#run-r10-stopped-in-the-eco) below.
 The table's figures come from run r09:
 `make finish` on the flow of commit 872527b with the RTL of 623cdf5, then the
 steps of
@@ -62,6 +66,42 @@ own extraction, unless a row says otherwise.
 | scan shift, final netlist | every chain | 16 passed, 0 failed |
 | no unknown control output after reset | none | 3 passed, 0 failed |
 
+### Run r11, estimate fitted to the extraction
+
+r10 showed that the global route's estimate was 1.45 ns too kind on the
+routed paths. A least-squares fit of each routed net's capacitance and
+resistance in the flow's own extraction against its length per layer and its
+vias (`make rc-fit`) gave Metal5 0.191 fF/um where the platform's `setRC.tcl`
+has 0.086, and 20 ohm per via where it has 2; the flow's estimates now use the
+fitted values (commit 6eca9fe). On r10's global-route database the fitted
+estimate reads -1.211 ns against the extraction's -1.753 (the platform's
+values: -0.354), and each range of net capacitance from 10 fF up extracts 1.02
+to 1.06 times its estimate in total. r11 then ran the flow on that estimate.
+Mode `func`, slow corner, the flow's own timing
+([runs/r11_fitted_estimate.rst](runs/r11_fitted_estimate.rst)):
+
+| stage | setup WNS / TNS | hold, worse corner |
+|---|---|---|
+| after placement's repair | -0.005 / -0.005 ns | |
+| after the clock tree's repair | +0.078 / 0 ns | +0.081 ns |
+| first global route | -0.733 / -1.892 ns | -0.135 ns |
+| after three rounds of repair at global route and the antenna diodes | -1.793 / -9.493 ns | +0.014 ns |
+
+Zero overflow. The worst endpoints at global route are `u_cmd.check_expired`
+(-1.88 ns), `u_bist.bist_fail[2]` (-1.23) and `u_aligner.used[218]` (-0.79);
+18 endpoints miss. The comparison into `check_expired` runs through 27 gates
+that zigzag over 600 um of the north band: the band is 36.4 um high (nine
+rows), its cells gather in the middle 800 um at 79 to 91% of the area while
+its ends stay nearly empty, and repair's buffers find no room beside the
+path (on the first trial a gate of it was legalized across a macro row, 200 um
+from its nets). A trial with a 70 um north band (branch `north70`) took the
+height from the lanes and central bands and its global route did not
+converge. Padding the north band's cells is the next trial.
+The detailed route took 19 minutes for its first pass on twelve threads (r10:
+21 on eight), reached 4 violations (two shorts, two spacing, Metal2) at its
+18th pass and was still at 4 in its 27th, at 00:45, when it was left to run
+until the session's end.
+
 ### Run r10, stopped in the ECO
 
 r10 is the first run whose flow times the slow and fast corners on the
@@ -99,11 +139,18 @@ no clean run used it): the corners are timed on the sign-off extraction's
 capacitance, the floorplan caps the die at the goal, the BIST's compare
 registers sit in the central channel, a clock net over the fanout limit is
 split after the tree, repair keeps fanout to 6 and signal slew to 0.75 ns,
-chains of single-load buffers are removed after each setup repair, setup
-repair at global route takes a second round, and the hand-off carries a SPEF
-per corner. r10 ran that flow (commit 42f14d2, whose stages are the head's)
-up to the ECO. The hand-off views, their check and the corner SPEFs have not
-been built on the changed flow.
+chains of single-load buffers are removed after each setup repair, and the
+hand-off carries a SPEF per corner. r10 ran that flow (commit 42f14d2) up to
+the ECO. Then (commits 6eca9fe to 4357988) the estimates use layer resistance
+and capacitance fitted to the design's own extraction, repair at global route
+repairs slew and capacitance in each of up to three rounds, routing runs on
+twelve threads, and `make signoff` runs the sign-off command beside the views
+and own checks. r11 ran that flow (commit d3dbba5, whose stages are the
+head's: 4357988 changed comments and removed an unused setting) into the
+detailed route. The hand-off views and their check were built on r10's routed
+database (the corner SPEFs included): 37 of 39 checks passed, and the two that
+failed were the GDS and its filler cells, which a database before the
+finishing stage does not have.
 
 Closed:
 
@@ -131,11 +178,13 @@ Open (each with its figure in `signoff/pending`):
 - Setup at the slow corner in mode `func`: -1.853 ns at sign-off in r09 (the
   BIST fail flags and `u_cmd.check_expired`); -1.753 ns in r10 on the routed
   database before the ECO, by the flow's timing, which now reads as sign-off
-  does. The causes that r10 shows: the routed wires read 1.45 ns worse than
-  the global route predicted; `u_aligner`'s shift amount reaches its barrel
-  shifter through ten levels of `sg13g2_buf_2` fanout buffers; the
-  sample-row comparison into `u_cmd.check_expired` runs across 500 um of the
-  north band through single-size gates.
+  does; -1.793 ns in r11 at the end of the global-route stage, on the
+  estimate fitted to the extraction. r10's routed wires read 1.45 ns worse
+  than its global route predicted, which the fitted estimate largely closes
+  (r11). What is left is structural: the sample-row comparison into
+  `u_cmd.check_expired` zigzags over 600 um of a 36 um north band whose middle
+  is 79 to 91% full, the BIST compare (`bist_fail[2]`), and `u_aligner`'s
+  shift fanout into its `used` flags.
 - Slew, capacitance and fanout: r09 at sign-off had 5 pins over slew and 16
   over capacitance at the slow corner and 5 over fanout at every corner. r10's
   routed database before the ECO still had fanout buffers with 9 to 14 loads
@@ -151,9 +200,11 @@ Open (each with its figure in `signoff/pending`):
   views themselves in `make handoff` come from the database that the build
   holds, and r09's passed the read-back check (37 of 37).
 - `make signoff` has not completed as one command from a clean checkout: r10
-  (commit 42f14d2) ran from 16:23 until the session's end stopped it in the
-  ECO, after 3 hours 20 minutes to the routed database. Release 1.0 is not
-  declared, because no clean run has given a verdict on the current flow.
+  (commit 42f14d2) was stopped in the ECO after 3 hours 20 minutes to the
+  routed database; r11's clone took 56 minutes from synthesis to the end of
+  the global-route stage, and its detailed route ran from 22:27 past 00:45,
+  stuck at 4 Metal2 violations from its 18th pass on. Release 1.0 is not declared, because no clean run has given a
+  verdict on the current flow.
 - The specification's limits file plans 66,000 cells where the requirements
   estimate about 33,000; the measured size is between the two.
 
@@ -205,11 +256,16 @@ the band fences and the reset trees, clock tree, global and detailed routing,
 the ECO stage, fill cells and a GDS by KLayout), writes the hand-off views and
 reads them back (`make handoff check-views`), measures the clock
 (`make clock-report`) and recovery and removal in both modes at every stage
-(`make reset-report`), draws the layout, runs
-`signoff run signoff/cfe.toml --record`, and then our own checks on the routed
-design: the floorplan, band-share and scan check, the scan shift through all
+(`make reset-report`), draws the layout, and runs our own checks on the routed
+design, while `signoff run signoff/cfe.toml --record` runs beside them (its DRC
+took 54 minutes in r09). The own checks are the floorplan, band-share and scan check, the scan shift through all
 eight chains of the final netlist and the four-state check. Each stage reruns
 only when the content of its inputs changes.
+
+`make rc-fit` fits each routing layer's resistance and capacitance, and the
+via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
+`RC_FIT_SPEF`, by default `build/cfe/7_route.*`); the estimate's figures in
+`flow/settings.tcl` came from it on r10's routed database.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
