@@ -68,7 +68,11 @@ insertion is about 3.3 ns, of which 1.5 ns on the path into
 the tree builder put in series between the root, the band roots and the
 band's register tree to balance it against deeper branches. With 5% OCV, every
 path whose launch and capture branches part near the root pays for that
-padding twice. Not changed in r11; left for the clock work.
+padding twice. r11's tree stage reports the same mechanism: the tree builder's
+latency balancing for ``clk`` inserted 162 delay buffers (CTS-0033, CTS-0036),
+and register insertion came to 3.276 to 3.835 ns at the slow corner. Which
+branch sets the depth that the others are padded to was not traced. Not
+changed in r11; left for the clock work.
 
 Trials at global route
 ----------------------
