@@ -70,9 +70,26 @@ band's register tree to balance it against deeper branches. With 5% OCV, every
 path whose launch and capture branches part near the root pays for that
 padding twice. r11's tree stage reports the same mechanism: the tree builder's
 latency balancing for ``clk`` inserted 162 delay buffers (CTS-0033, CTS-0036),
-and register insertion came to 3.276 to 3.835 ns at the slow corner. Which
-branch sets the depth that the others are padded to was not traced. Not
-changed in r11; left for the clock work.
+and register insertion came to 3.276 to 3.835 ns at the slow corner. Walking
+each register's clock path back to the port on r11's tree database, by band
+and clock gate:
+
+.. code-block:: text
+
+   branch                       registers  delay buffers  cells from the port
+   central, gated                   1,922      0 to 11          19 to 25
+   central, not gated                  44        15                28
+   lanes, gated                     1,963      6 to 12          21 to 26
+   lanes, not gated                    82        15                28
+   north, gated / not gated      101 / 133   13 to 17 / 15     26 to 28
+   south, gated / not gated        60 / 5     14 / 22          26 / 30
+
+The one branch without padding is ``u_aligner.u_gate_window``'s: its 352
+registers (the window and ``used`` flags) spread over the central channel, and
+the tree under the one clock gate is 20 cells deep from the port. Every other
+branch is padded to match it, by up to 1.5 ns. Splitting that gate's
+registers among several clock gates by place, so that each gated tree stays
+local, would shorten the whole tree; it was not tried in r11.
 
 Trials at global route
 ----------------------
