@@ -212,3 +212,37 @@ then 375, 215, 188 and 40 violations, and 4 (two shorts and two spacing
 violations on Metal2) from the 18th pass on. At 00:51 it was in its 32nd pass,
 still at 4, with the limit at 64 passes and three antenna rounds to follow, so
 it could not reach the ECO and sign-off before the session's end.
+
+Trial: clock gates shared out by place
+--------------------------------------
+
+Branch ``gatesplit`` (commit 887a123, on the flow of d3dbba5) clones every clock gate that
+drives more than 100 registers before the tree and shares its registers among
+the clones west to east: ``u_aligner``'s window and previous gates (352 and
+336 registers, four gates each), ``u_sample_in``'s row gate (256, three) and
+``u_partial_store``'s serial gate (160, two). It ran the tree stage and the
+global-route stage on r11's placed database, in a scratch folder:
+
+.. code-block:: text
+
+                                   r11              with the gates shared
+   delay buffers (CTS-0036)        162              133
+   after the tree, slow corner:
+     register insertion mean/max   3.522 / 3.835    3.057 / 3.237 ns
+     register skew                 0.559            0.418 ns
+     SRAM lead                     0.467            0.615 ns
+     setup before repair           -1.299 / -23.6   -1.146 / -36.1 ns
+     setup after repair            +0.078           +0.027 ns
+     hold cells                    453              298
+   first global route              -0.733 / -1.892  -0.822 / -2.899 ns
+     register insertion mean       3.357            2.899 ns, skew 0.493 (0.623)
+   after repair round 1            -3.223           -0.981 ns
+   after repair round 2            -1.879           -3.395 / -32.234 ns
+
+The shared gates shorten the tree by about half a nanosecond and cut a third
+of the hold cells. The repair rounds at global route are unstable either way:
+a round that leaves the design near -1 ns comes back from its new route
+between -1.9 and -3.4 ns. The full new route after each round, with the
+legalization of the round's buffers in the crowded north band, is the first
+suspect; an incremental route of the changed nets would keep the others'
+routes. Neither change is on main.

@@ -96,7 +96,15 @@ its ends stay nearly empty, and repair's buffers find no room beside the
 path (on the first trial a gate of it was legalized across a macro row, 200 um
 from its nets). A trial with a 70 um north band (branch `north70`) took the
 height from the lanes and central bands and its global route did not
-converge. Padding the north band's cells is the next trial.
+converge; padding the north band's cells, tried in global placement, changed
+nothing, and a partial blockage over it made placement diverge. Two findings
+for the next run: the tree builder pads every branch to the depth of
+`u_aligner`'s window gate (352 registers, 162 delay buffers in all), and
+sharing the big gates' registers among clones by place (branch `gatesplit`)
+cut register insertion from 3.52 to 3.06 ns and hold cells from 453 to 298;
+and the repair rounds at global route are unstable, since a round that leaves
+about -1 ns came back from its full new route at -1.9 to -3.4 ns, in r11 and
+in the trial alike.
 The detailed route took 19 minutes for its first pass on twelve threads (r10:
 21 on eight), reached 4 violations (two shorts, two spacing, Metal2) at its
 18th pass and was still at 4 in its 27th, at 00:45, when it was left to run
