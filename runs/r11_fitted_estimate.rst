@@ -209,7 +209,7 @@ estimate:
 The detailed route on twelve threads: pin access 5 min 41 s, passes 0 to 3 in
 18.7, 14.8, 14.6 and 9.2 minutes (28,630, 12,048, 10,988 and 903 violations),
 then 375, 215, 188 and 40 violations, and 4 (two shorts and two spacing
-violations on Metal2) from the 18th pass on. At 00:51 it was in its 32nd pass,
+violations on Metal2) from the 18th pass on. At 01:45 it was in its 46th pass,
 still at 4, with the limit at 64 passes and three antenna rounds to follow, so
 it could not reach the ECO and sign-off before the session's end.
 

@@ -107,8 +107,8 @@ about -1 ns came back from its full new route at -1.9 to -3.4 ns, in r11 and
 in the trial alike.
 The detailed route took 19 minutes for its first pass on twelve threads (r10:
 21 on eight), reached 4 violations (two shorts, two spacing, Metal2) at its
-18th pass and was still at 4 in its 27th, at 00:45, when it was left to run
-until the session's end.
+18th pass and was still at 4 in its 46th, at 01:45, when the session had to
+end; the pass limit is 64, with three antenna rounds after it.
 
 ### Run r10, stopped in the ECO
 
@@ -210,8 +210,8 @@ Open (each with its figure in `signoff/pending`):
 - `make signoff` has not completed as one command from a clean checkout: r10
   (commit 42f14d2) was stopped in the ECO after 3 hours 20 minutes to the
   routed database; r11's clone took 56 minutes from synthesis to the end of
-  the global-route stage, and its detailed route ran from 22:27 past 00:45,
-  stuck at 4 Metal2 violations from its 18th pass on. Release 1.0 is not declared, because no clean run has given a
+  the global-route stage, and its detailed route ran from 22:27 past 01:45,
+  stuck at 4 Metal2 violations from its 18th pass on (46th pass at 01:45). Release 1.0 is not declared, because no clean run has given a
   verdict on the current flow.
 - The specification's limits file plans 66,000 cells where the requirements
   estimate about 33,000; the measured size is between the two.
