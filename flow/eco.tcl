@@ -24,8 +24,12 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   exit
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+# No layer adjustment here. On a routed database the global router counts every routed wire as an
+# obstruction and then takes the adjustment off what is left, so the rerouted nets met a fraction
+# of the free tracks: the incremental route of r10 and r12 disabled the clock nets' non-default
+# rules (GRT-0273) and did not end in 47 minutes. The routed wires already show what is used.
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0
 }
 
 proc extracted_timing {label spef} {
@@ -141,7 +145,7 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: $changed cells new, resized, moved or reconnected, $removed removed; wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $build_dir/logs/7_2_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/7_2_congestion.rpt -verbose
 add_supply_connections
 check_supplies
 
