@@ -19,7 +19,7 @@ PYTHON_EXE ?= python3
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON := flow/settings.tcl flow/bands.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views clock-report reset-report image image-route image-bands flow-ci test bench model xcheck scan-shift signoff formal
+.PHONY: rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views clock-report reset-report image image-route image-bands flow-ci test bench bench-internal model xcheck scan-shift signoff formal
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -236,6 +236,11 @@ model:
 bench:
 	signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+# Bench on the RTL with the checks that reach inside the design, which the sign-off bench may not hold.
+# It takes its SRAM models from make bench.
+bench-internal:
+	scripts/bench_internal.sh
+
 # Formal proofs with sby: cfe_result's estimate_at_head, the removed holding register of commit 52345c4,
 # and the mutants that are equivalent at their units' outputs (104, 105, 108, 110); FORMAL_JOBS=6
 formal:
@@ -250,7 +255,7 @@ scan-shift: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
 # Everything CI runs
-test: model bench xcheck flow-ci scan-shift
+test: model bench bench-internal xcheck flow-ci scan-shift
 
 # The whole sign-off, outside CI: every result rebuilt to GDS, the sign-off command's every check, and
 # our own checks on the routed design. The sign-off command runs alongside the views, reports and own

@@ -63,3 +63,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports {bist_fail[*]}]
 # synchronizer, so removal is not checked and assertion keeps a bound of one period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.138
 set_false_path -hold -from [get_ports rst_n]
+
+# Aligner settings to the window flags
+# The paths from shift to used get two cycles, because used never loads in the cycle after a start, whose
+# end loads shift. The previous span's reads end at least 744 cycles before a start, the new span's first
+# group reaches row_emit four cycles after it, and the bench's aligner settings check (make bench-internal)
+# fails a run on a used load in that cycle.
+set_multicycle_path -setup 2 -from [get_cells {u_aligner.shift[*]$_DFF_PN0_}] -to [get_cells {u_aligner.used[*]$_DFF_PN0_}]
+set_multicycle_path -hold 1 -from [get_cells {u_aligner.shift[*]$_DFF_PN0_}] -to [get_cells {u_aligner.used[*]$_DFF_PN0_}]

@@ -477,6 +477,20 @@ because a registered ready would present a taken result a second time. Every
 other port is registered next to its pin. In mode ``scan`` (40 ns, shift at
 25 MHz) every port has 40% of the period.
 
+Mode ``func`` gives the barrel shifter's paths from the aligner's ``shift``
+register to its ``used`` flags two cycles (``set_multicycle_path -setup 2``,
+with ``-hold 1`` so that hold is still checked at the launching edge).
+``shift`` loads at the end of a cycle in which ``start`` is high, and ``used``
+at the end of an unstalled cycle with ``row_emit`` high. The new span's first
+group reaches ``row_emit`` four cycles after ``start``. The span before it
+emitted its last group two cycles after its last read, and that read came at
+least ``8192 / LANES - 280`` cycles (744 at eight lanes) before ``start``,
+because the committed lane work counts that estimate's whole lane phase until
+its lanes have worked it down to 280 cycles (*Acceptance*). ``used`` therefore
+never loads at the edge right after the one that loads ``shift``, which the
+bench checks on the RTL in every run (see the verification notes). The
+shifter's paths from the window rows keep their single cycle.
+
 Size
 ----
 

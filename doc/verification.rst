@@ -108,6 +108,17 @@ The sign-off command's mutant runs leave RTL assertions out and the bench may
 not reach inside the design, so only what the pins show can catch a mutant
 there.
 
+One rule that holds a timing exception cannot be seen at the pins either: the
+aligner's ``used`` flags never load in the cycle after a ``start``
+(specification, *Clocking*). The bench checks it in a block that reaches into
+``u_aligner`` and is built only with ``CFE_INTERNAL_CHECKS``, which the sign-off
+command never defines, and ``make bench-internal`` (``scripts/bench_internal.sh``,
+part of ``make test``) builds the bench on the RTL with it and runs all twelve
+runs. Each run prints the starts it checked and the fewest clock edges from a
+``shift`` load to the next ``used`` load. On the frozen RTL the twelve runs
+checked 88 starts, and the fewest edges were 4 in every run, the new span's own
+first group.
+
 The whole bench runs under ``signoff run signoff/cfe.toml --only
 lock,design,bench``, which also runs coverage and mutants when they are named.
 
@@ -240,6 +251,14 @@ Each check was seen to fail once on a bad input:
   +test=latency`` fails run ``latency`` three times, on the bursts at 256, 262
   and 268 cycles; the sign-off command's own mutant run catches mutant 92 in
   run ``test=latency``;
+- the aligner settings check of ``make bench-internal``, on a copy of the RTL
+  outside the repository whose ``row_emit`` also rises in the cycle after a
+  ``start``: after ``cp -r rtl /tmp/bad`` and ``sed -i 's/row_emit    <=
+  macro_emit;/row_emit    <= macro_emit | start;/' /tmp/bad/cfe_aligner.sv``,
+  ``RTL_DIR=/tmp/bad scripts/bench_internal.sh`` fails all twelve runs, each
+  first on this check, in run ``smoke`` at cycle 2131 with ``BENCH FAIL:
+  test=smoke cycle 2131 (17346.147 ns): u_aligner's used loads one edge after
+  shift, with row_emit high and no stall in the cycle after a start``;
 - each formal check, by a task that must fail (``make formal`` holds them to
   FAIL on a named assertion): ``at_head_without_e3``, ``m105_without_e3``,
   ``previous_without_e3``, ``bad_last`` of ``lane_m104.sby`` and of

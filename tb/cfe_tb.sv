@@ -581,6 +581,45 @@ module cfe_tb;
     end
   end
 
+`ifdef CFE_INTERNAL_CHECKS
+  // Aligner settings against the window flags
+  // The func constraints give the paths from u_aligner's shift to its used flags two cycles, which holds
+  // only if used never loads at the edge right after the one that loads shift, that is, never in the
+  // cycle after a start. The check reaches inside the design, which the sign-off bench and the gate-level
+  // runs may not, so only the RTL build of make bench-internal defines CFE_INTERNAL_CHECKS.
+  logic settings_loaded;
+  logic settings_pending;
+  longint settings_edge;
+  int settings_checked;
+  longint settings_gap_min;
+
+  always @(posedge clk) begin
+    logic window_load;
+    window_load = dut.u_aligner.row_emit === 1'b1 && dut.u_aligner.stall === 1'b0;
+    if (rst_n !== 1'b1) begin
+      settings_loaded <= 1'b0;
+      settings_pending <= 1'b0;
+    end else begin
+      if (settings_loaded) begin
+        settings_checked <= settings_checked + 1;
+        if (window_load) begin
+          fail("u_aligner's used loads one edge after shift, with row_emit high and no stall in the cycle after a start");
+        end
+      end
+      if (settings_pending && window_load && (settings_gap_min == 0 || cycle - settings_edge < settings_gap_min)) begin
+        settings_gap_min <= cycle - settings_edge;
+      end
+      if (dut.u_aligner.start === 1'b1) begin
+        settings_edge <= cycle;
+        settings_pending <= 1'b1;
+      end else if (window_load) begin
+        settings_pending <= 1'b0;
+      end
+      settings_loaded <= dut.u_aligner.start === 1'b1;
+    end
+  end
+`endif
+
   // Command port
   task automatic send_word(logic last, logic [31:0] data);
     longint start;
@@ -946,6 +985,10 @@ module cfe_tb;
              test_name, results_received, expect_results, resets_seen, sample_next, cycle, release_to_ready, errors);
     $display("stall-exact latency: %0d estimates checked, %0d cycles less their row writes", stall_checked,
              stall_free_latency);
+`ifdef CFE_INTERNAL_CHECKS
+    $display("aligner settings: %0d starts checked, used loaded at the earliest %0d edges after shift", settings_checked,
+             settings_gap_min);
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1032,6 +1075,13 @@ module cfe_tb;
     window_first_result = 0;
     window_last_result = 0;
     window_results = 0;
+`ifdef CFE_INTERNAL_CHECKS
+    settings_loaded = 1'b0;
+    settings_pending = 1'b0;
+    settings_edge = 0;
+    settings_checked = 0;
+    settings_gap_min = 0;
+`endif
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "smoke";

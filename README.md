@@ -274,6 +274,7 @@ The test command, which CI runs (about 15 minutes on 15 cores):
 
 It checks the model and regenerates the bench vectors (`make model`), runs the
 bench, coverage and mutants under the sign-off command (`make bench`), runs the
+bench again with its checks inside the design (`make bench-internal`), runs the
 four-state reset check in Icarus (`make xcheck`), takes the design through
 global placement with early sign-off and the floorplan check (`make flow-ci`),
 and shifts a pattern through every scan chain of the placed netlist
