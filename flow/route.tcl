@@ -20,6 +20,14 @@ if {$step eq "global"} {
   set_thread_count $route_threads
   set_route_layers
 
+  # Reset clears and port buffers
+  # These went in with the ECO up to r12. The ECO's detailed route has not finished in any run since,
+  # so they are made here, ahead of the one detailed route.
+  delay_reset_clears
+  buffer_switching_ports
+  detailed_placement
+  check_placement -verbose
+
   # Global route
   # Over a macro only Metal5 is free, and the congestion map shows whether the window rows' gaps
   # carry their crossings.
@@ -27,6 +35,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corner_slack "after global route"
   clock_report "after global route"
+  repair_clock_pin_slew $clock_pin_slew_estimate
 
   # Repair against the routed wires
   # Paths between bands cross a macro row, which the placement estimate does not see: setup at the

@@ -358,6 +358,122 @@ proc remove_buffer_chains {} {
   return [llength $chained]
 }
 
+# Reset synchronizer's clears
+# With scan_mode high, rst_n is a clocked test input, and its removal check at the synchronizer's two
+# clears, which hang on the port's net, missed by 0.036 ns at the fast corner (r03). The flow times
+# mode func only, where that check is cut, so a delay cell goes ahead of the two clears. In mode func
+# rst_n keeps its budget of one period (set_max_delay), which the cell does not approach.
+proc delay_reset_clears {} {
+  if {[[ord::get_db_block] findInst rst_dly_sync] ne "NULL"} {
+    return 0
+  }
+  set clears {}
+  set first_stage ""
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" u_reset_sync.*] {
+    lappend clears [get_pins -of_objects $cell -filter "lib_pin_name == RESET_B"]
+    set first_stage [sta::sta_to_db_inst $cell]
+  }
+  if {[llength $clears] != 2} {
+    utl::error FLW 70 "expected the synchronizer's two clears, found [llength $clears]"
+  }
+  lassign [$first_stage getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clears -buffer_name rst_dly_sync \
+    -net_name rst_n_sync_clear -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  return 1
+}
+
+# Port buffers
+# Sign-off wants a buffer or pad at each port that switches. In r12 67 ports met logic directly:
+# outputs driven by their registers, whose nets also feed the next scan cell or the unit's own logic,
+# and a few inputs (res_ready, rst_n, scan_mode). Each such port gets an sg13g2_buf_4 of its own at
+# its pin; an output's other loads go back to the register's net, so that the port's net holds only
+# the buffer and the port. Inputs met by hold repair's delay cells already have a buffer, the clock
+# port has its own, and the five result bits tied low never switch.
+proc buffer_switching_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set masters {}
+    set driver_master ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} continue
+      lappend masters [$master getName]
+      if {[$iterm isOutputSignal]} {
+        set driver_master [$master getName]
+      }
+    }
+    if {[string match sg13g2_tie* $driver_master]} continue
+    if {![llength [lsearch -all -inline -not -regexp $masters {^sg13g2_(buf|dlygate)}]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set io [$bterm getIoType]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -net_name port_buffer_net -location [list $x $y]
+    set port_net [$bterm getNet]
+    if {$io eq "OUTPUT"} {
+      # the buffer drives the port's net; the other loads return to the buffer's input net
+      set buffer ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      set source [[$buffer findITerm A] getNet]
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] eq $buffer || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    incr count
+  }
+  puts "port buffers: $count ports"
+  return $count
+}
+
+# Clock pins over slew
+# Sign-off holds every register's clock pin to 150 ps at the typical corner. In r12 three
+# registers of g_despreader[4] read 190.7 ps there: their leaf net runs 590 um from its
+# sg13g2_buf_16, and the same pins read 0.228 ns at the slow corner with the flow's extraction, where
+# the next pins read 0.161 ns and passed sign-off. The registers whose clock pin is over
+# $clock_pin_slew at the slow corner get a buffer of their own, set at the middle of the group on
+# each leaf net, and hold repair afterwards covers the delay that it adds.
+proc repair_clock_pin_slew {limit} {
+  set groups [dict create]
+  foreach pin [get_pins -hier */CLK] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    set key [get_full_name $net]
+    dict lappend groups $key $pin
+  }
+  set count 0
+  dict for {key pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set n [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clock_pin_slew_$count \
+      -net_name clock_pin_slew_net_$count \
+      -location [list [expr {$x / $n / 1000.0}] [expr {$y / $n / 1000.0}]]
+    puts "clock pins over $limit ns on $key: $n registers, buffer clock_pin_slew_$count"
+    incr count
+  }
+  puts "clock pin slew: $count leaf nets buffered"
+  return $count
+}
+set clock_pin_slew 0.15
+# The global route's estimate reads those pins at 0.125 ns and the next ones at 0.118 ns (r12's tree,
+# r13), so the limit there is lower.
+set clock_pin_slew_estimate 0.11
+
 # Setup and hold slack at each corner, in ns
 proc report_corner_slack {label} {
   puts "== $label"
