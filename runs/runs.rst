@@ -153,3 +153,21 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - pass
      - 921,051 placed
+   * - :doc:`r13_eco_trials`
+     - ab7162d, the ECO stage on a copy of r12's routed database (trial C)
+     - ECO's detailed route; stopped at 2,241 violations after nine passes
+     - -1.423 (repair's own estimate on the extraction)
+     - not read
+     - not read
+     - 4,365 (incremental global route, congestion allowed)
+     - not run
+     - not read
+   * - :doc:`r13_eco_trials`
+     - 7aeff4f (two-cycle shift paths, port buffers and reset delay cell at global route) on r12's clock-tree database
+     - global route with repair rounds and antenna diodes, three threads
+     - -0.333 (global route)
+     - -0.556 (global route)
+     - +0.056 (global route)
+     - 0
+     - not run
+     - not read

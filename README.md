@@ -183,10 +183,7 @@ record in [runs/r09_closure_run.rst](runs/r09_closure_run.rst).
 
 The figures at the top come from run r12: the flow of commit 2ab52b3 (RTL of
 623cdf5), routed by a clean `make signoff` and finished and signed off without
-the ECO stage (see *Targets and results*). The flow's stages are those of
-2ab52b3 at the head too: commit 555a2ed changes only how the parasitics are
-set in a session of one corner (both-corner sessions set the same values), and
-later commits change documents and records. Since r09 the flow has changed:
+the ECO stage (see *Targets and results*). Since r09 the flow has changed:
 the corners are timed on the sign-off extraction's capacitance, the floorplan
 caps the die at the goal, the BIST's compare registers sit in the central
 channel, a clock net over the fanout limit is split after the tree, repair
@@ -196,6 +193,18 @@ are removed after each setup repair, the hand-off carries a SPEF per corner
 design's own extraction, repair at global route repairs slew and capacitance
 in each of up to three rounds, routing runs on twelve threads (r11), and the
 north band is placed a second time on its own (r12).
+
+The head's flow goes further than r12's, and none of its runs has been routed
+yet ([runs/r13_eco_trials.rst](runs/r13_eco_trials.rst)). Mode `func` gives
+the paths from `u_aligner`'s `shift` to its `used` flags two cycles, which a
+bench check inside the design holds (`make bench-internal`, commit 88bc5ad).
+The reset synchronizer's delay cell and a buffer at each port that meets logic
+go in at global route, and a buffer ahead of clock pins whose estimated slew
+is high after the first global route (commit 7aeff4f). `make signoff` finishes
+the routed database without the ECO stage unless `ECO=1`, because the ECO's
+detailed route has not finished in any run since r09. On r12's clock-tree
+database this flow's global route read -0.333 ns at the slow corner after its
+repair rounds and antenna diodes, where r12 read -1.897 ns.
 
 Closed:
 
@@ -208,8 +217,9 @@ Closed:
 - The reset as a planned tree per reset net, kept from later repair (C2):
   recovery met in both modes at every stage, and removal in mode `func`.
   Removal in mode `scan` misses on the routed database without the ECO (r12:
-  -0.071 ns at the fast corner on the synchronizer's two clears), which the
-  ECO's delay cell is there to mend (r09: +0.238 ns).
+  -0.071 ns at the fast corner on the synchronizer's two clears). The delay
+  cell that mended it in r09 (+0.238 ns) now goes in at global route, which no
+  routed run has had yet.
 - An antenna round after every detailed route (C3): 0 nets over the ratio.
 - The outline: the die is capped at the goal, 2,681,164 um2 against 2,681,199
   (r12's sign-off; the pending row is gone).
@@ -230,7 +240,10 @@ Open (setup and electrical with their figures in `signoff/pending`):
   `u_aligner`'s `used` flags; -1.853 ns in r09 with the ECO. At global route
   r12 read -1.897 ns, and its first global route -0.173 ns. The sample-row
   comparison into `u_cmd.check_expired`, r11's worst, no longer misses at
-  global route since the north band's second placement. What is left:
+  global route since the north band's second placement. With the two-cycle
+  exception on the `shift` paths, r12's routed database reads -1.799 ns
+  (`u_win0.q[26]` to `used[122]`, 31 endpoints, TNS -11.36 ns), a figure from
+  our own timing session, not from sign-off. What is left:
   `u_aligner`'s barrel shifter stands about a millimetre from its `used`
   flags, behind nine `sg13g2_buf_2` of the shift register's fanout; the BIST
   compare (`bist_fail[2]`); the repair rounds at global route, whose new
@@ -243,9 +256,10 @@ Open (setup and electrical with their figures in `signoff/pending`):
   met.
 - Clock-pin slew at the typical corner: 190.7 ps against 150 ps on three
   registers of `g_despreader[4]` (r12, without the ECO; r09 met it).
-- The ECO stage's incremental global route: in r10 and again in r12 it did not
-  converge (non-default rules taken off clock nets for congestion, over 40
-  minutes in r12), so no run of the current flow has finished its ECO.
+- The ECO stage: in r10 and r12 its incremental global route did not end. With
+  no layer adjustment in its session the route ends, but in r13's trials on
+  r12's routed database the detailed route stalled at about 2,200 violations,
+  most of them Metal4 shorts. The stage now runs only with `ECO=1`.
 - Release 1.0 is not declared: no `make signoff` from a clean checkout has
   finished. r12's clean run took 4 hours from an empty build folder to the
   routed database (synthesis to the tree 37 minutes, global route 20, detailed
@@ -294,15 +308,15 @@ proofs*). The script reads the holding register's RTL from commit 52345c4, so
 it needs the repository's history.
 
 The whole sign-off runs outside CI from a clean checkout. On 15 cores r12 took
-4 hours to the routed database; the ECO stage, the final stage and the sign-off
-command (about an hour in r12, its DRC check 56 minutes) come on top, so the whole run
-takes over six hours:
+4 hours to the routed database; the final stage and the sign-off command (about
+an hour in r12, its DRC check 56 minutes) come on top, so the whole run takes
+about five hours:
 
     make signoff
 
 It rebuilds every stage (synthesis, floorplan, scan, power grid, placement with
 the band fences and the reset trees, clock tree, global and detailed routing,
-the ECO stage, fill cells and a GDS by KLayout), writes the hand-off views and
+fill cells and a GDS by KLayout; the ECO stage only with `ECO=1`), writes the hand-off views and
 reads them back (`make handoff check-views`), measures the clock
 (`make clock-report`) and recovery and removal in both modes at every stage
 (`make reset-report`), draws the layout, and runs our own checks on the routed
