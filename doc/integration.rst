@@ -7,16 +7,12 @@ own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
 place, power, clock and time the instances.
 
-The figures come from run r12, on the flow of commit 2ab52b3. Its stages up to
-the routed database ran in ``make signoff`` from a clean clone of that commit;
-the final database, the views, their check, the clock report and the drop per
-rail were made from that routed database without the ECO stage
-(``make signoff ECO=0`` on a copy of the clean run's build folder), because the
-clean run was still in its ECO stage when these notes were written. The block is
-not signed off: that final database misses setup at the slow corner by
-3.075 ns (README, *Targets and results*). The clock report ran by hand with
-the flow files of commit 555a2ed, since ``set_parasitics`` of 2ab52b3 stops
-the report's sessions of one corner (STA-0107).
+The figures come from run r14, release 1.0 (commit b941349): ``make signoff``
+from a clean clone of that commit, whose routed database was finished without
+the ECO stage (``make signoff ECO=0`` in the same clone and build folder). Its
+routed and final databases are byte for byte those of run r12, so the figures
+that name r12 below hold for r14 too. The block is not signed off: that final
+database misses setup at the slow corner by 3.075 ns (README, *Release 1.0*).
 
 Views
 -----

@@ -193,8 +193,18 @@ that run with STA-0107 (a bug of the flow's parasitics setting in a session of
 one corner, mended in commit 555a2ed) and was run again by hand with 555a2ed's
 flow files. CI's ``make test`` passed on clean clones of commits f9c7775 (flow of
 2ab52b3) and 555a2ed with an empty home folder (20 and 15 minutes, beside
-r12's route). No check ran on a database after the ECO stage of the current
-flow, because no run has finished that stage since r09.
+r12's route). Run r14, release 1.0 (commit b941349), is ``make signoff`` from a clean clone,
+stopped as its ECO stage began and finished with ``make signoff ECO=0`` in the
+same build folder. Its routed and final databases are byte for byte r12's,
+and on them the sign-off command's checks, our scan-shift (16 passed, 0
+failed), four-state (3 passed, 0 failed), floorplan and band-share checks,
+the views' read-back check (39 passed, 0 failed), the clock report and the
+reset report all ran (README, *Release 1.0*). No check ran on a database after
+the ECO stage of the current flow, because no run has finished that stage
+since r09. The ECO's trials of run r13 were stopped in their detailed routes.
+The global-route steps of commit 7aeff4f and the two-cycle exception of commit
+88bc5ad have been through a global route only (r13), and ``make bench-internal``
+checks the exception's rule on the RTL. CI passed on 7aeff4f (1,059 s).
 
 Mutants
 -------

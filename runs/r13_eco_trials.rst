@@ -8,8 +8,9 @@ In r10 and r12 the ECO's incremental global route never ended. Reading the
 global router showed why. On a routed database it counts every routed wire
 as an obstruction and then takes the layer adjustment off what is left, so the
 rerouted nets met a fraction of the tracks that the detailed route had left
-free. We tried the ECO three times on copies of r12's routed database
-(``7_route.odb`` and its extraction, commit 2ab52b3's stages) on twelve threads.
+free. We tried the ECO on copies of r12's routed database (``7_route.odb`` and
+its extraction, commit 2ab52b3's stages), the first three times on twelve
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ free. We tried the ECO three times on copies of r12's routed database
      - 29,164 violations after the first pass (8 min 39 s); stopped in the second
    * - B
      - as A, five congestion iterations, clock-pin buffers
-     - not reached
+     - -1.946 ns, 755 cells changed
      - 2,791
      - stopped after eight minutes, for trial C
      - not reached
@@ -41,7 +42,30 @@ free. We tried the ECO three times on copies of r12's routed database
      - 24,224, 5,620, 5,072, 2,634, 2,335, 2,310, 2,265, 2,247, 2,241 after passes 1 to 9;
        stopped at 09:41
 
-Trial C's detailed route stalled on Metal4. Its ninth pass left these:
+Two more trials ran on three and four threads beside the release run's
+detailed route, with the head's flow files (the two-cycle exception below
+included):
+
+- D: as C, and after the global route the wires of every net whose guides it
+  had moved were destroyed too (5,320 nets beyond the 844 that the repair
+  touched). Repair's own estimate reached -0.417 ns (``u_bist.bist_fail[2]``).
+  The detailed route went 20,931, 4,883, 4,350, 1,909 and then stayed at about
+  1,655 from the eighth to the tenth pass, 1,369 of them Metal4 shorts. It was
+  stopped at 12:13.
+- E: as C, with the nets on the SRAMs' pins and the cells on those nets kept
+  from repair (``set_dont_touch``, 1,936 nets and 2,395 cells). repair_design
+  stopped at once with RSZ-3006, because a kept register was the load of
+  another net that it had to buffer.
+
+Trial D's markers, written after every pass, place the stall: all but 68 of
+its 1,437 markers in the tenth pass lie between x = 300 and 700 um and y = 0
+and 300 um, around ``u_win2``'s pins, where about twenty nets each meet the
+macro's supply straps or the macro itself on Metal4 some sixty times. Most of
+those nets are ones that repair made (``net3347``, ``net3956`` and so on), and
+one, ``_069593_``, ends on a pin of ``u_win2``. Which pins the others serve,
+and why their guides cross the macro, was not read. Trial C's detailed route
+stalled in the same way;
+its ninth pass left these:
 
 .. code-block:: text
 
@@ -50,10 +74,10 @@ Trial C's detailed route stalled on Metal4. Its ninth pass left these:
    Metal Spacing      297      0    106
    Short             1670      0    150
 
-It was stopped to give the machine to the release run's detailed route, so its
-markers were never written and their places are not known. One lead was left
-unread: the global router rerouted 1,036 nets while only 906 had lost their
-wires, so about 130 nets got new guides beside their old wires. The ECO stage
+It was stopped at 09:41 to give the machine to the release run's detailed
+route. The global router also rerouted nets that had kept their wires (1,036
+nets rerouted against 906 that lost wires in C), which trial D ruled out as the
+cause. The ECO stage
 therefore still does not finish, and ``make signoff`` now finishes the routed
 database without it (``ECO=1`` runs it). The reset synchronizer's delay cell
 and the port buffers, which only the ECO made, now go in at global route,

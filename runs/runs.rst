@@ -171,3 +171,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - not run
      - not read
+   * - :doc:`r14_release`
+     - b941349 (RTL 623cdf5), release 1.0: clean ``make signoff``, stopped as its ECO began, then ``make signoff ECO=0`` in the same build folder
+     - final database without the ECO (byte for byte r12's), GDS, views, whole sign-off run
+     - -3.075 (sign-off)
+     - -44.2 (sign-off)
+     - met; removal in mode scan -0.071 (sign-off)
+     - 0
+     - pass
+     - 921,051 placed

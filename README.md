@@ -7,9 +7,9 @@ a 32-bin zoomed spectrum for each delay in eight frequency lanes, and returns
 the interpolated peak as fine delay, fine frequency and amplitude. It is one flat
 block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
-![Floorplan of run r12](runs/cfe_bands.png)
+![Floorplan of release 1.0, run r14](runs/cfe_bands.png)
 
-The final layout of run r12 (without the ECO stage), with every standard cell coloured by its band:
+The final layout of release 1.0 (run r14), with every standard cell coloured by its band:
 north (green) for the sample and command ports, lanes (blue) for the lanes, the
 power, peak and result units and the partial buffers' read side, the central
 channel (red) between the window rows for the window sequencer, aligner, code
@@ -17,53 +17,71 @@ replica, despreaders and the partial buffers' write side, and south (purple)
 for the BIST collar and the reset synchronizer. The plain routed view is
 [runs/cfe_route.png](runs/cfe_route.png).
 
+## Release 1.0
+
+Release 1.0 is commit b941349 (tag `v1.0`). It is not signed off: its
+sign-off run, r14, gave SIGNOFF FAIL (25 checks passed; slack and clocks failed; electrical
+open). r14 is `make signoff` on a clean clone of
+b941349 with an empty build folder, from 08:29. Make was stopped at 12:25 as
+its ECO stage began, because that stage's detailed route had meanwhile stalled
+in the trials of run r13, and `make signoff ECO=0` then finished the routed
+database in the same clone and build folder (content stamps unchanged).
+Synthesis to the routed database took 3 hours 56 minutes, and the sign-off
+command 62 minutes (its DRC check alone 62). The stages ran exactly as in r12, whose routed and final
+databases have the same MD5, so r14's figures are r12's
+([runs/r14_release.rst](runs/r14_release.rst)).
+
+Release notes:
+
+- Closed: function (bench, coverage, mutants, gate simulation, equivalence),
+  hold in both modes at every corner, recovery, removal in mode `func`,
+  routing, DRC, LVS, antennas, IR drop, power, the outline within the goal,
+  the units in their bands, scan shift through all eight chains, the
+  four-state check, and the hand-off views read back.
+- Open, with their figures in the table below and in `signoff/pending`: setup
+  in mode `func` at the slow corner (-3.075 ns), removal in mode `scan`
+  (-0.071 ns at the fast corner), clock-pin slew at the typical corner
+  (190.7 ps on three registers), two SRAM BIST pins over slew, three SRAM
+  outputs over capacitance, and ports without a buffer. The ECO stage, which
+  was to mend several of these, does not finish.
+- Hand-off views (`make handoff`, read back by `make check-views`): GDS with
+  fill cells but no metal fill, abstract LEF, netlist and power-aware netlist,
+  SPEF at the slow and fast corners, Liberty at the slow and fast corners
+  (each written in a session of its own), and the standalone SDC of modes
+  `func` and `scan` (doc/integration.rst).
+
 ## Targets and results
 
-Nothing is signed off, and release 1.0 is not declared. The latest sign-off
-run is r12, whose verdict is SIGNOFF FAIL: 24 checks passed; slack, clocks and
-goals failed; electrical is open. r12's stages up to the routed database ran in
-`make signoff` on a clean clone of commit 2ab52b3 with an empty build folder
-(from 02:38; routed at 06:36). That run's ECO stage then sat in its
-incremental global route (non-default rules taken off clock nets for
-congestion) for over 40 minutes, as r10's had, so the routed database was also
-finished without the ECO (`make signoff ECO=0` on a copy of the clean run's
-build folder, same commit), and the table's r12 column comes from that run:
-the sign-off command with `--record` (`runs/signoff.csv`), the views and their
-read-back check, the reset report, the pictures and our own checks. Its clock
-report stopped on a bug of the flow (a session of one corner, STA-0107), which
-commit 555a2ed mends; the clock figures were then read with 555a2ed's flow files
-on the same database. The goals check failed only because the pending row for
-the die area no longer fails, so that row is gone. The r09 column is the last
-run whose ECO finished (flow of commit 872527b, RTL of 623cdf5). Slack,
-electrical and DRC figures are the sign-off command's, on its own extraction,
-unless a row says otherwise.
+The table gives r14's figures, from commit b941349 (RTL of 623cdf5). Slack,
+electrical and DRC figures are the sign-off command's, on its own extraction
+(`runs/signoff.csv` from r14's `--record`), unless a row says otherwise.
 
-| target | limit | r12, routed, without the ECO | r09, with the ECO |
-|---|---|---|---|
-| setup, mode `func`, slow corner | 0 | -3.075 ns (`u_aligner.used[122]`), 78 endpoints, TNS -44.2 ns | -1.853 ns (`u_bist.bist_fail[5]`), then -1.605 (`bist_fail[2]`), -1.164 (`u_cmd.check_expired`) |
-| setup, other modes and corners | 0 | met | met |
-| hold, both modes and corners | 0 | met | met |
-| recovery, slow corner | 0 | met; +2.858 ns in `func`, +18.895 ns in `scan` (`make reset-report`) | +4.198 ns in `func`, +20.533 ns in `scan` |
-| removal | 0 | `func` met (+0.466 ns at the fast corner, `make reset-report`); `scan` -0.011, -0.040 and -0.071 ns at the slow, typical and fast corners on the reset synchronizer's two clears, which the ECO's delay cell is there to mend | +0.564 ns in `func`, +0.238 ns in `scan` |
-| cycles per estimate | at most 1,088 | 1,026 | 1,026 |
-| descriptor to result | at most 1,400 cycles | 1,333 | 1,333 |
-| bench, coverage, mutants | as in the specification | pass (bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2) | pass |
-| gate simulation, synthesized and routed netlists | all runs | 24 of 24 | 24 of 24 |
-| equivalence, RTL against the routed netlist | proved | pass | pass |
-| routing, LVS | clean | 0 router violations after 22 passes, LVS pass | 0 router violations, LVS pass |
-| DRC, the kit's deck with the extra rules | no marker | pass (3 of 3 items) | 0 markers |
-| antennas | none | 0 nets | 0 nets |
-| slew, capacitance, fanout | Liberty limits | open: 2 SRAM BIST pins over slew at every corner (worst `u_win2` `A_BIST_ADDR[6]` 0.796 ns against 0.595 at the slow corner), 3 window macros' `A_DOUT` over capacitance (69.2 fF against 64); fanout met; 67 ports meet logic with no buffer between | 5 pins over slew, 16 over capacitance at the slow corner, 5 over fanout |
-| clock-pin slew, typical corner | 150 ps | 190.7 ps on 3 pins (`g_despreader[4]`) | met |
-| register clock skew, `scripts/clock_report.tcl` | | 0.596 ns slow, 0.251 ns fast; SRAM branch 0.356 and 0.269 ns ahead | 0.469 ns slow, 0.200 ns fast |
-| static IR drop | 3% per rail | 0.11% (1.27 mV) on `VDD`, 0.08% on `VSS` | 0.12% worst rail |
-| power | | 57.4 mW at the workload's activity | 50.0 mW |
-| outline | 1.3:1, long edge north, 53%, at most 2,681,199 um2 | die 1,866.95 x 1,436.12 um, 2,681,164 um2 (goal met); 53.2% at floorplan, 65.2% routed | 2,687,028 um2, over the goal by 0.2% |
-| cells | planned 33,000 (limit file: 66,000) | 89,109 synthesized with ABC's buffers (43,584 logic cells without them, 4,310 flops, 100 clock gates); 921,051 um2 of cells routed | the same netlist |
-| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers | 33 units at 100%, `u_part0` 97.0%, `u_bist` 95.3% | 34 at 100%, one at 99.3% |
-| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed | 37 of 37 |
-| scan shift, final netlist | every chain | 16 passed, 0 failed | 16 passed |
-| no unknown control output after reset | none | 3 passed, 0 failed | 3 passed |
+| target | limit | r14, release 1.0 |
+|---|---|---|
+| setup, mode `func`, slow corner | 0 | -3.075 ns (`u_aligner.used[122]`), 78 endpoints, TNS -44.2 ns |
+| setup, other modes and corners | 0 | met |
+| hold, both modes and corners | 0 | met |
+| recovery, slow corner | 0 | met; +2.858 ns in `func`, +18.895 ns in `scan` (`make reset-report`) |
+| removal | 0 | `func` met (+0.466 ns at the fast corner, `make reset-report`); `scan` -0.011, -0.040 and -0.071 ns at the slow, typical and fast corners on the reset synchronizer's two clears |
+| cycles per estimate | at most 1,088 | 1,026 |
+| descriptor to result | at most 1,400 cycles | 1,333 |
+| bench, coverage, mutants | as in the specification | pass (bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2) |
+| gate simulation, synthesized and routed netlists | all runs | 24 of 24 |
+| equivalence, RTL against the routed netlist | proved | pass |
+| routing, LVS | clean | 0 router violations after 22 passes, LVS pass |
+| DRC, the kit's deck with the extra rules | no marker | pass (3 of 3 items) |
+| antennas | none | 0 nets |
+| slew, capacitance, fanout | Liberty limits | open: 2 SRAM BIST pins over slew at every corner (worst `u_win2` `A_BIST_ADDR[6]` 0.796 ns against 0.595 at the slow corner), 3 window macros' `A_DOUT` over capacitance (69.2 fF against 64); fanout met; 67 ports meet logic with no buffer between |
+| clock-pin slew, typical corner | 150 ps | 190.7 ps on 3 pins (`g_despreader[4]`) |
+| register clock skew, `scripts/clock_report.tcl` | | 0.596 ns slow, 0.251 ns fast; SRAM branch 0.356 and 0.269 ns ahead |
+| static IR drop | 3% per rail | 0.11% (1.27 mV) on `VDD`, 0.08% on `VSS` |
+| power | | 57.4 mW at the workload's activity |
+| outline | 1.3:1, long edge north, 53%, at most 2,681,199 um2 | die 1,866.95 x 1,436.12 um, 2,681,164 um2 (goal met); 53.2% at floorplan, 65.2% routed |
+| cells | planned 33,000 (limit file: 66,000) | 89,109 synthesized with ABC's buffers (43,584 logic cells without them, 4,310 flops, 100 clock gates); 921,051 um2 of cells routed |
+| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers | 33 units at 100%, `u_part0` 97.0%, `u_bist` 95.3% |
+| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed |
+| scan shift, final netlist | every chain | 16 passed, 0 failed |
+| no unknown control output after reset | none | 3 passed, 0 failed |
 
 ### Run r12, the north band placed again
 
@@ -181,9 +199,9 @@ record in [runs/r09_closure_run.rst](runs/r09_closure_run.rst).
 
 ## Status
 
-The figures at the top come from run r12: the flow of commit 2ab52b3 (RTL of
-623cdf5), routed by a clean `make signoff` and finished and signed off without
-the ECO stage (see *Targets and results*). Since r09 the flow has changed:
+The figures at the top come from run r14, release 1.0: the flow of commit
+b941349 (RTL of 623cdf5), routed by a clean `make signoff` and finished and
+signed off without the ECO stage (see *Release 1.0*). Since r09 the flow has changed:
 the corners are timed on the sign-off extraction's capacitance, the floorplan
 caps the die at the goal, the BIST's compare registers sit in the central
 channel, a clock net over the fanout limit is split after the tree, repair
@@ -194,7 +212,7 @@ design's own extraction, repair at global route repairs slew and capacitance
 in each of up to three rounds, routing runs on twelve threads (r11), and the
 north band is placed a second time on its own (r12).
 
-The head's flow goes further than r12's, and none of its runs has been routed
+The head's flow goes further than the release's, and none of its runs has been routed
 yet ([runs/r13_eco_trials.rst](runs/r13_eco_trials.rst)). Mode `func` gives
 the paths from `u_aligner`'s `shift` to its `used` flags two cycles, which a
 bench check inside the design holds (`make bench-internal`, commit 88bc5ad).
@@ -211,32 +229,32 @@ Closed:
 - Specification, interface, the model and vectors, the RTL at eight lanes
   (frozen at 623cdf5), the bench with both figures, coverage and mutants in CI.
 - Every unit held to its band: the floorplan sizes the bands from their cells'
-  area, and global placement fences them (design review C1). On r12's final
+  area, and global placement fences them (design review C1). On r14's final
   layout 33 of 35 units have all their registers and gates in their band,
   `u_part0` 97.0% and `u_bist` 95.3%.
 - The reset as a planned tree per reset net, kept from later repair (C2):
   recovery met in both modes at every stage, and removal in mode `func`.
-  Removal in mode `scan` misses on the routed database without the ECO (r12:
+  Removal in mode `scan` misses on the routed database without the ECO (r14:
   -0.071 ns at the fast corner on the synchronizer's two clears). The delay
   cell that mended it in r09 (+0.238 ns) now goes in at global route, which no
   routed run has had yet.
 - An antenna round after every detailed route (C3): 0 nets over the ratio.
 - The outline: the die is capped at the goal, 2,681,164 um2 against 2,681,199
-  (r12's sign-off; the pending row is gone).
+  (r12's and r14's sign-off; the pending row is gone).
 - Hold in both modes at both corners, routing, DRC, LVS, gate simulation,
-  equivalence, power and IR (r12).
+  equivalence, power and IR (r14).
 - The four surviving mutants and the holding register (C4, C5, see
   doc/verification.rst).
 - Hand-off views (GDS, abstract LEF, netlist and power-aware netlist, SPEF,
   Liberty at the slow and fast corners, SDC of both modes) built by
-  `make handoff` and read back by `make check-views` (39 of 39 on r12's final
+  `make handoff` and read back by `make check-views` (39 of 39 on r14's final
   database); the integration notes give the port budgets from both sides and
-  r12's clock, IR and view figures (doc/integration.rst).
+  r14's clock, IR and view figures (doc/integration.rst).
 
 Open (setup and electrical with their figures in `signoff/pending`):
 
 - Setup at the slow corner in mode `func`: -3.075 ns (78 endpoints, TNS
-  -44.2 ns) at sign-off on r12's routed database without the ECO, on
+  -44.2 ns) at sign-off on r14's routed database without the ECO, on
   `u_aligner`'s `used` flags; -1.853 ns in r09 with the ECO. At global route
   r12 read -1.897 ns, and its first global route -0.173 ns. The sample-row
   comparison into `u_cmd.check_expired`, r11's worst, no longer misses at
@@ -249,21 +267,17 @@ Open (setup and electrical with their figures in `signoff/pending`):
   compare (`bist_fail[2]`); the repair rounds at global route, whose new
   routes lose 0.8 to 1.5 ns of what each round repaired; and the detailed
   route, which reads 1.2 ns worse than the global route.
-- Slew and capacitance (r12): two SRAM BIST pins over slew at every corner
+- Slew and capacitance (r14): two SRAM BIST pins over slew at every corner
   (`u_win2` `A_BIST_ADDR[6]` 0.796 ns against 0.595 at the slow corner,
   `u_grid` `A_BIST_WEN`), three window macros' `A_DOUT` over 64 fF (worst
   69.2 fF), and 67 ports that meet logic with no buffer between. Fanout is
   met.
 - Clock-pin slew at the typical corner: 190.7 ps against 150 ps on three
-  registers of `g_despreader[4]` (r12, without the ECO; r09 met it).
+  registers of `g_despreader[4]` (r14, without the ECO; r09 met it).
 - The ECO stage: in r10 and r12 its incremental global route did not end. With
   no layer adjustment in its session the route ends, but in r13's trials on
   r12's routed database the detailed route stalled at about 2,200 violations,
   most of them Metal4 shorts. The stage now runs only with `ECO=1`.
-- Release 1.0 is not declared: no `make signoff` from a clean checkout has
-  finished. r12's clean run took 4 hours from an empty build folder to the
-  routed database (synthesis to the tree 37 minutes, global route 20, detailed
-  route and its antenna round 3 hours), and its ECO did not finish.
 - The GDS holds filler cells but no metal fill; the top's fill run must cover
   the block.
 - The specification's limits file plans 66,000 cells where the requirements
@@ -309,8 +323,8 @@ it needs the repository's history.
 
 The whole sign-off runs outside CI from a clean checkout. On 15 cores r12 took
 4 hours to the routed database; the final stage and the sign-off command (about
-an hour in r12, its DRC check 56 minutes) come on top, so the whole run takes
-about five hours:
+an hour in r12 and r14, its DRC check 56 and 62 minutes) come on top, so the whole run
+takes about five hours:
 
     make signoff
 
