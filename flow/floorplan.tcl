@@ -124,11 +124,11 @@ set small_height [expr {[[[lindex $grids 0] getMaster] getHeight] / double($dbu)
 
 # Bands, north to south
 # The four logic bands share what the macro rows and their halos leave in proportion to the padded
-# area of the cells that each holds, so that they start at one density. The north and south bands
-# keep at least a floor, because they carry the pin registers and the wires to the edges, and the
-# south band also the clock entry and the BIST wires to all seven macros. With fixed proportions
-# (70 : 300 : 265 : 35) the lanes band stood at 80% against 61% in the central channel, and two
-# lanes spilled across window row A.
+# area of the cells that each holds, weighted for the central channel's wires (below). The north
+# and south bands keep at least a floor, because they carry the pin registers and the wires to the
+# edges, and the south band also the clock entry and the BIST wires to all seven macros. With
+# fixed proportions (70 : 300 : 265 : 35) the lanes band stood at 80% against 61% in the central
+# channel, and two lanes spilled across window row A.
 source flow/bands.tcl
 set padded_site [expr {2 * 0.48}]
 lassign [label_cells] labels unreached
@@ -140,6 +140,21 @@ dict for {inst band} $labels {
   set band_area($band) [expr {$band_area($band) + ([$master getWidth] / double($dbu) + $padded_site) \
     * [$master getHeight] / double($dbu)}]
 }
+# Routing weight
+# The central channel carries more wire per cell than the other bands: the window bus runs its
+# whole width to the eight despreaders, and the window rows' pins face it. On r12's routed database
+# (run r16) it held 360 pF of estimated wire against the lanes band's 243 pF on 0.6
+# times the cells, its tracks were 52% used on Metal3 and 49% on Metal5 against 37% and 10% in
+# the lanes band (scripts/route_use.py), and its nets over 10 fF came out 1.14 times as long as
+# the global route had them, the lanes band's 0.96 times (scripts/wire_gap.py): the detailed
+# route went round its full tracks. Its cells count 1.2 times in the share, which gives it 30 um
+# more height (a tenth more room for its wires) and leaves the lanes band at about the padded
+# density that the central channel had (0.70 to 0.73). At 1.3 (42 um more), the lanes band's
+# 0.75 set a target density of 0.80 for the whole placement (run r16's first trial).
+foreach band $band_names {
+  set band_weight($band) 1.0
+}
+set band_weight(central) 1.2
 set halo $macro_halo
 set logic_height [expr {$core_height - $small_height - 2 * $window_height - 6 * $halo}]
 set floored {}
@@ -150,7 +165,7 @@ while 1 {
     if {$band in $floored} {
       set shared_height [expr {$shared_height - $band_floor}]
     } else {
-      set shared_area [expr {$shared_area + $band_area($band)}]
+      set shared_area [expr {$shared_area + $band_weight($band) * $band_area($band)}]
     }
   }
   set again 0
@@ -159,7 +174,7 @@ while 1 {
       set band_height($band) $band_floor
       continue
     }
-    set band_height($band) [expr {$shared_height * $band_area($band) / $shared_area}]
+    set band_height($band) [expr {$shared_height * $band_weight($band) * $band_area($band) / $shared_area}]
     if {$band in {north south} && $band_height($band) < $band_floor} {
       lappend floored $band
       set again 1
@@ -168,7 +183,8 @@ while 1 {
   if {!$again} break
 }
 foreach band $band_names {
-  puts [format "band %-8s %8.0f um2 of padded cells, %6.1f um planned" $band $band_area($band) $band_height($band)]
+  puts [format "band %-8s %8.0f um2 of padded cells, weight %.2f, %6.1f um planned" $band $band_area($band) \
+    $band_weight($band) $band_height($band)]
 }
 proc snap_row {y} {
   global core_bottom row_height

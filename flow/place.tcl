@@ -15,6 +15,20 @@ proc report_timing_summary {label} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary -digits 3
 }
 
+# Padded cell area of one band's cells against its box, as report_band_density counts it
+proc band_density {labels boxes band} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  dict for {inst label} $labels {
+    if {$label eq $band} {
+      set master [$inst getMaster]
+      set area [expr {$area + ([$master getWidth] + 0.96 * $dbu) * [$master getHeight]}]
+    }
+  }
+  lassign [dict get $boxes $band] x0 y0 x1 y1
+  return [expr {$area / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+
 # Scan chains, traced from their scan_out ports back to the first flop
 proc chain_order {port} {
   set order {}
@@ -244,41 +258,53 @@ if {$step eq "global"} {
   # Legal positions, so that the checks made on this database see cells in rows
   detailed_placement
 
-  # The north band placed again on its own
+  # The north band and the central channel placed again on their own
   # The north band's cells fill 0.38 of its area (padded), but under the one target density that
-  # the central band sets, the placer packs them into the middle 800 um at about 0.75 and leaves the
+  # the densest band sets, the placer packs them into the middle 800 um at about 0.75 and leaves the
   # band's ends empty. Repair and the tree then took that middle to 0.79 to 0.91 (run r11's global
   # route), so that repair's buffers were legalized up to 200 um from their nets, one across the
-  # small SRAM row. The band's cells are therefore placed again, from where they are, at a density
-  # of their own, with every other cell held in place.
-  lassign [label_cells] labels unreached
-  set boxes [band_boxes]
-  set region [odb::dbRegion_create $block north]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[dict get $boxes north]
-  set north_group [odb::dbGroup_create $region north]
-  dict for {inst band} $labels {
+  # small SRAM row. The central channel is the same: with the height that its routing weight gives
+  # it (see flow/floorplan.tcl), the placer left its first and last 150 um empty and packed the rest
+  # at the lanes band's target (run r16's first trial), so that its wires gained no room. Each
+  # band's cells are therefore placed again, from where they are, at a density of their own, with
+  # every other cell held in place: the north band at a fixed density, the central channel at its
+  # padded cells' density and the same margin as the whole.
+  foreach band {north central} {
+    lassign [label_cells] labels unreached
+    set boxes [band_boxes]
     if {$band eq "north"} {
-      $north_group addInst $inst
+      set band_density $north_density
+    } else {
+      set band_density [expr {[band_density $labels $boxes $band] + $place_density_margin}]
     }
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+    set region [odb::dbRegion_create $block $band]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[dict get $boxes $band]
+    set band_group [odb::dbGroup_create $region $band]
+    dict for {inst label} $labels {
+      if {$label eq $band} {
+        $band_group addInst $inst
+      }
     }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    puts [format "%s band placed again at density %.2f: %d cells, %d held" $band $band_density \
+      [llength [$band_group getInsts]] [llength $held]]
+    global_placement -skip_initial_place -density $band_density -pad_left 1 -pad_right 1
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst [$band_group getInsts] {
+      $band_group removeInst $inst
+    }
+    odb::dbGroup_destroy $band_group
+    odb::dbRegion_destroy $region
   }
-  puts "north band placed again: [llength [$north_group getInsts]] cells, [llength $held] held"
-  global_placement -skip_initial_place -density $north_density -pad_left 1 -pad_right 1
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst [$north_group getInsts] {
-    $north_group removeInst $inst
-  }
-  odb::dbGroup_destroy $north_group
-  odb::dbRegion_destroy $region
   detailed_placement
   check_placement
   add_supply_connections

@@ -180,3 +180,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - pass
      - 921,051 placed
+   * - :doc:`r16_central_channel`
+     - 5cb7338 with the central channel's routing weight (1.2) and second placement, on r15's synthesized netlist
+     - global route with repair rounds and antenna diodes, three threads
+     - +0.057 (global route)
+     - 0 (global route)
+     - +0.042 (global route)
+     - 0
+     - not run
+     - not read

@@ -224,6 +224,15 @@ detailed route has not finished in any run since r09. On r12's clock-tree
 database this flow's global route read -0.333 ns at the slow corner after its
 repair rounds and antenna diodes, where r12 read -1.897 ns.
 
+The head also gives the central channel more height and places its cells a
+second time at their own density (run r16). On r12's databases the channel's
+nets came out 1.14 times as long after the detailed route as the global route
+had them, where every other band's came out at 0.85 to 1.01 times, because the
+channel's tracks are used up: that is where the slow-corner paths lose their
+1.2 ns. With the change, a global route of the head's flow on three threads
+read +0.057 ns after its repair and antenna diodes, with 15% less estimated
+wire in the channel; it has not been routed in detail.
+
 Closed:
 
 - Specification, interface, the model and vectors, the RTL at eight lanes
@@ -344,6 +353,12 @@ via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
 `RC_FIT_SPEF`, by default `build/cfe/7_route.*`); the estimate's figures in
 `flow/settings.tcl` came from it on r10's routed database.
 
+Two analyses of a routed build read where its wires went (run r16):
+`scripts/route_use.py` gives the routed track use per band and layer, and
+`scripts/wire_gap.tcl` with `scripts/wire_gap.py` sets the global route's
+estimate of each net's wire capacitance beside the extraction, by band. Their
+headers give the commands.
+
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only its SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, SymbiYosys, Verilator, Icarus
@@ -363,6 +378,6 @@ committed.
 | `formal/` | SymbiYosys proofs (`make formal`) |
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages: bands, reset trees, the ECO stage, the views |
-| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views) |
+| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views) and routing analyses |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | run table, run records, the layout pictures and `signoff.csv` |
