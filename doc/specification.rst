@@ -545,8 +545,19 @@ at 53.2% instead of 53.0% (run r09 used the derived outline). (The first synthes
 
 The four logic bands share the height that the macro rows and their halos
 leave in proportion to the area of the cells that each holds, counted with one
-site of padding on either side, so that they start at one density (0.65 to
-0.70 for the frozen RTL, run r09). The north and south bands keep at least 35 um,
+site of padding on either side, so that they start at about one density (0.65
+to 0.70 for the frozen RTL, run r09). The central channel's cells count 1.2
+times, because it carries more wire per cell than any other band: the window
+bus runs its whole width to the eight despreaders, and both window rows' pins
+face it. On r12's routed database its tracks were 52% used on Metal3 and 49% on
+Metal5, against 37% and 10% in the lanes band, and its nets came out 1.14 times
+as long as the global route had them, where the other bands' came out at 0.85
+to 1.01 times (run r16). With the weight the channel is 277.9 um high instead
+of 247.6 um, at a padded density of 0.62, and the lanes band 368.6 um at 0.73.
+Placement puts the channel's cells a second time at their own density, as it
+does the north band's, because under the one target density that the lanes
+band sets the placer packs them into the channel's middle and leaves its ends
+empty (run r16). The north and south bands keep at least 35 um,
 because they carry the pin registers and the wires to the edges, and the south
 band also the clock entry and the BIST wires to all seven macros. With fixed
 proportions (70 : 300 : 265 : 35 in run r05) the lanes band stood at 80% against
@@ -576,7 +587,7 @@ clock tree add belong to no band.
      - 119 um
      - ``u_part0``, ``u_part1``, ``u_grid``, R0, pins facing south
    * - lanes
-     - 398.8 um
+     - 368.6 um
      - the eight lanes, estimate scheduler and lane sequencer
        (``cfe_control``), power and peak units, result queue (``cfe_result``),
        the partial buffers' read side (capture flags, selected data,
@@ -585,7 +596,7 @@ clock tree add belong to no band.
      - 191 um
      - ``u_win0``, ``u_win1``, R0, pins facing south
    * - central channel
-     - 247.6 um
+     - 277.9 um
      - window sequencer (``cfe_window``), the window wrappers' capture
        registers, the gathered row and its write, aligner, code replica, the
        eight despreaders, the partial buffers' write side (serializer and
