@@ -3,10 +3,11 @@ r16: the central channel's wires, and room for them
 
 r16 asks why r12's routed database reads about 1.2 ns worse at the slow corner
 than its global route, and tries a floorplan and placement change at global
-route. Its analyses run on r12's databases (byte for byte r14's); its trials on
-a scratch clone of commit 5cb7338 with the change, three threads a stage, with
-r15's synthesized netlist copied in (the RTL and synthesis settings are the
-same). No detailed route was run in r16.
+route and then in detail. Its analyses run on r12's databases (byte for byte
+r14's); its trials on a scratch clone of commit 5cb7338 with the change, three
+threads a stage up to the global route, with r15's synthesized netlist copied
+in (the RTL and synthesis settings are the same). The second trial was then
+routed in detail, finished and signed off as it stood.
 
 Where the routed wires differ from the global route
 ---------------------------------------------------
@@ -119,8 +120,69 @@ their bands (100% of labelled cells). The trial ran on three threads, where the
 flow pins twelve, so its global route can differ a little from what
 ``make`` gives.
 
+Trial 2 routed in detail
+------------------------
+
+Trial 2's global-route database was then routed in detail with the flow's
+detailed-route step (``ROUTE_STEP=detail flow/route.tcl``) on twelve threads,
+from 16:26 to 18:36, sharing the cores with r15's detailed route until 18:24.
+It reached zero violations in eight passes, where r15 stood at five after 39
+and r12 needed 22:
+
+.. code-block:: text
+
+   main route       23972 9432 8591 393 7 2 2 0
+   antenna round 1  34 nets over the ratio, then 1855 205 134 0
+   antenna round 2   5 nets, then 611 55 42 0
+   antenna round 3   1 net, then 224 18 13 0
+   antennas after the route: 0 nets over the ratio
+
+The flow's extraction step (``ECO_STEP=extract flow/eco.tcl``) and a timing
+session on the flow's corners gave, in mode ``func`` (our own timing session,
+not the sign-off command):
+
+.. code-block:: text
+
+   == routed, extracted
+   slow  setup WNS -0.081 TNS -0.127  hold WNS 0.084 TNS 0.000
+   fast  setup WNS 2.781 TNS 0.000  hold WNS 0.048 TNS 0.000
+
+The two endpoints that miss are ``u_control.slot_overrun[1:0]``: from the
+window sequencer's ``row`` register in the central channel through 20 gates and
+three ``sg13g2_buf_8`` across window row A to the lanes band, with the capture
+clock 0.34 ns earlier than the launch. r12's routed database read -1.799 ns on
+the same exception set (31 endpoints). The global route's +0.057 ns became
+-0.081 ns, where r12's became 1.2 ns worse. By band, ``scripts/wire_gap.py``
+now gives 1.044 for the central channel (r12: 1.138) and 0.982 for the lanes
+band (0.960), and ``scripts/route_use.py``:
+
+.. code-block:: text
+
+   strip          height   Metal2   Metal3   Metal4   Metal5
+   north          66.4 um       9%      25%       3%      11%
+   small row     118.8 um       3%       1%       4%       0%
+   lanes         428.6 um      28%      40%      14%      14%
+   window row A  191.3 um       2%       0%       5%       0%
+   central       337.9 um      28%      45%      14%      33%
+   window row B  191.3 um       2%       0%       2%       0%
+   south          64.3 um       3%       4%       1%       2%
+
+Clock (``scripts/clock_report.tcl``): insertion 2.860 / 3.070 / 3.363 ns and
+skew 0.504 ns at the slow corner, 1.144 / 1.216 / 1.319 ns and 0.176 ns at the
+fast; the SRAM branch 0.348 and 0.236 ns ahead. Utilization 64.9%. The same
+session's ``report_check_types`` against the flow's own limits (slew 0.75 ns,
+fanout 6) and the kit's capacitance limits listed: five SRAM BIST pins over
+their slew limit (worst ``u_grid`` ``A_BIST_WEN`` 0.48 ns against 0.38 at the
+slow corner; ``u_win2`` ``A_BIST_DIN[51]`` and ``[59]`` 0.61 against 0.60),
+``u_win1`` ``A_DOUT[44]`` just over its 0.06 pF, 26 other pins between 0.75
+and 0.80 ns (the kit allows 2.51), and 48 nets over a fanout of 6, nine of them
+over the kit's 8 (9 and 10 loads), after the antenna rounds added diodes. The
+floorplan and band-share check passed on the final database (``u_bist`` 63 of
+64, ``u_result`` 173 of 177, every other unit whole in its band).
+
 Not run
 -------
 
-The detailed route of either trial, so the gap between the global route and
-the extraction after the change is not known; the next full run measures it.
+The trial is not a clean ``make signoff``: its stages up to the tree ran on
+three threads, the flow pins four, and its global route on three where the
+flow pins twelve. A clean run of the committed flow comes next.

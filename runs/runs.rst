@@ -180,12 +180,21 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - pass
      - 921,051 placed
-   * - :doc:`r16_central_channel`
-     - 5cb7338 with the central channel's routing weight (1.2) and second placement, on r15's synthesized netlist
-     - global route with repair rounds and antenna diodes, three threads
-     - +0.057 (global route)
-     - 0 (global route)
-     - +0.042 (global route)
+   * - :doc:`r15_head_flow`
+     - 5cb7338: clean ``make signoff``, stopped in the detailed route
+     - global route (twelve threads); detailed route stopped at pass 39 with 5 Metal2 spacing violations
+     - -0.477 (global route)
+     - -0.507 (global route)
+     - +0.079 (global route)
      - 0
-     - not run
+     - 5 router violations
+     - not read
+   * - :doc:`r16_central_channel`
+     - 5cb7338 with the central channel's routing weight (1.2) and second placement (as a9060b6), on r15's synthesized netlist
+     - global route on three threads, detailed route on twelve, final database
+     - -0.081 (own extraction; +0.057 at global route)
+     - -0.127 (own extraction)
+     - +0.048 (own extraction)
+     - 0
+     - 0 router violations
      - not read

@@ -212,8 +212,8 @@ design's own extraction, repair at global route repairs slew and capacitance
 in each of up to three rounds, routing runs on twelve threads (r11), and the
 north band is placed a second time on its own (r12).
 
-The head's flow goes further than the release's, and none of its runs has been routed
-yet ([runs/r13_eco_trials.rst](runs/r13_eco_trials.rst)). Mode `func` gives
+The head's flow goes further than the release's, and no clean run of it has
+been routed yet. Mode `func` gives
 the paths from `u_aligner`'s `shift` to its `used` flags two cycles, which a
 bench check inside the design holds (`make bench-internal`, commit 88bc5ad).
 The reset synchronizer's delay cell and a buffer at each port that meets logic
@@ -222,16 +222,28 @@ is high after the first global route (commit 7aeff4f). `make signoff` finishes
 the routed database without the ECO stage unless `ECO=1`, because the ECO's
 detailed route has not finished in any run since r09. On r12's clock-tree
 database this flow's global route read -0.333 ns at the slow corner after its
-repair rounds and antenna diodes, where r12 read -1.897 ns.
+repair rounds and antenna diodes, where r12 read -1.897 ns
+([runs/r13_eco_trials.rst](runs/r13_eco_trials.rst)). Run r15, a clean
+`make signoff` of that flow (commit 5cb7338), read -0.477 ns after its global
+route, and its detailed route stood at five Metal2 spacing violations from its
+22nd pass to its 39th, where it was stopped
+([runs/r15_head_flow.rst](runs/r15_head_flow.rst)).
 
 The head also gives the central channel more height and places its cells a
 second time at their own density (run r16). On r12's databases the channel's
 nets came out 1.14 times as long after the detailed route as the global route
 had them, where every other band's came out at 0.85 to 1.01 times, because the
 channel's tracks are used up: that is where the slow-corner paths lose their
-1.2 ns. With the change, a global route of the head's flow on three threads
-read +0.057 ns after its repair and antenna diodes, with 15% less estimated
-wire in the channel; it has not been routed in detail.
+1.2 ns. With the change (commit a9060b6), a trial of the head's flow on three
+threads read +0.057 ns at global route after its repair and antenna diodes,
+with 15% less estimated wire in the channel. Routed in detail on twelve
+threads, it reached zero violations in eight passes and zero antenna nets, and
+on the flow's own extraction it reads -0.081 ns at the slow corner (two
+endpoints, `u_control.slot_overrun`), hold +0.048 ns at the fast corner, and
+register skew 0.504 ns slow and 0.176 ns fast
+([runs/r16_central_channel.rst](runs/r16_central_channel.rst)). The trial is
+not a clean run: its stages up to the global route ran on three threads.
+SIGNOFF_PLACEHOLDER
 
 Closed:
 
@@ -245,8 +257,9 @@ Closed:
   recovery met in both modes at every stage, and removal in mode `func`.
   Removal in mode `scan` misses on the routed database without the ECO (r14:
   -0.071 ns at the fast corner on the synchronizer's two clears). The delay
-  cell that mended it in r09 (+0.238 ns) now goes in at global route, which no
-  routed run has had yet.
+  cell that mended it in r09 (+0.238 ns) now goes in at global route, and
+  removal in mode `scan` passed at sign-off in r16's trial of the head's flow
+  (not a clean run).
 - An antenna round after every detailed route (C3): 0 nets over the ratio.
 - The outline: the die is capped at the goal, 2,681,164 um2 against 2,681,199
   (r12's and r14's sign-off; the pending row is gone).
@@ -262,27 +275,24 @@ Closed:
 
 Open (setup and electrical with their figures in `signoff/pending`):
 
-- Setup at the slow corner in mode `func`: -3.075 ns (78 endpoints, TNS
-  -44.2 ns) at sign-off on r14's routed database without the ECO, on
-  `u_aligner`'s `used` flags; -1.853 ns in r09 with the ECO. At global route
-  r12 read -1.897 ns, and its first global route -0.173 ns. The sample-row
-  comparison into `u_cmd.check_expired`, r11's worst, no longer misses at
-  global route since the north band's second placement. With the two-cycle
-  exception on the `shift` paths, r12's routed database reads -1.799 ns
-  (`u_win0.q[26]` to `used[122]`, 31 endpoints, TNS -11.36 ns), a figure from
-  our own timing session, not from sign-off. What is left:
-  `u_aligner`'s barrel shifter stands about a millimetre from its `used`
-  flags, behind nine `sg13g2_buf_2` of the shift register's fanout; the BIST
-  compare (`bist_fail[2]`); the repair rounds at global route, whose new
-  routes lose 0.8 to 1.5 ns of what each round repaired; and the detailed
-  route, which reads 1.2 ns worse than the global route.
-- Slew and capacitance (r14): two SRAM BIST pins over slew at every corner
-  (`u_win2` `A_BIST_ADDR[6]` 0.796 ns against 0.595 at the slow corner,
-  `u_grid` `A_BIST_WEN`), three window macros' `A_DOUT` over 64 fF (worst
-  69.2 fF), and 67 ports that meet logic with no buffer between. Fanout is
-  met.
-- Clock-pin slew at the typical corner: 190.7 ps against 150 ps on three
-  registers of `g_despreader[4]` (r14, without the ECO; r09 met it).
+- Setup at the slow corner in mode `func`. The last clean run, r14, read
+  -3.075 ns at sign-off (78 endpoints, TNS -44.2 ns, `u_aligner.used[122]`),
+  because the central channel's routed wires came out 1.14 times as long as
+  the global route had them. r16's trial of the head's flow, with the taller
+  channel, read -0.081 ns at sign-off (two endpoints, TNS -0.127 ns): the
+  window sequencer's `row` register in the channel to `u_control.slot_overrun`
+  in the lanes band, across window row A, with the capture clock 0.34 ns
+  earlier than the launch. A clean run of the head has not been made.
+- Slew and capacitance. r16's trial: SRAM BIST pins over their slew limit at
+  every corner (worst `u_grid` `A_BIST_WEN` 0.669 ns against 0.595 at the slow
+  corner; `u_win2` `A_BIST_DIN[51]`; `u_grid` `A_BIST_ADDR[0]` at the typical
+  and fast corners), and `u_win1` `A_DOUT[44]` at 65.7 fF against 64; port
+  buffers and fanout pass. r14: two BIST pins over slew, three `A_DOUT` over
+  capacitance (worst 69.2 fF), and 67 ports with no buffer.
+- Clock-pin slew at the typical corner and removal in mode `scan` failed in
+  r14 (190.7 ps on three registers; -0.071 ns). Both passed in r16's trial
+  (the clock-pin and reset-delay buffers at global route), which is not a
+  clean run.
 - The ECO stage: in r10 and r12 its incremental global route did not end. With
   no layer adjustment in its session the route ends, but in r13's trials on
   r12's routed database the detailed route stalled at about 2,200 violations,
