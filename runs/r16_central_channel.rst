@@ -180,6 +180,40 @@ over the kit's 8 (9 and 10 loads), after the antenna rounds added diodes. The
 floorplan and band-share check passed on the final database (``u_bist`` 63 of
 64, ``u_result`` 173 of 177, every other unit whole in its band).
 
+Sign-off of the trial
+---------------------
+
+The trial's routed database was finished with the flow's finish step
+(``FINISH_FROM=7_route flow/finish.tcl``, 18:37 to 18:44) and streamed to GDS
+with the Makefile's stream recipe, and ``signoff run signoff/cfe.toml -j 8
+--record`` ran on it in the trial's folder from 18:47 to 19:35 (its DRC check
+2,889 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN cfe (not signed off): 26 passed; open: slack, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+   slack setup/func/slow_1p08V_125C fail -0.081258 ns, u_window.row[1] to
+     u_control.slot_overrun[1]; 2 of 9556 endpoints miss, by 0.1267 ns in all
+   electrical slew/func/slow_1p08V_125C fail 3 pins over; worst
+     u_grid.u_mem/A_BIST_WEN 0.6685 ns (at most 0.5952), u_win2.u_mem/A_BIST_DIN[51] 0.6127 ns
+   electrical capacitance/func/slow_1p08V_125C fail u_win1.u_mem/A_DOUT[44] 65.67 fF (at most 64)
+   electrical slew/func/typ and fast: u_grid.u_mem/A_BIST_WEN, A_BIST_ADDR[0] (the same in mode scan)
+   clocks slew/func/typ_1p20V_25C pass 108.09 ps (at most 150)
+   slack hold/func/fast pass +0.048 ns; removal/scan/fast pass +0.008 ns (rst_n to u_reset_sync.stage[0])
+   ir drop/VDD pass 0.0845 %, drop/VSS 0.0819 %
+   power total pass 55.54 mW
+   drc, lvs, routing, antenna, goals, mutants, gatesim, equiv: pass
+
+OPEN means that all that failed is on the pending list, whose rows now give
+these figures. Against r14 the slack, clock-pin slew, removal, port-buffer and
+capacitance misses are gone or smaller; removal in mode ``scan`` passes by only
+8 ps at the fast corner. The ``--record`` wrote the trial folder's
+``runs/signoff.csv`` (setup -0.081258 ns, hold 0.008154 ns, power 55.54 mW,
+cell area 913,240 um2, wire 3,654,520 um); the project's ``runs/signoff.csv``
+keeps r14's, the last clean run. The views, the scan shift through the final
+netlist and the four-state check were not run on the trial.
+
 Not run
 -------
 

@@ -52,36 +52,39 @@ Release notes:
 
 ## Targets and results
 
-The table gives r14's figures, from commit b941349 (RTL of 623cdf5). Slack,
+The table gives r14's figures, from commit b941349 (RTL of 623cdf5), the last
+clean run, and r16's: a trial of the head's floorplan change (the flow of
+commit a9060b6, stages to the global route on three threads) that was routed,
+finished and signed off as it stood, so it is not a clean run. Slack,
 electrical and DRC figures are the sign-off command's, on its own extraction
 (`runs/signoff.csv` from r14's `--record`), unless a row says otherwise.
 
-| target | limit | r14, release 1.0 |
-|---|---|---|
-| setup, mode `func`, slow corner | 0 | -3.075 ns (`u_aligner.used[122]`), 78 endpoints, TNS -44.2 ns |
-| setup, other modes and corners | 0 | met |
-| hold, both modes and corners | 0 | met |
-| recovery, slow corner | 0 | met; +2.858 ns in `func`, +18.895 ns in `scan` (`make reset-report`) |
-| removal | 0 | `func` met (+0.466 ns at the fast corner, `make reset-report`); `scan` -0.011, -0.040 and -0.071 ns at the slow, typical and fast corners on the reset synchronizer's two clears |
-| cycles per estimate | at most 1,088 | 1,026 |
-| descriptor to result | at most 1,400 cycles | 1,333 |
-| bench, coverage, mutants | as in the specification | pass (bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2) |
-| gate simulation, synthesized and routed netlists | all runs | 24 of 24 |
-| equivalence, RTL against the routed netlist | proved | pass |
-| routing, LVS | clean | 0 router violations after 22 passes, LVS pass |
-| DRC, the kit's deck with the extra rules | no marker | pass (3 of 3 items) |
-| antennas | none | 0 nets |
-| slew, capacitance, fanout | Liberty limits | open: 2 SRAM BIST pins over slew at every corner (worst `u_win2` `A_BIST_ADDR[6]` 0.796 ns against 0.595 at the slow corner), 3 window macros' `A_DOUT` over capacitance (69.2 fF against 64); fanout met; 67 ports meet logic with no buffer between |
-| clock-pin slew, typical corner | 150 ps | 190.7 ps on 3 pins (`g_despreader[4]`) |
-| register clock skew, `scripts/clock_report.tcl` | | 0.596 ns slow, 0.251 ns fast; SRAM branch 0.356 and 0.269 ns ahead |
-| static IR drop | 3% per rail | 0.11% (1.27 mV) on `VDD`, 0.08% on `VSS` |
-| power | | 57.4 mW at the workload's activity |
-| outline | 1.3:1, long edge north, 53%, at most 2,681,199 um2 | die 1,866.95 x 1,436.12 um, 2,681,164 um2 (goal met); 53.2% at floorplan, 65.2% routed |
-| cells | planned 33,000 (limit file: 66,000) | 89,109 synthesized with ABC's buffers (43,584 logic cells without them, 4,310 flops, 100 clock gates); 921,051 um2 of cells routed |
-| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers | 33 units at 100%, `u_part0` 97.0%, `u_bist` 95.3% |
-| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed |
-| scan shift, final netlist | every chain | 16 passed, 0 failed |
-| no unknown control output after reset | none | 3 passed, 0 failed |
+| target | limit | r14, release 1.0 | r16, trial of a9060b6 (not a clean run) |
+|---|---|---|---|
+| setup, mode `func`, slow corner | 0 | -3.075 ns (`u_aligner.used[122]`), 78 endpoints, TNS -44.2 ns | -0.081 ns (`u_control.slot_overrun[1]`), 2 endpoints, TNS -0.127 ns |
+| setup, other modes and corners | 0 | met | met |
+| hold, both modes and corners | 0 | met | met (+0.048 ns at the fast corner) |
+| recovery, slow corner | 0 | met; +2.858 ns in `func`, +18.895 ns in `scan` (`make reset-report`) | met; +0.991 ns in `func` (sign-off) |
+| removal | 0 | `func` met (+0.466 ns at the fast corner, `make reset-report`); `scan` -0.011, -0.040 and -0.071 ns at the slow, typical and fast corners on the reset synchronizer's two clears | met; `func` +0.540 ns, `scan` +0.008 ns at the fast corner (sign-off) |
+| cycles per estimate | at most 1,088 | 1,026 | 1,026 |
+| descriptor to result | at most 1,400 cycles | 1,333 | 1,333 |
+| bench, coverage, mutants | as in the specification | pass (bench 15 of 15 items, coverage 3 of 3, mutants 2 of 2) | pass (15 of 15, 3 of 3, 2 of 2) |
+| gate simulation, synthesized and routed netlists | all runs | 24 of 24 | 24 of 24 |
+| equivalence, RTL against the routed netlist | proved | pass | pass |
+| routing, LVS | clean | 0 router violations after 22 passes, LVS pass | 0 router violations after 8 passes, LVS pass |
+| DRC, the kit's deck with the extra rules | no marker | pass (3 of 3 items) | pass (3 of 3 items) |
+| antennas | none | 0 nets | 0 nets |
+| slew, capacitance, fanout | Liberty limits | open: 2 SRAM BIST pins over slew at every corner (worst `u_win2` `A_BIST_ADDR[6]` 0.796 ns against 0.595 at the slow corner), 3 window macros' `A_DOUT` over capacitance (69.2 fF against 64); fanout met; 67 ports meet logic with no buffer between | open: 3 SRAM BIST pins over slew at the slow corner (worst `u_grid` `A_BIST_WEN` 0.669 ns against 0.595), 2 at the typical and fast; `u_win1` `A_DOUT[44]` 65.7 fF against 64; fanout and port buffers met |
+| clock-pin slew, typical corner | 150 ps | 190.7 ps on 3 pins (`g_despreader[4]`) | 108.1 ps |
+| register clock skew, `scripts/clock_report.tcl` | | 0.596 ns slow, 0.251 ns fast; SRAM branch 0.356 and 0.269 ns ahead | 0.504 ns slow, 0.176 ns fast; SRAM branch 0.348 and 0.236 ns ahead |
+| static IR drop | 3% per rail | 0.11% (1.27 mV) on `VDD`, 0.08% on `VSS` | 0.085% on `VDD`, 0.082% on `VSS` |
+| power | | 57.4 mW at the workload's activity | 55.5 mW |
+| outline | 1.3:1, long edge north, 53%, at most 2,681,199 um2 | die 1,866.95 x 1,436.12 um, 2,681,164 um2 (goal met); 53.2% at floorplan, 65.2% routed | the same die; 64.9% routed |
+| cells | planned 33,000 (limit file: 66,000) | 89,109 synthesized with ABC's buffers (43,584 logic cells without them, 4,310 flops, 100 clock gates); 921,051 um2 of cells routed | 913,240 um2 of cells (sign-off) |
+| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers | 33 units at 100%, `u_part0` 97.0%, `u_bist` 95.3% | pass; `u_bist` 63 of 64, `u_result` 173 of 177, the rest whole |
+| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed | not run |
+| scan shift, final netlist | every chain | 16 passed, 0 failed | not run |
+| no unknown control output after reset | none | 3 passed, 0 failed | not run |
 
 ### Run r12, the north band placed again
 
@@ -199,7 +202,9 @@ record in [runs/r09_closure_run.rst](runs/r09_closure_run.rst).
 
 ## Status
 
-The figures at the top come from run r14, release 1.0: the flow of commit
+The first column of figures at the top comes from run r14, release 1.0, and
+the second from r16's trial of the head's floorplan change, which is not a
+clean run. r14 is the flow of commit
 b941349 (RTL of 623cdf5), routed by a clean `make signoff` and finished and
 signed off without the ECO stage (see *Release 1.0*). Since r09 the flow has changed:
 the corners are timed on the sign-off extraction's capacitance, the floorplan
@@ -243,7 +248,12 @@ endpoints, `u_control.slot_overrun`), hold +0.048 ns at the fast corner, and
 register skew 0.504 ns slow and 0.176 ns fast
 ([runs/r16_central_channel.rst](runs/r16_central_channel.rst)). The trial is
 not a clean run: its stages up to the global route ran on three threads.
-SIGNOFF_PLACEHOLDER
+The sign-off command on its final database gave SIGNOFF OPEN (not signed off):
+26 checks passed, DRC and LVS among them, and only slack (the -0.081 ns above)
+and electrical (SRAM BIST pins over slew, one `A_DOUT` 1.7 fF over) failed,
+both on the pending list. Clock-pin slew (108.1 ps at the typical corner),
+removal in mode `scan` (+0.008 ns) and the port buffers passed. A clean
+`make signoff` of the head comes next.
 
 Closed:
 
