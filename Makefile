@@ -93,10 +93,11 @@ $(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl
 	$(call stage,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_extract.log && \
 	  $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
 
-# The ECO stage runs only with ECO=1. Its detailed route has not finished in any run since r09: in r10
-# and r12 its global route did not end, and in r13's trials on r12's routed database the detailed route
-# stalled at about 2,200 violations. The routed database is finished as it stands by default.
-ECO ?= 0
+# The ECO stage trims the last violations on the routed database. Up to r13 it repaired with the global
+# route's margins and its detailed route stalled at about 2,200 violations; as a trim on the routed
+# database of the trial of a9060b6 (run r18's record) it changed 265 cells and its detailed route ended
+# clean in four passes. ECO=0 finishes the routed database as it stands.
+ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),7_route,7_2_eco)
 $(BUILD)/8_final.odb: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log)

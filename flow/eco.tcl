@@ -11,6 +11,10 @@ source flow/settings.tcl
 source scripts/clock_report.tcl
 
 set ::clock_tree_built 1
+# Margins of the trim, in percent of the limits and in ns
+set eco_slew_margin 5
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
 load_stage $build_dir/7_route.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -77,11 +81,13 @@ extracted_timing "routed, extracted, before the ECO" $build_dir/7_route.spef
 set before [snapshot]
 set nets_before [net_snapshot]
 
-# Buffer chains that the repair at global route left. They go before any routing in this session,
-# because removing a buffer once the global router holds the design stopped OpenROAD (in
-# grt::GlobalRouter::removeNet). Hold repair below puts back whatever delay hold needs.
-remove_buffer_chains
-
+# The ECO trims: it takes only what the extracted wires still miss, with margins that cover the
+# difference between this extraction and sign-off's. The ECOs of r10 to r13 also removed buffer
+# chains and repaired with the global route's margins (15% of slew and capacitance, 0.1 ns of setup,
+# 0.05 ns of hold); they changed 750 to 940 cells and destroyed the wires of 900 to 2,800 nets, and
+# their detailed routes stalled at 1,600 to 2,200 violations around window row B's pins. On the
+# routed database of the trial of a9060b6 (run r16) this extraction read the same worst setup
+# slack as sign-off (-0.081 ns), so small margins suffice.
 # Antennas on the routed wires get their diodes ahead of the ECO's detailed route, so that one route
 # serves both; the first whole sign-off run (r03) had 23 nets over the ratio after the repair at
 # global routing alone.
@@ -93,11 +99,11 @@ delay_reset_clears
 buffer_switching_ports
 repair_clock_pin_slew $clock_pin_slew
 
-repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
-# The margins cover the sign-off extraction, whose slow and fast corners take the nominal rules'
-# capacitance times 1.12 and 0.88.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 5
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_macro_outputs $macro_output_limit
+repair_design -match_cell_footprint -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint \
+  -max_passes 5
+repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 
 # Legalize: cells that kept their master stay where they are
 set kept {}

@@ -327,7 +327,7 @@ proc antenna_rounds {report} {
 # sg13g2_buf_2 ahead of u_cmd.check_expired took 4 ns at the slow corner and missed setup by
 # 1.17 ns after global routing (run r09), while hold through the chain had 2 ns to spare, and after
 # the tree 50 of them took 6 ns on the same path (run r10). Every buffer of such a chain but the last
-# goes, after each setup repair on placement estimates and in the ECO. Clock nets, nets kept from
+# goes, after each setup repair on placement estimates. Clock nets, nets kept from
 # repair (the reset trees) and port nets are left alone.
 proc remove_buffer_chains {} {
   set chained {}
@@ -356,6 +356,51 @@ proc remove_buffer_chains {} {
     remove_buffers {*}$chained
   }
   return [llength $chained]
+}
+
+# SRAM outputs over capacitance
+# The SRAM views give every data output a limit of 64 fF (max_capacitance on the bus), which
+# sign-off holds and the flow's timer does not apply: set_max_capacitance on those pins changed
+# nothing in repair_design (run r16's database). Sign-off read u_win1's A_DOUT[44] at 65.7 fF,
+# where the global route's estimate had 55.4 fF, and 33 more outputs of the window and partial
+# macros stood between 40 and 55 fF there (run r16). Each output whose net is over $limit fF at the
+# slow corner gets a buffer at its pin that takes all the loads, so that the macro drives only
+# the stub; detailed placement puts it at the halo's edge, and later repair sizes it. On extracted
+# wires (the ECO) the limit is 58 fF, a tenth under the views' limit; on the global route's
+# estimate it is 48 fF.
+set macro_output_limit 58
+set macro_output_limit_estimate 48
+proc repair_macro_outputs {limit} {
+  global macro_halo
+  set scene [sta::find_scene slow]
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set cap [expr {[$net capacitance $scene max] * 1e15}]
+    if {$cap <= $limit} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      utl::error FLW 82 "no shape for [get_full_name $pin]"
+    }
+    # Just outside the halo, on the side of the pin
+    set box [[$iterm getInst] getBBox]
+    set margin [expr {round(($macro_halo + 2) * 1000)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $margin}]
+    } else {
+      set y [expr {[$box yMax] + $margin}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name macro_out_$count \
+      -net_name macro_out_net_$count -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "SRAM output [get_full_name $pin]: [format %.1f $cap] fF, buffer macro_out_$count"
+    incr count
+  }
+  puts "SRAM outputs over $limit fF: $count buffered"
+  return $count
 }
 
 # Reset synchronizer's clears
