@@ -19,6 +19,15 @@ load_stage $build_dir/7_route.odb
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
+# The trim holds the views' own limits only. The flow's tighter slew (0.75 ns) and fanout (6)
+# limits serve repair before routing. Here the timer counts the antenna diodes as loads, which
+# sign-off does not, and on the first trial of the trim (run r18) fanout repair moved the loads of
+# 24 such nets onto new buffers beside their drivers and left the diodes on the old nets: net4284
+# then ran 760 um to ANTENNA_76 alone, and its new sg13g2_buf_2 drove the loads 760 um away at
+# 1.18 ns. Slew repair against the flow's 0.75 ns did the same on pins that sign-off passes.
+set_max_fanout 1000 [current_design]
+set_max_transition 10 [current_design]
+
 # Extraction drops the detailed route's patches from the database in memory, and a detailed route
 # after it then met about 486,000 minimum-area and other violations, and non-orthogonal wires at
 # the SRAMs' pins (DRT-1010), where patches sit. So the routed database is extracted in a session of
@@ -100,6 +109,7 @@ buffer_switching_ports
 repair_clock_pin_slew $clock_pin_slew
 
 repair_macro_outputs $macro_output_limit
+repair_macro_inputs $macro_input_slew_extracted
 repair_design -match_cell_footprint -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint \
   -max_passes 5

@@ -55,6 +55,7 @@ if {$step eq "global"} {
   # worst output read 55.4 fF here and 65.7 fF at sign-off (run r16), 1.19 times as much.
   for {set round 1} {$round <= 3} {incr round} {
     repair_macro_outputs $macro_output_limit_estimate
+    repair_macro_inputs $macro_input_slew
     repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
     repair_timing -hold -hold_margin $hold_margin -match_cell_footprint

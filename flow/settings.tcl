@@ -403,6 +403,61 @@ proc repair_macro_outputs {limit} {
   return $count
 }
 
+# SRAM inputs over slew
+# The SRAM views hold every input but the clocks to 0.595 ns at the slow corner, 0.476 at the typical
+# and 0.38 at the fast. The BIST collar's address, data and enables run from the south band to all
+# seven macros, and repair left them near those limits on the global route: u_grid's A_BIST_WEN read
+# 0.57 ns at the slow corner and 0.40 at the fast there, and 0.67 ns at the slow corner at sign-off
+# (run r16), where the detailed route had lengthened the wire. Each group of a macro's input pins on
+# one net whose slew is over $limit ns (the worst corner) gets a buffer of its own just outside the
+# halo at the pins, so that the long wire ends on a buffer's input and the macro sees only the
+# stub. The fast corner binds: its limit is 0.64 times the slow one's, and its slews were 0.70 times
+# as large, so a limit of 0.40 ns on the slow slews leaves the fast ones about a quarter under theirs.
+proc repair_macro_inputs {limit} {
+  global macro_halo sram_clock_pins
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in $sram_clock_pins} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [list [get_full_name $net] [[$iterm getInst] getName]] $pin
+  }
+  set count 0
+  dict for {key pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+      if {!$ok} {
+        utl::error FLW 83 "no shape for [get_full_name $pin]"
+      }
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set n [llength $pins]
+    set x [expr {$x / $n}]
+    set y [expr {$y / $n}]
+    set box [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getBBox]
+    set margin [expr {round(($macro_halo + 2) * 1000)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $margin}]
+    } else {
+      set y [expr {[$box yMax] + $margin}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name macro_in_$count \
+      -net_name macro_in_net_$count -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "SRAM inputs on [lindex $key 0] at [lindex $key 1]: $n pins, buffer macro_in_$count"
+    incr count
+  }
+  puts "SRAM input groups over $limit ns: $count buffered"
+  return $count
+}
+set macro_input_slew 0.40
+# On extracted wires (the ECO), 0.50 ns at the slow corner leaves about 0.35 ns at the fast corner
+set macro_input_slew_extracted 0.50
+
 # Reset synchronizer's clears
 # With scan_mode high, rst_n is a clocked test input, and its removal check at the synchronizer's two
 # clears, which hang on the port's net, missed by 0.036 ns at the fast corner (r03). The flow times
