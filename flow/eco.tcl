@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 # sign-off does not, and on the first trial of the trim (run r18) fanout repair moved the loads of
 # 24 such nets onto new buffers beside their drivers and left the diodes on the old nets: net4284
 # then ran 760 um to ANTENNA_76 alone, and its new sg13g2_buf_2 drove the loads 760 um away at
-# 1.18 ns. Slew repair against the flow's 0.75 ns did the same on pins that sign-off passes.
+# 1.18 ns. Slew repair against the flow's 0.75 ns did the same on pins that sign-off passes. The
+# two settings below lift the flow's limits; the views' fanout limit of 8 stays, so the nets over
+# it only by their diodes are kept from repair (hold_diode_nets).
 set_max_fanout 1000 [current_design]
 set_max_transition 10 [current_design]
 
@@ -110,7 +112,9 @@ repair_clock_pin_slew $clock_pin_slew
 
 repair_macro_outputs $macro_output_limit
 repair_macro_inputs $macro_input_slew_extracted
+set held [hold_diode_nets 8]
 repair_design -match_cell_footprint -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+release_diode_nets $held
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint \
   -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint

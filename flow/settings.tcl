@@ -458,6 +458,39 @@ set macro_input_slew 0.40
 # On extracted wires (the ECO), 0.50 ns at the slow corner leaves about 0.35 ns at the fast corner
 set macro_input_slew_extracted 0.50
 
+# Nets over the fanout limit only by their antenna diodes
+# The timer counts an antenna diode as a load, and sign-off does not. In the ECO, repair then moved
+# the loads of such nets onto a new buffer beside the driver and left the diodes alone on the old
+# net (run r18). Nets whose loads other than diodes are within the limit are kept from repair while
+# it runs; the procedure returns them for release_diode_nets.
+proc hold_diode_nets {limit} {
+  global antenna_diode
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+        incr diodes
+      }
+    }
+    if {$diodes && $loads > $limit && $loads - $diodes <= $limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "nets over $limit loads only by their diodes: [llength $held], kept from repair"
+  return $held
+}
+proc release_diode_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Reset synchronizer's clears
 # With scan_mode high, rst_n is a clocked test input, and its removal check at the synchronizer's two
 # clears, which hang on the port's net, missed by 0.036 ns at the fast corner (r03). The flow times
