@@ -95,7 +95,7 @@ $(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl
 
 # The ECO stage trims the last violations on the routed database. Up to r13 it repaired with the global
 # route's margins and its detailed route stalled at about 2,200 violations; as a trim on the routed
-# database of the trial of a9060b6 (run r18's record) it changed 265 cells and its detailed route ended
+# database of the trial of a9060b6 (run r18) it changed 106 to 265 cells and its detailed route ended
 # clean in four passes. ECO=0 finishes the routed database as it stands.
 ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),7_route,7_2_eco)

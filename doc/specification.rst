@@ -600,8 +600,7 @@ clock tree add belong to no band.
      - window sequencer (``cfe_window``), the window wrappers' capture
        registers, the gathered row and its write, aligner, code replica, the
        eight despreaders, the partial buffers' write side (serializer and
-       write counter), the BIST collar's compare registers, the estimate
-       scheduler's two overrun flags
+       write counter), the BIST collar's compare registers
    * - window row B
      - 191 um
      - ``u_win2``, ``u_win3``, MX, pins facing north
@@ -630,12 +629,7 @@ registers (the pattern, the read flags and the fail flags) sit in the central
 channel, which both window rows' pins face and which lies nearest the small
 row. From the south band the compare ran in one cycle from the pattern register
 to the small row's read data and back to the fail flags, across the whole die,
-and missed by 1.85 ns at sign-off (run r09). The estimate scheduler sits with
-the lanes, but its two overrun flags sit in the central channel: they take the
-window sequencer's overrun output, a 20-bit compare, and from the lanes band that
-path crossed window row A on three wire buffers and missed by 0.081 ns at
-sign-off (run r16). Their only load is the tail register, which has a whole
-cycle from them.
+and missed by 1.85 ns at sign-off (run r09).
 
 Over a macro only Metal5 is free for signals, and it runs east-west, so every
 north-south net crosses a macro row in a gap. About 240 nets cross the window

@@ -29,16 +29,11 @@ set unit_bands {
 # BIST's compare registers (the pattern, the read flags and the fail flags) go to the central
 # channel, where the window rows' pins face and which lies nearest the small row: from the south
 # band, the pattern reached the small row's compare and came back across the whole die in one
-# cycle, and bist_fail[5] missed by 1.85 ns at sign-off (run r09). The scheduler's overrun flags
-# go to the central channel too: the window sequencer's overrun output is a 20-bit compare that
-# ends in them, and from the lanes band its path crossed window row A on three wire buffers and
-# missed setup by 0.081 ns at sign-off (run r16); their only load is the tail register, which has a
-# whole cycle from them.
+# cycle, and bist_fail[5] missed by 1.85 ns at sign-off (run r09).
 set register_bands {
   cfe_bist          pattern_captured central
   cfe_bist          read_captured    central
   cfe_bist          bist_fail        central
-  cfe_control       slot_overrun     central
   cfe_sample_in     row_data  central
   cfe_sample_in     write_row central
   cfe_sample_in     u_gate_row.u_cell central

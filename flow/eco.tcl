@@ -86,6 +86,128 @@ proc net_snapshot {} {
   return $nets
 }
 
+# SRAM pins
+# The SRAM views hold every data output to 64 fF, and every input but the clocks to 0.595 ns of
+# slew at the slow corner, 0.476 at the typical and 0.38 at the fast. repair_design leaves a net
+# that a macro drives as it is: on r16's routed database u_win1's A_DOUT[44] stayed at 65.7 fF
+# through the first trial of this ECO (run r18), though the timer reported it. Its slew repair put
+# an sg13g2_buf_2 710 um from u_grid's A_BIST_WEN, which went from 0.669 to 0.72 ns. So an output
+# over $macro_output_limit fF at the slow corner gets a buffer at its pin that takes all the loads,
+# and each group of a macro's inputs on one net over $macro_input_slew ns (the worst corner's slew)
+# a buffer of its own; both go just outside the halo at the pins, so that the long wire ends on a
+# buffer and the macro sees only the stub. The fast corner binds the inputs: its limit is 0.64
+# times the slow one's and its slews were 0.70 times as large, so 0.50 ns at the slow corner
+# leaves about 0.35 ns at the fast.
+set macro_output_limit 58
+set macro_input_slew 0.50
+proc repair_macro_outputs {limit} {
+  global macro_halo
+  set scene [sta::find_scene slow]
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set cap [expr {[$net capacitance $scene max] * 1e15}]
+    if {$cap <= $limit} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      utl::error FLW 82 "no shape for [get_full_name $pin]"
+    }
+    # Just outside the halo, on the side of the pin
+    set box [[$iterm getInst] getBBox]
+    set margin [expr {round(($macro_halo + 2) * 1000)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $margin}]
+    } else {
+      set y [expr {[$box yMax] + $margin}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name macro_out_$count \
+      -net_name macro_out_net_$count -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "SRAM output [get_full_name $pin]: [format %.1f $cap] fF, buffer macro_out_$count"
+    incr count
+  }
+  puts "SRAM outputs over $limit fF: $count buffered"
+  return $count
+}
+
+proc repair_macro_inputs {limit} {
+  global macro_halo sram_clock_pins
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in $sram_clock_pins} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [list [get_full_name $net] [[$iterm getInst] getName]] $pin
+  }
+  set count 0
+  dict for {key pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
+      if {!$ok} {
+        utl::error FLW 83 "no shape for [get_full_name $pin]"
+      }
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set n [llength $pins]
+    set x [expr {$x / $n}]
+    set y [expr {$y / $n}]
+    set box [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getBBox]
+    set margin [expr {round(($macro_halo + 2) * 1000)}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $margin}]
+    } else {
+      set y [expr {[$box yMax] + $margin}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name macro_in_$count \
+      -net_name macro_in_net_$count -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    puts "SRAM inputs on [lindex $key 0] at [lindex $key 1]: $n pins, buffer macro_in_$count"
+    incr count
+  }
+  puts "SRAM input groups over $limit ns: $count buffered"
+  return $count
+}
+
+# Nets over the fanout limit only by their antenna diodes
+# The timer counts an antenna diode as a load, and sign-off does not. In the second trial (run r18)
+# repair_design still met 9 such nets over the views' fanout limit of 8, which set_max_fanout does
+# not lift. Nets whose loads other than diodes are within the limit are kept from repair while it
+# runs.
+proc hold_diode_nets {limit} {
+  global antenna_diode
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+        incr diodes
+      }
+    }
+    if {$diodes && $loads > $limit && $loads - $diodes <= $limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "nets over $limit loads only by their diodes: [llength $held], kept from repair"
+  return $held
+}
+proc release_diode_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 extracted_timing "routed, extracted, before the ECO" $build_dir/7_route.spef
 
 # Repair
@@ -111,7 +233,7 @@ buffer_switching_ports
 repair_clock_pin_slew $clock_pin_slew
 
 repair_macro_outputs $macro_output_limit
-repair_macro_inputs $macro_input_slew_extracted
+repair_macro_inputs $macro_input_slew
 set held [hold_diode_nets 8]
 repair_design -match_cell_footprint -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 release_diode_nets $held

@@ -51,11 +51,7 @@ if {$step eq "global"} {
   # the first round doing so, and the estimate fitted to the extraction, u_cmd.check_expired went
   # from -0.28 ns to -3.22 after the first new route and ended at -2.25, behind an sg13g2_xnor2_1
   # into 110 fF at 1.42 ns of slew (run r11, first trial).
-  # The SRAM outputs' limit is held apart (repair_macro_outputs), at 48 fF on this estimate: the
-  # worst output read 55.4 fF here and 65.7 fF at sign-off (run r16), 1.19 times as much.
   for {set round 1} {$round <= 3} {incr round} {
-    repair_macro_outputs $macro_output_limit_estimate
-    repair_macro_inputs $macro_input_slew
     repair_design -match_cell_footprint -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -match_cell_footprint -max_passes 10
     repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
@@ -66,14 +62,7 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_corner_slack "after repair at global route, round $round"
     clock_report "after repair at global route, round $round"
-    # Another round also where a pin is over its slew or capacitance limit on the new route: on the
-    # trial of a9060b6 (run r16) the last round's new route left u_grid's A_BIST_WEN at 0.40 ns at
-    # the fast corner against its limit of 0.38, and sign-off read it at 0.67 ns against 0.60 at the
-    # slow corner.
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
-    puts "round $round: $slews pins over slew, $caps over capacitance on the new route"
-    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] >= 0.0 && !$slews && !$caps} break
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] >= 0.0} break
   }
 
   # Antenna diodes

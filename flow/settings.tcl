@@ -327,7 +327,7 @@ proc antenna_rounds {report} {
 # sg13g2_buf_2 ahead of u_cmd.check_expired took 4 ns at the slow corner and missed setup by
 # 1.17 ns after global routing (run r09), while hold through the chain had 2 ns to spare, and after
 # the tree 50 of them took 6 ns on the same path (run r10). Every buffer of such a chain but the last
-# goes, after each setup repair on placement estimates. Clock nets, nets kept from
+# goes, after each setup repair on placement estimates and in the ECO. Clock nets, nets kept from
 # repair (the reset trees) and port nets are left alone.
 proc remove_buffer_chains {} {
   set chained {}
@@ -356,139 +356,6 @@ proc remove_buffer_chains {} {
     remove_buffers {*}$chained
   }
   return [llength $chained]
-}
-
-# SRAM outputs over capacitance
-# The SRAM views give every data output a limit of 64 fF (max_capacitance on the bus), which
-# sign-off holds and the flow's timer does not apply: set_max_capacitance on those pins changed
-# nothing in repair_design (run r16's database). Sign-off read u_win1's A_DOUT[44] at 65.7 fF,
-# where the global route's estimate had 55.4 fF, and 33 more outputs of the window and partial
-# macros stood between 40 and 55 fF there (run r16). Each output whose net is over $limit fF at the
-# slow corner gets a buffer at its pin that takes all the loads, so that the macro drives only
-# the stub; detailed placement puts it at the halo's edge, and later repair sizes it. On extracted
-# wires (the ECO) the limit is 58 fF, a tenth under the views' limit; on the global route's
-# estimate it is 48 fF.
-set macro_output_limit 58
-set macro_output_limit_estimate 48
-proc repair_macro_outputs {limit} {
-  global macro_halo
-  set scene [sta::find_scene slow]
-  set count 0
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set cap [expr {[$net capacitance $scene max] * 1e15}]
-    if {$cap <= $limit} continue
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {![llength $loads]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] ok x y
-    if {!$ok} {
-      utl::error FLW 82 "no shape for [get_full_name $pin]"
-    }
-    # Just outside the halo, on the side of the pin
-    set box [[$iterm getInst] getBBox]
-    set margin [expr {round(($macro_halo + 2) * 1000)}]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $margin}]
-    } else {
-      set y [expr {[$box yMax] + $margin}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name macro_out_$count \
-      -net_name macro_out_net_$count -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    puts "SRAM output [get_full_name $pin]: [format %.1f $cap] fF, buffer macro_out_$count"
-    incr count
-  }
-  puts "SRAM outputs over $limit fF: $count buffered"
-  return $count
-}
-
-# SRAM inputs over slew
-# The SRAM views hold every input but the clocks to 0.595 ns at the slow corner, 0.476 at the typical
-# and 0.38 at the fast. The BIST collar's address, data and enables run from the south band to all
-# seven macros, and repair left them near those limits on the global route: u_grid's A_BIST_WEN read
-# 0.57 ns at the slow corner and 0.40 at the fast there, and 0.67 ns at the slow corner at sign-off
-# (run r16), where the detailed route had lengthened the wire. Each group of a macro's input pins on
-# one net whose slew is over $limit ns (the worst corner) gets a buffer of its own just outside the
-# halo at the pins, so that the long wire ends on a buffer's input and the macro sees only the
-# stub. The fast corner binds: its limit is 0.64 times the slow one's, and its slews were 0.70 times
-# as large, so a limit of 0.40 ns on the slow slews leaves the fast ones about a quarter under theirs.
-proc repair_macro_inputs {limit} {
-  global macro_halo sram_clock_pins
-  set groups [dict create]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] in $sram_clock_pins} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    if {[get_property $pin slew_max] <= $limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend groups [list [get_full_name $net] [[$iterm getInst] getName]] $pin
-  }
-  set count 0
-  dict for {key pins} $groups {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
-      if {!$ok} {
-        utl::error FLW 83 "no shape for [get_full_name $pin]"
-      }
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set n [llength $pins]
-    set x [expr {$x / $n}]
-    set y [expr {$y / $n}]
-    set box [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getBBox]
-    set margin [expr {round(($macro_halo + 2) * 1000)}]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $margin}]
-    } else {
-      set y [expr {[$box yMax] + $margin}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name macro_in_$count \
-      -net_name macro_in_net_$count -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    puts "SRAM inputs on [lindex $key 0] at [lindex $key 1]: $n pins, buffer macro_in_$count"
-    incr count
-  }
-  puts "SRAM input groups over $limit ns: $count buffered"
-  return $count
-}
-set macro_input_slew 0.40
-# On extracted wires (the ECO), 0.50 ns at the slow corner leaves about 0.35 ns at the fast corner
-set macro_input_slew_extracted 0.50
-
-# Nets over the fanout limit only by their antenna diodes
-# The timer counts an antenna diode as a load, and sign-off does not. In the ECO, repair then moved
-# the loads of such nets onto a new buffer beside the driver and left the diodes alone on the old
-# net (run r18). Nets whose loads other than diodes are within the limit are kept from repair while
-# it runs; the procedure returns them for release_diode_nets.
-proc hold_diode_nets {limit} {
-  global antenna_diode
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
-    set loads 0
-    set diodes 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      incr loads
-      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
-        incr diodes
-      }
-    }
-    if {$diodes && $loads > $limit && $loads - $diodes <= $limit} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  puts "nets over $limit loads only by their diodes: [llength $held], kept from repair"
-  return $held
-}
-proc release_diode_nets {held} {
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
 }
 
 # Reset synchronizer's clears
