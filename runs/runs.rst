@@ -198,3 +198,39 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 router violations
      - not read
+   * - :doc:`r17_clean_a9060b6`
+     - eb03059 (flow of a9060b6, ``ECO=0``): clean ``make signoff``
+     - final database without the ECO; clock-tree, global-route and routed databases byte for byte r16's
+     - +0.057 (global route)
+     - 0 (global route)
+     - +0.042 (global route)
+     - 0
+     - 0 router violations after 8 passes
+     - not read
+   * - :doc:`r18_eco_trim`
+     - the ECO of 00e5e80 (trial 1) and ebf8b4c (trial 2) on r17's routed database
+     - ECO's detailed route, 0 violations after 4 passes in both trials
+     - +0.088 (own extraction after trial 2; -0.062 after trial 1)
+     - 0 (trial 2)
+     - +0.047 (own extraction)
+     - n/a (incremental)
+     - 0 router violations
+     - not read
+   * - :doc:`r19_sram_steps`
+     - 3024d25: clean ``make signoff``, stopped as the detailed route began
+     - global route with three repair rounds and antenna diodes
+     - -0.558 (global route)
+     - -1.773 (global route)
+     - +0.079 (global route)
+     - 0
+     - not run
+     - not read
+   * - :doc:`r20_eco_on_r17`
+     - e6e3bca: ``make signoff`` on a copy of r17's build up to the routed database (stages unchanged), then the ECO, final stage and sign-off
+     - final database with the trim ECO, GDS, views, whole sign-off run
+     - +0.079 (sign-off)
+     - 0 (sign-off)
+     - +0.047 (sign-off)
+     - 0
+     - pass
+     - 913,494 (sign-off)
