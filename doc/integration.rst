@@ -7,12 +7,12 @@ own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
 place, power, clock and time the instances.
 
-The figures come from run r14, release 1.0 (commit b941349): ``make signoff``
-from a clean clone of that commit, whose routed database was finished without
-the ECO stage (``make signoff ECO=0`` in the same clone and build folder). Its
-routed and final databases are byte for byte those of run r12, so the figures
-that name r12 below hold for r14 too. The block is not signed off: that final
-database misses setup at the slow corner by 3.075 ns (README, *Release 1.0*).
+The figures come from run r20 (commit e6e3bca): ``make signoff`` on a copy of
+run r17's build folder up to the routed database, then the trim ECO, the final
+stage, the views and the sign-off command. r17 is a clean ``make signoff`` of
+commit eb03059 from an empty build folder, whose stages up to the routed
+database have the same content as e6e3bca's. r20's database met every slack,
+electrical and layout check of the sign-off command (README, *Sign-off*).
 
 Views
 -----
@@ -106,7 +106,7 @@ Clock
 block's four logic bands, and the seven SRAM macros hang on a branch of their
 own that reaches them ahead of the registers, for their read-data setup and
 input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, one corner per session (``make clock-report``, run r12).
+database with its SPEF, one corner per session (``make clock-report``, run r20).
 
 .. list-table::
    :header-rows: 1
@@ -117,28 +117,28 @@ database with its SPEF, one corner per session (``make clock-report``, run r12).
      - SRAM clock pins
      - SRAM branch ahead of the register mean
    * - slow
-     - 2.927 / 3.204 / 3.522 ns
-     - 0.596 ns
-     - 2.821 to 2.875 ns
-     - 0.356 ns
+     - 2.728 / 2.927 / 3.206 ns
+     - 0.478 ns
+     - 2.559 to 2.653 ns
+     - 0.328 ns
    * - fast
-     - 1.282 / 1.403 / 1.533 ns
-     - 0.251 ns
-     - 1.116 to 1.157 ns
-     - 0.269 ns
+     - 1.204 / 1.282 / 1.390 ns
+     - 0.186 ns
+     - 1.011 to 1.071 ns
+     - 0.247 ns
 
 These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
 does. From the pin itself, with the 50 ps edge that the views are written with,
-the mean register arrival is 2.983 ns at the slow corner and 1.350 ns at the
-fast corner (``make check-views``, run r12). The top's clock tree builder
+the mean register arrival is 2.738 ns at the slow corner and 1.239 ns at the
+fast corner (``make check-views``, run r20). The top's clock tree builder
 balances each instance's ``clk`` pin as a sink with that much insertion delay
 behind it.
 
 The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
 and already include the insertion delay. The views also carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
-tree builder: 2.596 to 3.401 ns at the slow corner and 1.064 to 1.524 ns at the
-fast corner (rise and fall, run r12). Time the views with propagated
+tree builder: 2.366 to 3.105 ns at the slow corner and 0.968 to 1.397 ns at the
+fast corner (rise and fall, run r20). Time the views with propagated
 clocks, because with an ideal clock OpenSTA takes the block's own insertion
 delay out of its arcs.
 
@@ -219,7 +219,7 @@ clock, and holds its figures to these tables. An input's setup plus the mean
 register clock arrival, and an output's clock-to-output less that arrival, must
 fit the time inside the block, and the hold figures must meet the 0 ns minimum
 outside. The time that the views take inside the block, per port group and at
-its worst port (run r12):
+its worst port (run r20):
 
 .. list-table::
    :header-rows: 1
@@ -232,50 +232,52 @@ its worst port (run r12):
    * - ``smp_data``, ``smp_valid``
      - in
      - 4.588 ns
-     - 1.098 ns
-     - 0.447 ns
+     - 1.192 ns
+     - 0.477 ns
    * - ``smp_ready``
      - out
      - 4.588 ns
-     - 0.527 ns
-     - 0.218 ns
+     - 0.637 ns
+     - 0.270 ns
    * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
      - in
      - 4.188 ns
-     - 2.421 ns
-     - 0.945 ns
+     - 2.451 ns
+     - 0.980 ns
    * - ``cmd_ready``
      - out
      - 4.188 ns
-     - 0.581 ns
-     - 0.252 ns
+     - 1.015 ns
+     - 0.400 ns
    * - ``res_data``, ``res_valid``
      - out
      - 3.788 ns
-     - 1.120 ns
-     - 0.456 ns
+     - 1.195 ns
+     - 0.441 ns
    * - ``res_ready``
      - in
      - 3.788 ns
-     - 2.170 ns
-     - 0.821 ns
+     - 2.281 ns
+     - 0.859 ns
    * - ``bist_*``, ``scan_in_*``
      - in
      - 4.588 ns
-     - 1.853 ns
-     - 0.762 ns
+     - 1.566 ns
+     - 0.605 ns
    * - ``bist_fail``, ``scan_out_*``
      - out
      - 4.588 ns
-     - 1.087 ns
-     - 0.485 ns
+     - 1.465 ns
+     - 0.651 ns
 
 The check also holds the views' hold figures to the 0 ns minimum outside the
-block, and they met it at both corners (run r12). The margins by which they
+block, and they met it at both corners (run r20). The margins by which they
 meet it were read in run r05 (inputs may change up to 0.478 ns before the mean
 register clock arrival at the slow corner and 0.243 ns at the fast corner,
 outputs change no earlier than 0.291 and 0.139 ns after it) and were not read
-again in r12.
+again since. Each Liberty view agreed with flat timing of the same database
+within 80 ps at all 418 figures: worst 63.1 ps at the slow corner
+(``scan_in_5``) and 19.1 ps at the fast (``smp_data[58]``), run r20.
 
 Timing views
 ------------
@@ -326,16 +328,17 @@ In run r05 the outputs agreed within 5 ps and the sample inputs gave the larger
 differences (setup up to 78 ps shorter than flat timing's at the slow corner),
 so the top keeps 80 ps of its margin on the inputs' setup. In r12 the largest
 difference is 60.4 ps; which ports give the other large differences was not
-read.
+read. In r20 the largest are 63.1 ps at the slow corner (``scan_in_5``) and
+19.1 ps at the fast (``smp_data[58]``); the medians were not read.
 
 Power
 -----
 
 The specification limits the static IR drop to 3% of the supply on each rail
 for the whole chip, and the drops of the block and the top add. The block keeps
-0.5% per rail, about four times its measured drop, and the top keeps 2.5% per
+0.5% per rail, about six times its measured drop, and the top keeps 2.5% per
 rail from its supply to the block's TopMetal2 pins. The block's drops were
-measured at the workload's power of 57.4 mW, with every supply pin shape held
+measured at the workload's power of 55.55 mW, with every supply pin shape held
 at the supply along its length:
 
 .. list-table::
@@ -345,17 +348,16 @@ at the supply along its length:
      - drop
      - share of the 1.2 V supply
    * - ``VDD``
-     - 1.27 mV
-     - 0.11%
+     - 1.01 mV
+     - 0.085%
    * - ``VSS``
-     - 0.91 mV
-     - 0.08%
+     - 0.98 mV
+     - 0.082%
 
 The figures come from the sign-off command's ``power`` and ``ir`` checks on the
-final database of run r12 (without the ECO stage), static and at the typical
-corner, with the ``VDD`` and ``VSS`` pin shapes on TopMetal2 as the feed. The
-worst drops lie near (957.8, 725.8) um for ``VDD`` and (1,153.0, 1,001.7) um for
-``VSS``.
+final database of run r20, static and at the typical corner, with the ``VDD``
+and ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
+(964.6, 740.4) um for ``VDD`` and (267.6, 940.8) um for ``VSS``.
 
 TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
 east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends

@@ -95,11 +95,11 @@ Release 1.0 is commit b941349 (tag `v1.0`). It is not signed off: its
 sign-off run, r14, gave SIGNOFF FAIL (setup -3.075 ns, clock-pin slew 190.7
 ps, removal in mode `scan` -0.071 ns, SRAM pins over slew and capacitance,
 67 ports without a buffer); see [runs/r14_release.rst](runs/r14_release.rst).
-Its hand-off views (GDS with fill cells, abstract LEF, netlist and
+The hand-off views (GDS with fill cells, abstract LEF, netlist and
 power-aware netlist, SPEF and Liberty at the slow and fast corners, the
 standalone SDC of modes `func` and `scan`) are built by `make handoff` and
 read back by `make check-views`; doc/integration.rst gives the port budgets
-from both sides, the clock, IR and test access with r14's figures.
+from both sides, the clock, IR and test access, now with r20's figures.
 
 ## Status
 
@@ -125,9 +125,6 @@ Open:
 - The clean `make signoff` from an empty build folder (r21) with the empty
   pending list, and the sign-off command's verdict on r20's database with it,
   were running when this was written (*Runs in progress*).
-- The hand-off views and doc/integration.rst still give r14's figures; r20's
-  views are built (`make handoff`, read back 39 of 39) but their figures are
-  not yet in the notes.
 - The flow's timer counts antenna diodes as loads: 9 nets of r20 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
@@ -143,7 +140,7 @@ Open:
 
 ## Runs in progress
 
-Written at 00:30 on 22 December 2026, while these ran:
+Written at 00:20 on 22 December 2026, while these ran:
 
 - the sign-off command on r20's database with commit 8be66fb (empty pending
   list), from 00:12;
