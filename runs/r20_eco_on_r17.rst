@@ -122,3 +122,26 @@ No setup endpoint misses, so TNS is 0 in every mode and corner. Clock-pin
 slew 108.1 ps at the typical corner; register skew 0.478 ns; IR drop 0.0845%
 (1.01 mV); power 55.55 mW; utilization 64.9%; cell area 913,494 um2; DRC 0
 markers; router violations 0; LVS, antennas and port buffers passed.
+
+With the empty pending list
+---------------------------
+
+The sign-off command then ran again on the same final database and GDS, in
+the same clone moved to commit 8be66fb (``signoff/pending`` emptied, records
+added; no stage input changed), from 00:12 to 01:09 with ``--record``
+(``runs/signoff.csv`` holds its figures):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 279 s
+   PASS  slack        42 of 42 items passed, 285 s
+   PASS  clocks       10 of 10 items passed, 566 s
+   PASS  lvs          11 of 11 items passed, 1094 s
+   PASS  ir           2 of 2 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 3039 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+"lock" is not applicable in a clone outside the project's working tree, where
+the locked files that it compares with are absent; ``signoff lock`` in the
+working tree gave LOCK PASS at 01:10 (0 of 1 locked files missing or changed).

@@ -234,3 +234,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - pass
      - 913,494 (sign-off)
+   * - :doc:`r21_clean_e6e3bca`
+     - e6e3bca, moved to 8be66fb during the detailed route: clean ``make signoff``, stopped as the ECO's detailed route began
+     - routed database byte for byte r17's; ECO repair as r20's
+     - -0.081 (own extraction, before the ECO)
+     - -0.127 (own extraction, before the ECO)
+     - +0.048 (own extraction)
+     - 0
+     - 0 router violations
+     - not read

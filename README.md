@@ -19,24 +19,32 @@ for the BIST collar and the reset synchronizer. The plain routed view is
 
 ## Sign-off
 
-Run r20's database meets every check of the sign-off command
-([runs/r20_eco_on_r17.rst](runs/r20_eco_on_r17.rst)). r20 is `make signoff`
-of commit e6e3bca on a copy of run r17's build folder up to the routed
-database: r17 is a clean `make signoff` of commit eb03059 from an empty build
-folder, and e6e3bca's stages up to the routed database have the same content,
-so make reran only the ECO, the final stage, the GDS, the views, our own checks
-and the sign-off command. That sign-off run passed every design check and
-failed only because the two pending rows of the earlier misses had nothing
-left to fail under; commit 8be66fb empties `signoff/pending`. The verdict of
-the sign-off command on r20's database with commit 8be66fb, and the clean
-`make signoff` from an empty build folder (run r21), are in the section
-*Runs in progress* below when they have ended.
+Run r20's final database is signed off: the sign-off command gave
+**SIGNOFF PASS** (28 checks passed) on it with commit 8be66fb, from 00:12 to
+01:09 on 22 December 2026 ([runs/r20_eco_on_r17.rst](runs/r20_eco_on_r17.rst);
+`runs/signoff.csv` is that run's `--record`).
+
+How the database was built: r17 is a clean `make signoff` of commit eb03059
+from an empty build folder. r20 is `make signoff` of commit e6e3bca on a copy
+of r17's build folder up to the routed database; e6e3bca's stages up to the
+routed database have the same content as eb03059's, so make reran only the
+ECO, the final stage, the GDS, the views, our own checks and the sign-off
+command. That first sign-off run passed every design check and failed only on
+the two pending rows of the earlier misses, which had nothing left to fail
+under; 8be66fb empties `signoff/pending`, and the second run on the same
+database is the one that passed. The head's flow is e6e3bca's.
+
+A clean `make signoff` of that flow from an empty build folder (r21)
+reproduced r17's routed database byte for byte and began its ECO exactly as
+r20's (the same 31 cells and 21 nets), and was stopped there because the
+session ended ([runs/r21_clean_e6e3bca.rst](runs/r21_clean_e6e3bca.rst)). A
+single clean run to the verdict is still to be made.
 
 ## Targets and results
 
 Slack, electrical, DRC and power figures are the sign-off command's, on its
-own extraction, in r20's first sign-off run (`--record`, commit e6e3bca), and
-in r17's and r14's. r17 is the same database as r20 before the ECO; r14 is
+own extraction: r20's from its sign-off runs with commits e6e3bca and 8be66fb
+(the same figures; `runs/signoff.csv`), r17's and r14's from theirs. r17 is the same database as r20 before the ECO; r14 is
 release 1.0.
 
 | target | limit | r20 (e6e3bca, ECO) | r17 (eb03059, no ECO) | r14, release 1.0 |
@@ -115,16 +123,17 @@ Closed:
 - An antenna round after every detailed route, the ECO's included (C3).
 - The four surviving mutants and the holding register (C4, C5, see
   doc/verification.rst).
-- On r20's database: setup, hold, recovery and removal in both modes at the
-  slow, typical and fast corners; slew, capacitance and fanout; clock-pin
-  slew; DRC, LVS, antennas, routing, IR drop and power; the outline within
-  the goal; the floorplan, scan-shift, four-state and view checks.
+- SIGNOFF PASS on r20's database: setup, hold, recovery and removal in both
+  modes at the slow, typical and fast corners; slew, capacitance and fanout;
+  clock-pin slew; DRC, LVS, antennas, routing, IR drop and power; the outline
+  within the goal. Our own floorplan, scan-shift, four-state and view checks
+  passed on the same database. `signoff/pending` is empty.
 
 Open:
 
-- The clean `make signoff` from an empty build folder (r21) with the empty
-  pending list, and the sign-off command's verdict on r20's database with it,
-  were running when this was written (*Runs in progress*).
+- A clean `make signoff` from an empty build folder to the sign-off verdict
+  on the head's flow: r21 reached the ECO's detailed route with r17's routed
+  database byte for byte and was stopped by the end of the session.
 - The flow's timer counts antenna diodes as loads: 9 nets of r20 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
@@ -137,17 +146,6 @@ Open:
   the block.
 - The specification's limits file plans 66,000 cells where the requirements
   estimate about 33,000; the measured size is between the two.
-
-## Runs in progress
-
-Written at 00:20 on 22 December 2026, while these ran:
-
-- the sign-off command on r20's database with commit 8be66fb (empty pending
-  list), from 00:12;
-- r21, `make signoff` from an empty build folder, in a clean clone made at
-  commit e6e3bca at 22:02 and moved to 8be66fb at 00:12, during its detailed
-  route; the two commits differ only in `signoff/pending` and in records,
-  none of which is an input of a stage.
 
 ## RTL freeze
 
