@@ -199,12 +199,27 @@ same build folder. Its routed and final databases are byte for byte r12's,
 and on them the sign-off command's checks, our scan-shift (16 passed, 0
 failed), four-state (3 passed, 0 failed), floorplan and band-share checks,
 the views' read-back check (39 passed, 0 failed), the clock report and the
-reset report all ran (README, *Release 1.0*). No check ran on a database after
-the ECO stage of the current flow, because no run has finished that stage
-since r09. The ECO's trials of run r13 were stopped in their detailed routes.
-The global-route steps of commit 7aeff4f and the two-cycle exception of commit
-88bc5ad have been through a global route only (r13), and ``make bench-internal``
-checks the exception's rule on the RTL. CI passed on 7aeff4f (1,059 s).
+reset report all ran (README, *Release 1.0*). The ECO's trials of run r13
+were stopped in their detailed routes. ``make bench-internal`` checks the
+rule of commit 88bc5ad's two-cycle exception on the RTL. CI passed on 7aeff4f
+(1,059 s).
+
+Run r17 (commit eb03059) is ``make signoff`` from a clean clone with an empty
+build folder, without the ECO; the sign-off command gave SIGNOFF OPEN (slack
+and electrical), and our scan-shift (16 passed), four-state (3 passed),
+floorplan and views (39 passed) checks passed on its final database. Run r20
+(commit e6e3bca) ran the trim ECO, the final stage, the views, our checks and
+the sign-off command on a copy of r17's build folder up to the routed
+database, whose stages read "inputs unchanged". On its final database our
+scan-shift (16 passed, 0 failed), four-state (3 passed, 0 failed), floorplan
+and band-share checks and the views' read-back (39 passed, 0 failed) passed,
+the clock and reset reports ran, and the sign-off command gave SIGNOFF PASS
+with commit 8be66fb (28 checks; gate simulation 24 of 24, equivalence, LVS,
+DRC, bench, coverage and mutants among them). Run r21, the clean run of the
+same flow, was stopped at the ECO's detailed route, so no check ran on its
+final database; its routed database is byte for byte r17's. CI's ``make
+test`` passed on clean clones of commits 56b4d98 and 53b9084 with an empty
+home folder.
 
 Mutants
 -------

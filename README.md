@@ -80,9 +80,10 @@ release 1.0.
   tracks were used up ([runs/r16_central_channel.rst](runs/r16_central_channel.rst)).
 - Commit a9060b6 gave the channel 12% more height and placed its cells a
   second time at their own density. A trial (r16) and then the clean run r17
-  reached +0.057 ns at global route, routed clean in eight passes, and signed
-  off with two setup endpoints at -0.081 ns and six SRAM pins over their
-  limits ([runs/r17_clean_a9060b6.rst](runs/r17_clean_a9060b6.rst)).
+  reached +0.057 ns at global route and routed clean in eight passes; its
+  sign-off run gave SIGNOFF OPEN, with two setup endpoints at -0.081 ns and
+  SRAM pins over their slew and capacitance limits
+  ([runs/r17_clean_a9060b6.rst](runs/r17_clean_a9060b6.rst)).
 - The ECO stage had never finished since r09: with the global route's margins
   it changed up to 940 cells and its detailed route stalled. As a trim (small
   margins, the views' own limits, a buffer at each SRAM pin group over its
