@@ -12,7 +12,10 @@ run r17's build folder up to the routed database, then the trim ECO, the final
 stage, the views and the sign-off command. r17 is a clean ``make signoff`` of
 commit eb03059 from an empty build folder, whose stages up to the routed
 database have the same content as e6e3bca's. r20's database met every slack,
-electrical and layout check of the sign-off command (README, *Sign-off*).
+electrical and layout check of the sign-off command (README, *Sign-off*). The
+clean ``make signoff`` r22 of commit 76aadce, whose flow stages are e6e3bca's,
+built the same final database byte for byte and signed it off, so these
+figures are also r22's.
 
 Views
 -----

@@ -217,8 +217,14 @@ the clock and reset reports ran, and the sign-off command gave SIGNOFF PASS
 with commit 8be66fb (28 checks; gate simulation 24 of 24, equivalence, LVS,
 DRC, bench, coverage and mutants among them). Run r21, the clean run of the
 same flow, was stopped at the ECO's detailed route, so no check ran on its
-final database; its routed database is byte for byte r17's. CI's ``make
-test`` passed on clean clones of commits 56b4d98 and 53b9084 with an empty
+final database; its routed database is byte for byte r17's. Run r22 is
+``make signoff`` of commit 76aadce (the flow stages of e6e3bca) from an empty
+build folder in a clean clone: its routed database is r17's and its ECO and
+final databases are r20's, byte for byte, and on its final database our
+scan-shift (16 passed, 0 failed), four-state (3 passed, 0 failed), floorplan
+and band-share checks and the views' read-back (39 passed, 0 failed) passed,
+and the sign-off command gave SIGNOFF PASS (28 checks). CI's ``make test``
+passed on clean clones of commits 56b4d98, 53b9084 and 76aadce with an empty
 home folder.
 
 Mutants

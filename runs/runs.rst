@@ -243,3 +243,12 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 router violations
      - not read
+   * - :doc:`r22_clean_76aadce`
+     - 76aadce (flow stages of e6e3bca): clean ``make signoff`` from an empty build folder
+     - final database, GDS, views, own checks, whole sign-off run: SIGNOFF PASS
+     - +0.079 (sign-off)
+     - 0 (sign-off)
+     - +0.047 (sign-off)
+     - 0
+     - pass
+     - 913,494 (sign-off)

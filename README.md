@@ -7,9 +7,9 @@ a 32-bin zoomed spectrum for each delay in eight frequency lanes, and returns
 the interpolated peak as fine delay, fine frequency and amplitude. It is one flat
 block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
-![Floorplan of run r20](runs/cfe_bands.png)
+![Floorplan of run r22](runs/cfe_bands.png)
 
-The final layout of run r20, with every standard cell coloured by its band:
+The final layout of run r22 (the same as r20's), with every standard cell coloured by its band:
 north (green) for the sample and command ports, lanes (blue) for the lanes, the
 power, peak and result units and the partial buffers' read side, the central
 channel (red) between the window rows for the window sequencer, aligner, code
@@ -19,35 +19,31 @@ for the BIST collar and the reset synchronizer. The plain routed view is
 
 ## Sign-off
 
-Run r20's final database is signed off: the sign-off command gave
-**SIGNOFF PASS** (28 checks passed) on it with commit 8be66fb, from 00:12 to
-01:09 on 22 December 2026 ([runs/r20_eco_on_r17.rst](runs/r20_eco_on_r17.rst);
-`runs/signoff.csv` is that run's `--record`).
+The head is signed off. Run r22, a clean `make signoff` of commit 76aadce from
+an empty build folder in a clean clone, gave **SIGNOFF PASS** (28 checks
+passed) from 01:51 to 04:47 on 22 December 2026, and our own floorplan,
+scan-shift, four-state and view checks passed on the same database
+([runs/r22_clean_76aadce.rst](runs/r22_clean_76aadce.rst)).
+`runs/signoff.csv` is r22's `--record`. The head's flow stages are those of
+commit e6e3bca; commits after it change records, documents and
+`signoff/pending` only.
 
-How the database was built: r17 is a clean `make signoff` of commit eb03059
-from an empty build folder. r20 is `make signoff` of commit e6e3bca on a copy
-of r17's build folder up to the routed database; e6e3bca's stages up to the
-routed database have the same content as eb03059's, so make reran only the
-ECO, the final stage, the GDS, the views, our own checks and the sign-off
-command. That first sign-off run passed every design check and failed only on
-the two pending rows of the earlier misses, which had nothing left to fail
-under; 8be66fb empties `signoff/pending`, and the second run on the same
-database is the one that passed. The head's flow is e6e3bca's.
-
-A clean `make signoff` of that flow from an empty build folder (r21)
-reproduced r17's routed database byte for byte and began its ECO exactly as
-r20's (the same 31 cells and 21 nets), and was stopped there because the
-session ended ([runs/r21_clean_e6e3bca.rst](runs/r21_clean_e6e3bca.rst)). A
-single clean run to the verdict is still to be made.
+r22's final database is byte for byte that of run r20, which had been built
+by `make signoff` of e6e3bca on a copy of the clean run r17's build folder up
+to the routed database and signed off with commit 8be66fb
+([runs/r20_eco_on_r17.rst](runs/r20_eco_on_r17.rst)); every figure of the
+two sign-off reports is the same but the RTL simulation's run time. The
+clean run r21 of the same flow had been stopped at the ECO
+([runs/r21_clean_e6e3bca.rst](runs/r21_clean_e6e3bca.rst)).
 
 ## Targets and results
 
 Slack, electrical, DRC and power figures are the sign-off command's, on its
-own extraction: r20's from its sign-off runs with commits e6e3bca and 8be66fb
-(the same figures; `runs/signoff.csv`), r17's and r14's from theirs. r17 is the same database as r20 before the ECO; r14 is
-release 1.0.
+own extraction: r22's from its run with commit 76aadce (`runs/signoff.csv`),
+r17's and r14's from theirs. r22's final database is r20's (the same figures);
+r17 is the same database before the ECO; r14 is release 1.0.
 
-| target | limit | r20 (e6e3bca, ECO) | r17 (eb03059, no ECO) | r14, release 1.0 |
+| target | limit | r22 (76aadce, clean `make signoff`) | r17 (eb03059, no ECO) | r14, release 1.0 |
 |---|---|---|---|---|
 | setup, mode `func`, slow corner | 0 | +0.079 ns (`u_window.row[0]` to `u_control.slot_overrun[1]`), TNS 0 | -0.081 ns, 2 endpoints, TNS -0.127 ns | -3.075 ns, 78 endpoints, TNS -44.2 ns |
 | setup, other modes and corners | 0 | `func` +2.186 (typical), +2.784 (fast); `scan` +20.903, +21.991, +22.611 ns | met | met |
@@ -95,6 +91,9 @@ release 1.0.
   detailed route (r19) moved the placement and cost setup at global route
   (-0.558 ns), so they were taken out again
   ([runs/r19_sram_steps.rst](runs/r19_sram_steps.rst)).
+- The clean `make signoff` r22 of the head reproduced r17's routed database
+  and r20's ECO and final database byte for byte and gave SIGNOFF PASS
+  ([runs/r22_clean_76aadce.rst](runs/r22_clean_76aadce.rst)).
 
 Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
@@ -108,7 +107,8 @@ The hand-off views (GDS with fill cells, abstract LEF, netlist and
 power-aware netlist, SPEF and Liberty at the slow and fast corners, the
 standalone SDC of modes `func` and `scan`) are built by `make handoff` and
 read back by `make check-views`; doc/integration.rst gives the port budgets
-from both sides, the clock, IR and test access, now with r20's figures.
+from both sides, the clock, IR and test access, now with the figures of
+r20's final database, which is r22's.
 
 ## Status
 
@@ -120,28 +120,28 @@ Closed:
   bands from their cells' area, global placement fences them, and
   `scripts/check_floorplan.tcl` checks each unit's share.
 - The reset as a planned tree per reset net, kept from later repair (C2):
-  recovery and removal met in both modes at every corner (r20).
+  recovery and removal met in both modes at every corner (r22).
 - An antenna round after every detailed route, the ECO's included (C3).
 - The four surviving mutants and the holding register (C4, C5, see
   doc/verification.rst).
-- SIGNOFF PASS on r20's database: setup, hold, recovery and removal in both
-  modes at the slow, typical and fast corners; slew, capacitance and fanout;
-  clock-pin slew; DRC, LVS, antennas, routing, IR drop and power; the outline
-  within the goal. Our own floorplan, scan-shift, four-state and view checks
-  passed on the same database. `signoff/pending` is empty.
+- SIGNOFF PASS from a clean `make signoff` of the head (r22, commit 76aadce):
+  setup, hold, recovery and removal in both modes at the slow, typical and
+  fast corners; slew, capacitance and fanout; clock-pin slew; DRC, LVS,
+  antennas, routing, IR drop and power; the outline within the goal. Our own
+  floorplan, scan-shift, four-state and view checks passed on the same
+  database. `signoff/pending` is empty.
 
 Open:
 
-- A clean `make signoff` from an empty build folder to the sign-off verdict
-  on the head's flow: r21 reached the ECO's detailed route with r17's routed
-  database byte for byte and was stopped by the end of the session.
-- The flow's timer counts antenna diodes as loads: 9 nets of r20 reach 9 or
+- The flow's timer counts antenna diodes as loads: 9 nets of r22 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
-- Legalization in the ECO moved one cell 146 um (r20); which cell was not
-  read.
+- Legalization in the ECO moves new buffers up to 146 um: `u_grid`'s four
+  SRAM input buffers stand 163 to 178 um from their pins, because the rows
+  below that SRAM are 91 to 99% full (r22's record). They met their slew
+  limits at sign-off; a buffer farther from the pin leaves less margin.
 - `u_cmd.check_expired` runs along the 36.4 um north band east, west and east
-  again; it met setup in r17 and r20, but missed at global route in r19,
+  again; it met setup in r17, r20 and r22, but missed at global route in r19,
   whose placement differed (-0.558 ns).
 - The GDS holds filler cells but no metal fill; the top's fill run must cover
   the block.
@@ -200,10 +200,11 @@ views and reads them back (`make handoff check-views`), measures the clock
 design, while `signoff run signoff/cfe.toml --record` runs beside them. The own
 checks are the floorplan, band-share and scan check, the scan shift through all
 eight chains of the final netlist and the four-state check. Each stage reruns
-only when the content of its inputs changes. On 15 cores, beside other runs,
-r17 took 2 hours 24 minutes to the routed database; in r20 the ECO took 55
-minutes and the sign-off command 51 (its DRC check 52), so a whole run takes
-about four and a half hours.
+only when the content of its inputs changes. On 15 cores with nothing else
+running, r22 took 1 hour 44 minutes to the routed database, 29 minutes for the
+ECO and 41 minutes for the views, our checks and the sign-off command (its DRC
+check 41), 2 hours 56 minutes in all; beside other runs, r17 took 2 hours 24
+minutes to the routed database.
 
 `make rc-fit` fits each routing layer's resistance and capacitance, and the
 via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
