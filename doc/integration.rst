@@ -7,23 +7,14 @@ own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
 place, power, clock and time the instances.
 
-The figures come from run r20 (commit e6e3bca): ``make signoff`` on a copy of
-run r17's build folder up to the routed database, then the trim ECO, the final
-stage, the views and the sign-off command. r17 is a clean ``make signoff`` of
-commit eb03059 from an empty build folder, whose stages up to the routed
-database have the same content as e6e3bca's. r20's database met every slack,
-electrical and layout check of the sign-off command (README, *Sign-off*). The
-clean ``make signoff`` r22 of commit 76aadce, whose flow stages are e6e3bca's,
-built the same final database byte for byte and signed it off, so these
-figures are also r22's.
-
-These figures are release 1.1's. Release 1.2 (commit a3ddcbe, run r25)
-keeps the outline, pins, supply and SRAM places and changes the clock tree:
-its register clock arrival at the slow corner is 2.029 to 2.679 ns, mean
-2.249 (r22: mean 2.93), and 0.822 to 1.068 ns, mean 0.915, at the fast
-corner (``make clock-report`` on r25's final database); power at the workload
-is 41.74 mW (r25's sign-off). The port budgets, views and IR figures below
-have not yet been read again on r25's views.
+The figures are release 1.2's. They come from run r26, a clean
+``make signoff`` of commit a3ddcbe from an empty build folder, whose final
+database met every check of the sign-off command (README, *Sign-off*), and
+from ``make clock-report`` and ``make check-views`` in the same run. Release
+1.2 keeps release 1.1's outline, pins, supply and SRAM places and changes the
+clock tree; where a figure below is older, it names its run, and release 1.1's
+figures are those of run r20 (commit e6e3bca), whose final database the clean
+run r22 of 76aadce rebuilt byte for byte.
 
 Views
 -----
@@ -117,7 +108,7 @@ Clock
 block's four logic bands, and the seven SRAM macros hang on a branch of their
 own that reaches them ahead of the registers, for their read-data setup and
 input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, one corner per session (``make clock-report``, run r20).
+database with its SPEF, one corner per session (``make clock-report``, run r26).
 
 .. list-table::
    :header-rows: 1
@@ -128,28 +119,33 @@ database with its SPEF, one corner per session (``make clock-report``, run r20).
      - SRAM clock pins
      - SRAM branch ahead of the register mean
    * - slow
-     - 2.728 / 2.927 / 3.206 ns
-     - 0.478 ns
-     - 2.559 to 2.653 ns
-     - 0.328 ns
+     - 2.029 / 2.249 / 2.679 ns
+     - 0.650 ns
+     - 1.721 to 1.855 ns
+     - 0.465 ns
    * - fast
-     - 1.204 / 1.282 / 1.390 ns
-     - 0.186 ns
-     - 1.011 to 1.071 ns
-     - 0.247 ns
+     - 0.822 / 0.915 / 1.068 ns
+     - 0.246 ns
+     - 0.667 to 0.747 ns
+     - 0.215 ns
+
+Release 1.1's tree (run r20) had 2.728 / 2.927 / 3.206 ns and 0.478 ns of
+skew at the slow corner, and 1.204 / 1.282 / 1.390 ns and 0.186 ns at the fast
+corner.
 
 These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
 does. From the pin itself, with the 50 ps edge that the views are written with,
-the mean register arrival is 2.738 ns at the slow corner and 1.239 ns at the
-fast corner (``make check-views``, run r20). The top's clock tree builder
+the mean register arrival is 2.070 ns at the slow corner and 0.877 ns at the
+fast corner (``make check-views``, run r26; r20: 2.738 and 1.239 ns). The top's clock tree builder
 balances each instance's ``clk`` pin as a sink with that much insertion delay
 behind it.
 
 The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
 and already include the insertion delay. The views also carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
-tree builder: 2.366 to 3.105 ns at the slow corner and 0.968 to 1.397 ns at the
-fast corner (rise and fall, run r20). Time the views with propagated
+tree builder: 1.533 to 2.500 ns at the slow corner and 0.629 to 1.030 ns at the
+fast corner (rise and fall, SRAM clock pins included, run r26; r20: 2.366 to
+3.105 and 0.968 to 1.397 ns). Time the views with propagated
 clocks, because with an ideal clock OpenSTA takes the block's own insertion
 delay out of its arcs.
 
@@ -230,7 +226,7 @@ clock, and holds its figures to these tables. An input's setup plus the mean
 register clock arrival, and an output's clock-to-output less that arrival, must
 fit the time inside the block, and the hold figures must meet the 0 ns minimum
 outside. The time that the views take inside the block, per port group and at
-its worst port (run r20):
+its worst port (run r26):
 
 .. list-table::
    :header-rows: 1
@@ -243,52 +239,52 @@ its worst port (run r20):
    * - ``smp_data``, ``smp_valid``
      - in
      - 4.588 ns
-     - 1.192 ns
-     - 0.477 ns
+     - 1.176 ns
+     - 0.465 ns
    * - ``smp_ready``
      - out
      - 4.588 ns
-     - 0.637 ns
-     - 0.270 ns
+     - 0.679 ns
+     - 0.291 ns
    * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
      - in
      - 4.188 ns
-     - 2.451 ns
-     - 0.980 ns
+     - 1.799 ns
+     - 0.701 ns
    * - ``cmd_ready``
      - out
      - 4.188 ns
-     - 1.015 ns
-     - 0.400 ns
+     - 0.939 ns
+     - 0.379 ns
    * - ``res_data``, ``res_valid``
      - out
      - 3.788 ns
-     - 1.195 ns
-     - 0.441 ns
+     - 1.181 ns
+     - 0.433 ns
    * - ``res_ready``
      - in
      - 3.788 ns
-     - 2.281 ns
-     - 0.859 ns
+     - 2.262 ns
+     - 0.832 ns
    * - ``bist_*``, ``scan_in_*``
      - in
      - 4.588 ns
-     - 1.566 ns
-     - 0.605 ns
+     - 1.499 ns
+     - 0.549 ns
    * - ``bist_fail``, ``scan_out_*``
      - out
      - 4.588 ns
-     - 1.465 ns
-     - 0.651 ns
+     - 1.560 ns
+     - 0.678 ns
 
 The check also holds the views' hold figures to the 0 ns minimum outside the
-block, and they met it at both corners (run r20). The margins by which they
+block, and they met it at both corners (run r26). The margins by which they
 meet it were read in run r05 (inputs may change up to 0.478 ns before the mean
 register clock arrival at the slow corner and 0.243 ns at the fast corner,
 outputs change no earlier than 0.291 and 0.139 ns after it) and were not read
 again since. Each Liberty view agreed with flat timing of the same database
-within 80 ps at all 418 figures: worst 63.1 ps at the slow corner
-(``scan_in_5``) and 19.1 ps at the fast (``smp_data[58]``), run r20.
+within 80 ps at all 418 figures: worst 62.2 ps at the slow corner
+(``scan_in_5``) and 19.1 ps at the fast (``smp_data[58]``), run r26.
 
 Timing views
 ------------
@@ -340,7 +336,9 @@ differences (setup up to 78 ps shorter than flat timing's at the slow corner),
 so the top keeps 80 ps of its margin on the inputs' setup. In r12 the largest
 difference is 60.4 ps; which ports give the other large differences was not
 read. In r20 the largest are 63.1 ps at the slow corner (``scan_in_5``) and
-19.1 ps at the fast (``smp_data[58]``); the medians were not read.
+19.1 ps at the fast (``smp_data[58]``); the medians were not read. In r26
+they are 62.2 ps (``scan_in_5``) and 19.1 ps (``smp_data[58]``), with medians
+of 4.9 and 15.3 ps and 95% within 12.4 and 19.0 ps.
 
 Power
 -----
@@ -349,8 +347,8 @@ The specification limits the static IR drop to 3% of the supply on each rail
 for the whole chip, and the drops of the block and the top add. The block keeps
 0.5% per rail, about six times its measured drop, and the top keeps 2.5% per
 rail from its supply to the block's TopMetal2 pins. The block's drops were
-measured at the workload's power of 55.55 mW, with every supply pin shape held
-at the supply along its length:
+measured at the workload's power of 41.74 mW (release 1.1: 55.55 mW), with
+every supply pin shape held at the supply along its length:
 
 .. list-table::
    :header-rows: 1
@@ -359,16 +357,18 @@ at the supply along its length:
      - drop
      - share of the 1.2 V supply
    * - ``VDD``
-     - 1.01 mV
+     - 1.02 mV
      - 0.085%
    * - ``VSS``
-     - 0.98 mV
-     - 0.082%
+     - 0.69 mV
+     - 0.058%
 
 The figures come from the sign-off command's ``power`` and ``ir`` checks on the
-final database of run r20, static and at the typical corner, with the ``VDD``
+final database of run r26, static and at the typical corner, with the ``VDD``
 and ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
-(964.6, 740.4) um for ``VDD`` and (267.6, 940.8) um for ``VSS``.
+(865.2, 1164.8) um for ``VDD`` and (891.3, 1198.1) um for ``VSS``. Release
+1.1's (r20) were 1.01 mV and 0.98 mV, near (964.6, 740.4) and
+(267.6, 940.8) um.
 
 TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
 east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends

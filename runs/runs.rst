@@ -280,7 +280,18 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0 markers
      - 851,191; 41.74 mW
 
+   * - :doc:`r26_clean_a3ddcbe`
+     - a3ddcbe
+     - clean ``make signoff`` from an empty build folder; SIGNOFF PASS, release 1.2 (the same ``signoff.csv`` as r25)
+     - +0.241 (sign-off)
+     - 0
+     - +0.0056 (sign-off)
+     - 0
+     - 0 markers
+     - 851,191; 41.74 mW
+
 Release records
 ---------------
 
 - :doc:`release_1_1`: release 1.1 (commit 76aadce, run r22), its hand-off views with sizes and MD5s.
+- :doc:`release_1_2`: release 1.2 (commit a3ddcbe, run r26), its hand-off views with sizes and MD5s.

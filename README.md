@@ -7,9 +7,9 @@ a 32-bin zoomed spectrum for each delay in eight frequency lanes, and returns
 the interpolated peak as fine delay, fine frequency and amplitude. It is one flat
 block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
-![Floorplan of run r25](runs/cfe_bands.png)
+![Floorplan of run r26](runs/cfe_bands.png)
 
-The final layout of run r25, with every standard cell coloured by its band:
+The final layout of run r26 (the same as r25's), with every standard cell coloured by its band:
 north (green) for the sample and command ports, lanes (blue) for the lanes, the
 power, peak and result units and the partial buffers' read side, the central
 channel (red) between the window rows for the window sequencer, aligner, code
@@ -19,23 +19,22 @@ for the BIST collar and the reset synchronizer. The plain routed view is
 
 ## Sign-off
 
-Release 1.2 (commit a3ddcbe) is signed off. Run r25, `make signoff` of
-a3ddcbe, gave **SIGNOFF PASS** (28 checks passed) at 17:11 on 22 December
-2026, with `power_mw` 41.74 mW against the goal of at most 45.0 and
-55.55 mW in release 1.1, and our own floorplan, scan-shift, four-state and
-view checks passed on the same database
-([runs/r24_r25_power.rst](runs/r24_r25_power.rst)). `runs/signoff.csv` is
-r25's `--record`. The README's figures come from commit a3ddcbe's run r25
-(r25 column) and commit 76aadce's run r22 (r22 column).
+Release 1.2 (commit a3ddcbe) is signed off. Run r26, a clean `make signoff`
+of a3ddcbe from an empty build folder, gave **SIGNOFF PASS** (28 checks
+passed) at 20:46 on 22 December 2026, with `power_mw` 41.74 mW against the
+goal of at most 45.0 and 55.55 mW in release 1.1, and our own floorplan,
+scan-shift, four-state and view checks passed on the same database
+([runs/r26_clean_a3ddcbe.rst](runs/r26_clean_a3ddcbe.rst)).
+`runs/signoff.csv` is r26's `--record`. The README's figures come from
+commit a3ddcbe's run r26 (r26 column) and commit 76aadce's run r22 (r22
+column).
 
-r25 was not a clean run. The clean run r24 of 1ad222e (the clock tree of
-80af64c) reached SIGNOFF FAIL on one check: five clock pins of
-`u_code_gen.chips`, 830 um apart on one leaf of a gated clock, read
-225.19 ps at the typical corner against 150. Commit a3ddcbe changes only
-the ECO, which now buffers such pins in groups within 100 um; r25 reran the
-ECO, the final stage and the sign-off in r24's build folder, whose stages up
-to the routed database have the same inputs byte for byte. A clean run of
-a3ddcbe from an empty build folder is still to be done.
+Run r25 had signed off a3ddcbe first, from the ECO on in the build folder of
+the clean run r24 of 1ad222e, whose only miss was five clock pins of
+`u_code_gen.chips` 830 um apart on one leaf of a gated clock (225.19 ps at the
+typical corner against 150); a3ddcbe changed only the ECO
+([runs/r24_r25_power.rst](runs/r24_r25_power.rst)). r26 gave the same
+`runs/signoff.csv` and pictures as r25.
 
 Release 1.1 (commit 76aadce) was signed off by run r22, a clean
 `make signoff` from an empty build folder
@@ -46,12 +45,13 @@ database is byte for byte that of run r20
 ## Targets and results
 
 Slack, electrical, DRC and power figures are the sign-off command's, on its
-own extraction: r25's from its run with commit a3ddcbe (`runs/signoff.csv`),
+own extraction: r26's from its run with commit a3ddcbe (`runs/signoff.csv`;
+r25 gave the same figures),
 r22's from its run with commit 76aadce (`runs/signoff.csv`),
 r17's and r14's from theirs. r22's final database is r20's (the same figures);
 r17 is the same database before the ECO; r14 is release 1.0.
 
-| target | limit | r25 (a3ddcbe, release 1.2) | r22 (76aadce, clean `make signoff`, release 1.1) | r17 (eb03059, no ECO) | r14, release 1.0 |
+| target | limit | r26 (a3ddcbe, clean `make signoff`, release 1.2) | r22 (76aadce, clean `make signoff`, release 1.1) | r17 (eb03059, no ECO) | r14, release 1.0 |
 |---|---|---|---|---|---|
 | setup, mode `func`, slow corner | 0 | +0.241 ns (`u_sample_in.count[3]` to `u_cmd.check_expired`), TNS 0 | +0.079 ns (`u_window.row[0]` to `u_control.slot_overrun[1]`), TNS 0 | -0.081 ns, 2 endpoints, TNS -0.127 ns | -3.075 ns, 78 endpoints, TNS -44.2 ns |
 | setup, other modes and corners | 0 | `func` +2.250 (typical), +2.838 (fast); `scan` +21.175, +22.212, +22.800 ns | `func` +2.186 (typical), +2.784 (fast); `scan` +20.903, +21.991, +22.611 ns | met | met |
@@ -109,14 +109,15 @@ Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
 | release | commit | sign-off run | verdict | changed since the previous release |
 |---|---|---|---|---|
-| 1.2 | a3ddcbe (tag `v1.2`) | r25, `make signoff` from the ECO on, in the clean run r24's build folder | SIGNOFF PASS, 28 checks | no RTL change; the clock tree built to its sinks' need: `sg13g2_buf_8` at root, tree and leaves, the kit's fanout of 8, buffers every 300 um, leaf drivers sized up at the tree stage (80af64c); the ECO buffers clock pins over slew in groups within 100 um (a3ddcbe); clock tree from 1,901 buffers and 22.64 mW to 1,177 and 9.47 mW; power from 55.55 to 41.74 mW; the goal `power_mw` at most 45.0 |
-| 1.1 | 76aadce (tag `v1.1`) | r22, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; mode `func` gives the aligner's used flags two cycles after its shift, with the bench check that holds them (88bc5ad); reset delay cell, port buffers and clock-pin buffers at global route (7aeff4f); the central channel 12% higher and placed at its own density (a9060b6); the trim ECO on the routed database, with SRAM pins buffered against their slew and capacitance limits (00e5e80 to e6e3bca); setup from -3.075 to +0.079 ns |
-| 1.0 | b941349 (tag `v1.0`) | r14, clean `make signoff` finished without the ECO stage | SIGNOFF FAIL, not signed off | first release |
+| 1.2 | a3ddcbe | r26, clean `make signoff` from an empty build folder (r25 before it, from the ECO on in r24's build folder) | SIGNOFF PASS, 28 checks | no RTL change; the clock tree built to its sinks' need: `sg13g2_buf_8` at root, tree and leaves, the kit's fanout of 8, buffers every 300 um, leaf drivers sized up at the tree stage (80af64c); the ECO buffers clock pins over slew in groups within 100 um (a3ddcbe); clock tree from 1,901 buffers and 22.64 mW to 1,177 and 9.47 mW; power from 55.55 to 41.74 mW; the goal `power_mw` at most 45.0 |
+| 1.1 | 76aadce | r22, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; mode `func` gives the aligner's used flags two cycles after its shift, with the bench check that holds them (88bc5ad); reset delay cell, port buffers and clock-pin buffers at global route (7aeff4f); the central channel 12% higher and placed at its own density (a9060b6); the trim ECO on the routed database, with SRAM pins buffered against their slew and capacitance limits (00e5e80 to e6e3bca); setup from -3.075 to +0.079 ns |
+| 1.0 | b941349 | r14, clean `make signoff` finished without the ECO stage | SIGNOFF FAIL, not signed off | first release |
 
-Release 1.2 is commit **a3ddcbe**, the commit that run r25 built and signed
-off; later commits change records and documents only. Its hand-off views are
-built by the same `make handoff`; their MD5s are not yet recorded as
-release 1.1's are.
+Release 1.2 is commit **a3ddcbe**, the commit that the clean run r26 built
+and signed off. Its record, [runs/release_1_2.rst](runs/release_1_2.rst),
+lists each hand-off view with its path, size, r26's MD5 and the command that
+rebuilds it, as release 1.1's record does. Git tags are not part of what this
+repository carries; the commit names each release.
 
 Release 1.1 is commit **76aadce**, the commit that run r22 built and signed
 off. The head may hold later commits; the release is that commit. Its record,
@@ -138,7 +139,7 @@ power-aware netlist, SPEF and Liberty at the slow and fast corners, the
 standalone SDC of modes `func` and `scan`) are built by `make handoff` and
 read back by `make check-views`; doc/integration.rst gives the port budgets
 from both sides, the clock, IR and test access, now with the figures of
-r20's final database, which is r22's.
+release 1.2's run r26.
 
 ## Status
 
@@ -155,7 +156,10 @@ Closed:
 - The four surviving mutants and the holding register (C4, C5, see
   doc/verification.rst).
 - Power recovered for release 1.2: 41.74 mW at the workload against the
-  goal of 45.0 (r25, SIGNOFF PASS, 28 checks).
+  goal of 45.0, from a clean `make signoff` of a3ddcbe (r26, SIGNOFF PASS,
+  28 checks; own checks passed on the same database). Release 1.2's views are
+  recorded with their MD5s, and doc/integration.rst gives r26's clock, port
+  budget, view and IR figures.
 - SIGNOFF PASS from a clean `make signoff` of release 1.1 (r22, commit 76aadce):
   setup, hold, recovery and removal in both modes at the slow, typical and
   fast corners; slew, capacitance and fanout; clock-pin slew; DRC, LVS,
@@ -165,25 +169,23 @@ Closed:
 
 Open:
 
-- Release 1.2's sign-off run r25 reused the clean run r24's stages up to the
-  routed database; a clean `make signoff` of a3ddcbe from an empty build
-  folder has not been run to its end.
 - The global route's clock-pin repair still puts one buffer for a whole leaf
   net at the centre of its pins; the tree builder gave one leaf to five
   registers of the gated clock `u_code_gen.clk_state` 830 um apart. The ECO
   now groups such pins (r24's miss); the cause in the tree stage is not fixed.
-- doc/integration.rst still gives release 1.1's port budgets, view and IR
-  figures (r20 and r22); only its clock arrivals and power name r25.
 - Fast-corner hold is +0.0056 ns, on the input `bist_en` to
-  `u_bist.enable_pin` (r25); the ECO's hold margin of 0.02 ns does not reach it.
+  `u_bist.enable_pin` (r25 and r26); the ECO's hold margin of 0.02 ns does not reach it.
 
 - The flow's timer counts antenna diodes as loads: 9 nets of r22 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
-- Legalization in the ECO moves new buffers up to 146 um: `u_grid`'s four
-  SRAM input buffers stand 163 to 178 um from their pins, because the rows
-  below that SRAM are 91 to 99% full (r22's record). They met their slew
-  limits at sign-off; a buffer farther from the pin leaves less margin.
+- Legalization in the ECO moves new buffers from where it puts them, just
+  outside the SRAM's halo, into the nearest free sites: in r22 `u_grid`'s
+  four SRAM input buffers stood 163 to 178 um from their pins, because the
+  rows below that SRAM were 91 to 99% full; in r26 its three stand 86 to
+  94 um from theirs, against 30.24 um to the nearest row outside the halo.
+  They met their slew limits at sign-off; a buffer farther from the pin leaves
+  less margin.
 - `u_cmd.check_expired` runs along the 36.4 um north band east, west and east
   again; it met setup in r17, r20 and r22, but missed at global route in r19,
   whose placement differed (-0.558 ns).
@@ -255,7 +257,8 @@ r22 took 1 hour 44 minutes to the routed database, 29 minutes for the ECO and
 41 minutes for the views, our checks and the sign-off command (its DRC check
 41), 2 hours 56 minutes in all, and the clean run of 6dd3a1f took 1 hour 31
 minutes; beside other runs, r17 took 2 hours 24 minutes to the routed
-database.
+database, and r26, with two placement trials beside it from its 31st minute on,
+1 hour 39 minutes in all.
 
 `make rc-fit` fits each routing layer's resistance and capacitance, and the
 via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
