@@ -293,18 +293,6 @@ set nets_before [net_snapshot]
 repair_antennas $antenna_diode -ratio_margin 20 -diode_only
 global_route -start_incremental
 
-# The rows kept free at the SRAMs' pin edges since placement (reserve_sram_pin_rows in
-# flow/place.tcl) are freed for the pin buffers below. They are the only blockages; one per SRAM.
-set blockages [$block getBlockages]
-set srams [llength [get_cells -filter "ref_name =~ RM_IHPSG13_*"]]
-if {[llength $blockages] != $srams} {
-  utl::error FLW 92 "[llength $blockages] placement blockages, one per SRAM ($srams) expected"
-}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-puts "SRAM pin rows freed: [llength $blockages]"
-
 # Reset clears, port buffers and clock pins, where the routed stage lacks them
 delay_reset_clears
 buffer_switching_ports

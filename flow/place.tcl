@@ -15,81 +15,6 @@ proc report_timing_summary {label} {
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary -digits 3
 }
 
-# The first row outside the halo along each SRAM's pin edge, over its address and control pins
-# and 20 um either side, as a placement blockage. The ECO buffers SRAM inputs over slew just outside
-# the halo (repair_macro_inputs in flow/eco.tcl), and its legalization keeps every other cell where
-# it is. In r22 the rows below u_grid's SRAM were 91 to 99% full by then, and its four input
-# buffers, all on address and control pins, landed 163 to 178 um from them (r26: three, 86 to 94
-# um). Those pins sit within about 35 um in the middle of each SRAM's pin edge. Trial r27 blocked
-# the row over each SRAM's whole width instead, and gave -0.300 ns of setup at global route against
-# +0.190 without it, in lane 1 just below the small SRAMs. The blockages are made at the end of
-# global placement and stay through repair, the clock tree and routing, whose legalizations keep
-# out of them, up to the ECO, which removes them before it buffers. The pin edge is the side of the
-# SRAM nearer its signal pins.
-set sram_pin_row_margin 20.0
-proc reserve_sram_pin_rows {} {
-  global sram_pin_row_margin
-  set block [ord::get_db_block]
-  set margin [expr {round($sram_pin_row_margin * 1000)}]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set sum 0.0
-    set pins 0
-    set x0 ""
-    set x1 ""
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} continue
-      set sum [expr {$sum + $y}]
-      incr pins
-      # Address and control pins: every signal pin but data in and out and the bit masks
-      if {[regexp {^A_(BIST_)?(DIN|DOUT|BM)\[} [$mterm getName]]} continue
-      if {$x0 eq "" || $x < $x0} {
-        set x0 $x
-      }
-      if {$x1 eq "" || $x > $x1} {
-        set x1 $x
-      }
-    }
-    if {!$pins || $x0 eq ""} {
-      utl::error FLW 90 "[$inst getName] has no address or control pin shapes"
-    }
-    set mean [expr {$sum / $pins}]
-    set below [expr {$mean - [$box yMin] < [$box yMax] - $mean}]
-    set best ""
-    foreach row [$block getRows] {
-      set rb [$row getBBox]
-      if {[$rb xMax] <= $x0 - $margin || [$rb xMin] >= $x1 + $margin} continue
-      if {$below} {
-        if {[$rb yMax] > [$box yMin]} continue
-        set gap [expr {[$box yMin] - [$rb yMax]}]
-      } else {
-        if {[$rb yMin] < [$box yMax]} continue
-        set gap [expr {[$rb yMin] - [$box yMax]}]
-      }
-      if {$best eq "" || $gap < [lindex $best 0]} {
-        set best [list $gap [$rb yMin] [$rb yMax]]
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 91 "no row on the pin edge of [$inst getName]"
-    }
-    lassign $best gap y0 y1
-    set bx0 [expr {int($x0 - $margin)}]
-    set bx1 [expr {int($x1 + $margin)}]
-    odb::dbBlockage_create $block $bx0 $y0 $bx1 $y1
-    puts [format "row kept free at the pins of %s: x %.2f to %.2f, y %.2f to %.2f um, %.2f um from the SRAM" \
-      [$inst getName] [expr {$bx0 / 1000.0}] [expr {$bx1 / 1000.0}] [expr {$y0 / 1000.0}] \
-      [expr {$y1 / 1000.0}] [expr {$gap / 1000.0}]]
-    incr count
-  }
-  return $count
-}
-
 # Padded cell area of one band's cells against its box, as report_band_density counts it
 proc band_density {labels boxes band} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -380,8 +305,6 @@ if {$step eq "global"} {
     odb::dbGroup_destroy $band_group
     odb::dbRegion_destroy $region
   }
-  # After the placements above, since the placer counts every blockage against each region's area
-  puts "SRAM pin rows kept free: [reserve_sram_pin_rows]"
   detailed_placement
   check_placement
   add_supply_connections

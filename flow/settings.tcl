@@ -326,14 +326,10 @@ set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Antenna rounds after a detailed route: diodes on the nets over the ratio, and a detailed route of
-# what they changed, until none is left or the rounds run out. Each round's route can put a net
-# that it reroutes over the ratio. With three rounds, trial r28's ECO found 4, 1 and 1 nets and
-# ended with 2 new ones (ratios 203.3 and 216.4 against 200), and sign-off failed its antenna check;
-# the rounds stop as soon as none is left, so more of them cost nothing on a clean route.
-set antenna_max_rounds 6
+# what they changed, until none is left or the rounds run out
 proc antenna_rounds {report} {
-  global antenna_diode antenna_max_rounds
-  for {set round 1} {$round <= $antenna_max_rounds} {incr round} {
+  global antenna_diode
+  for {set round 1} {$round <= 3} {incr round} {
     set nets [check_antennas]
     puts "antenna round $round: $nets nets over the ratio"
     if {!$nets} break

@@ -4,7 +4,7 @@ r26: the clean run of release 1.2, signed off
 r26 is ``make signoff`` of commit a3ddcbe from an empty build folder, in a
 clean clone of its own (build folder a new, empty directory), from 19:07 to
 20:46 on 22 December 2026 (1 hour 39 minutes), on 15 cores. From 19:38 on,
-two placement trials (r27 and r28) ran beside
+two placement trials (r27 and r28, :doc:`r27_r30_sram_pin_rows`) ran beside
 it with four threads each, so the run time is longer than on a quiet machine.
 
 The sign-off command gave **SIGNOFF PASS** (28 checks passed). Its

@@ -289,6 +289,33 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 851,191; 41.74 mW
+   * - :doc:`r27_r30_sram_pin_rows` (r27)
+     - a3ddcbe's flow, the first row outside each SRAM's halo blocked over its width
+     - global route
+     - -0.300
+     - -2.418
+     - +0.073
+     - 0
+     - not run
+     - not read
+   * - :doc:`r27_r30_sram_pin_rows` (r28)
+     - 192d694 (the row blocked over the address and control pins)
+     - ``make signoff`` from global placement on; SIGNOFF FAIL, antenna only (2 nets)
+     - +0.266 (sign-off)
+     - 0
+     - +0.028 (sign-off)
+     - 0
+     - 0 markers; 2 nets over the antenna ratio
+     - 855,878; 42.04 mW
+   * - :doc:`r27_r30_sram_pin_rows` (r29, r30)
+     - 192d694, 7e2e20a
+     - clean runs stopped in detailed routing (global route as r28's)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 Release records
 ---------------

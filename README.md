@@ -114,7 +114,9 @@ Earlier runs are in [runs/runs.rst](runs/runs.rst).
 | 1.0 | b941349 | r14, clean `make signoff` finished without the ECO stage | SIGNOFF FAIL, not signed off | first release |
 
 Release 1.2 is commit **a3ddcbe**, the commit that the clean run r26 built
-and signed off. Its record, [runs/release_1_2.rst](runs/release_1_2.rst),
+and signed off. The head's flow files are a3ddcbe's: commits 192d694 and
+7e2e20a changed the placement, the ECO and the antenna rounds for the trials
+r28 to r30 and were taken out again. Its record, [runs/release_1_2.rst](runs/release_1_2.rst),
 lists each hand-off view with its path, size, r26's MD5 and the command that
 rebuilds it, as release 1.1's record does. Git tags are not part of what this
 repository carries; the commit names each release.
@@ -185,7 +187,17 @@ Open:
   rows below that SRAM were 91 to 99% full; in r26 its three stand 86 to
   94 um from theirs, against 30.24 um to the nearest row outside the halo.
   They met their slew limits at sign-off; a buffer farther from the pin leaves
-  less margin.
+  less margin. Keeping that row free over each SRAM's address and control
+  pins until the ECO brought them to 34 to 36 um (trial r28), but r28 failed
+  sign-off on antennas (below), and the change was taken out again
+  ([runs/r27_r30_sram_pin_rows.rst](runs/r27_r30_sram_pin_rows.rst)).
+- The ECO's antenna rounds add diodes and reroute, and cannot repair a wire
+  whose diodes join the net on a higher layer than the one over the ratio:
+  in r28's ECO `net4922` ran 233 um on Metal2 down the gap between window
+  SRAMs `u_win0` and `u_win1` to `u_sample_in.write_row[7]`'s D pin, its
+  diodes' stubs joined through Metal3, and it stayed over the ratio (210.13
+  against 200) after six rounds. Release 1.2's runs r25 and r26 met no such
+  net; any ECO route may.
 - `u_cmd.check_expired` runs along the 36.4 um north band east, west and east
   again; it met setup in r17, r20 and r22, but missed at global route in r19,
   whose placement differed (-0.558 ns).
