@@ -176,8 +176,8 @@ Open:
   registers of the gated clock `u_code_gen.clk_state` 830 um apart. The ECO
   now groups such pins (r24's miss); the cause in the tree stage is not fixed.
 - Fast-corner hold is +0.0056 ns, on the input `bist_en` to
-  `u_bist.enable_pin` (r25 and r26); the ECO's hold margin of 0.02 ns does not reach it.
-
+  `u_bist.enable_pin` (r25 and r26); the ECO's hold margin of 0.02 ns does
+  not reach it.
 - The flow's timer counts antenna diodes as loads: 9 nets of r22 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
