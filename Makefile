@@ -17,9 +17,9 @@ ROUTE_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
 PYTHON_EXE ?= python3
 
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
-FLOW_COMMON := flow/settings.tcl flow/bands.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
+FLOW_COMMON := flow/settings.tcl flow/bands.tcl flow/spares.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views clock-report reset-report image image-route image-bands power-classes gate-duty flow-ci test bench bench-internal model xcheck scan-shift signoff formal
+.PHONY: rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views check-spares clock-report reset-report image image-route image-bands power-classes gate-duty flow-ci test bench bench-internal model xcheck scan-shift signoff formal
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -172,6 +172,25 @@ else
 	@echo "the check fails on the $(VIEWS_FAULT) fault, as it must"
 endif
 
+# Spare modules of the final database and the netlist views. SPARE_FAULT=module checks a copy with
+# module lanes 10 deleted, SPARE_FAULT=untie one with a spare input disconnected; either passes only
+# when the check fails on that fault.
+SPARE_DB ?= $(BUILD)/8_final.odb
+FAULT_LINE_module := FAIL lanes: 27 spare modules, 28 expected
+FAULT_LINE_untie := FAIL every spare input is tied off in its own module (1 not
+check-spares: $(SPARE_DB)
+	@mkdir -p $(LOGS)
+ifeq ($(SPARE_FAULT),)
+	SPARE_DB=$(SPARE_DB) SPARE_NETLISTS="$(HANDOFF)/cfe.v $(HANDOFF)/cfe_pg.v" \
+	  $(CHECK_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
+else
+	@test -n "$(FAULT_LINE_$(SPARE_FAULT))" || { echo "SPARE_FAULT must be module or untie"; exit 1; }
+	! SPARE_DB=$(SPARE_DB) SPARE_FAULT=$(SPARE_FAULT) $(CHECK_OPENROAD) scripts/check_spares.tcl 2>&1 \
+	  | tee $(LOGS)/check_spares_$(SPARE_FAULT).log
+	grep -F "$(FAULT_LINE_$(SPARE_FAULT))" $(LOGS)/check_spares_$(SPARE_FAULT).log
+	@echo "the check fails on the $(SPARE_FAULT) fault, as it must"
+endif
+
 # Clock arrivals and utilization, one corner a session
 clock-report: $(BUILD)/8_final.odb
 	CLOCK_REPORT_DB=$(BUILD)/8_final.odb CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=slow \
@@ -294,11 +313,12 @@ signoff: $(BUILD)/8_final.gds
 	  | tee $(LOGS)/scan_shift_final.log || status=1; \
 	scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-spares || status=1; \
 	wait $$signoff_pid || status=1; \
 	tail -40 $(LOGS)/signoff.log; \
 	echo "sign-off report: build/signoff/cfe/report.json"; \
 	echo "GDS and views: $(HANDOFF), read back in $(LOGS)/check_views.log"; \
 	echo "clock and utilization: $(LOGS)/clock_report_slow.log, $(LOGS)/clock_report_fast.log"; \
-	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log"; \
+	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log, $(LOGS)/check_spares.log"; \
 	exit $$status
 

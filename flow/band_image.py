@@ -1,4 +1,4 @@
-# Floorplan picture: standard cells coloured by band, macros outlined and named
+# Floorplan picture: standard cells coloured by band, spare modules marked, macros outlined and named
 # Run as: $PYTHON_EXE flow/band_image.py BOXES PNG WIDTH
 import sys
 
@@ -6,7 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-colours = {"north": 0x2e7d32, "lanes": 0x1565c0, "central": 0xc62828, "south": 0x6a1b9a}
+colours = {"north": 0x2e7d32, "lanes": 0x1565c0, "central": 0xc62828, "south": 0x6a1b9a, "spare": 0xff8f00}
 
 layout = db.Layout()
 layout.dbu = 0.001

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source scripts/clock_report.tcl
+source flow/spares.tcl
 
 load_stage $build_dir/5_place.odb
 set block [ord::get_db_block]
@@ -185,6 +186,7 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -sink_clustering_buffer $cts_leaf_buffer -repair_clock_nets -dont_use_dummy_load
 set_max_fanout $repair_max_fanout [current_design]
 clock_buffer_census "after the tree builder"
+keep_spares
 detailed_placement
 
 # Clock nets over the fanout limit

@@ -276,6 +276,17 @@ proc release_diode_nets {held} {
 
 extracted_timing "routed, extracted, before the ECO" $build_dir/7_route.spef
 
+# Port budgets on the extracted clock tree
+# The port delays count from the register nearest the mean clock arrival, which at_mean_arrival
+# picks when the constraints are read. Read ahead of the extracted wires, they picked
+# u_aligner.oldest[10], 24 ps later at the fast corner than the register that sign-off picks, and the
+# ECO read +0.030 ns of hold from bist_en where sign-off read +0.006 (run r26), out of reach of the
+# hold margin. So they are read again here, and the ECO's own limits set again after them.
+read_constraints
+set_max_fanout 1000 [current_design]
+set_max_transition 10 [current_design]
+report_corner_slack "routed, extracted, port budgets on the extracted tree"
+
 # Repair
 set before [snapshot]
 set nets_before [net_snapshot]

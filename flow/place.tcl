@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/bands.tcl
 source flow/reset_tree.tcl
+source flow/spares.tcl
 
 set step $::env(PLACE_STEP)
 
@@ -305,7 +306,13 @@ if {$step eq "global"} {
     odb::dbGroup_destroy $band_group
     odb::dbRegion_destroy $region
   }
+
+  # Spare modules, after stitching so that no chain takes their flops
+  report_band_utilization "before spares"
+  place_spares
+  report_band_utilization "with spares"
   detailed_placement
+  report_band_utilization "legalized"
   check_placement
   add_supply_connections
   check_supplies

@@ -199,7 +199,9 @@ proc read_constraints {} {
 }
 
 # Before the chains are stitched, the scan flops' SCD and SCE inputs float and count as
-# unconstrained endpoints. Only those are let through, and only until the scan ports exist.
+# unconstrained endpoints. Only those are let through, and only until the scan ports exist. The spare
+# flops' clock pins are tied low until an ECO uses them, so they are let through as unclocked, and
+# no other register is.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock \
@@ -208,10 +210,20 @@ proc check_constraints {} {
   set stitched [llength [get_ports -quiet scan_in_*]]
   set problems {}
   set floating 0
+  set unclocked 0
+  set spare_clocks 0
   foreach line [split $messages "\n"] {
     if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} continue
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line - count]} {
+      incr unclocked $count
+      continue
+    }
     if {!$stitched && [regexp {^  \S+/SC[DE]$} $line]} {
       incr floating
+      continue
+    }
+    if {[regexp {^  spare_\S+_flop/CLK$} $line]} {
+      incr spare_clocks
       continue
     }
     if {[string trim $line] ne ""} {
@@ -220,6 +232,11 @@ proc check_constraints {} {
   }
   if {$floating} {
     puts "check_setup: $floating scan inputs wait for stitching"
+  }
+  if {$unclocked != $spare_clocks} {
+    lappend problems "$unclocked unclocked register pins, of which $spare_clocks are spare flops' clocks"
+  } elseif {$spare_clocks} {
+    puts "check_setup: $spare_clocks spare flops' clock pins tied off"
   }
   if {[llength $problems]} {
     puts [join [lrange $problems 0 20] "\n"]

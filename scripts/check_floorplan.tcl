@@ -267,10 +267,14 @@ judge [expr {"TopMetal1" in $supply_layers && "TopMetal2" in $supply_layers && !
   "supply grid on TopMetal1 and TopMetal2, with Metal1 rails and Metal5 SRAM straps ($supply_layers)"
 judge [expr {$pin_layers eq "TopMetal2"}] "supply pins on TopMetal2 ($pin_layers)"
 
-# Scan chains: eight, balanced, every scan flop once
+# Scan chains: eight, balanced, every scan flop once, and no spare flop in any
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
     incr scan_flops
   }
 }
@@ -304,6 +308,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set chained [concat $chained $order]
 }
 set unique [llength [lsort -unique $chained]]
+set chained_spares 0
+foreach name $chained {
+  if {$name in $spare_flops} {
+    incr chained_spares
+  }
+}
+judge [expr {$chained_spares == 0}] "no spare flop in a chain ($chained_spares of [llength $spare_flops])"
 judge [expr {$unique == [llength $chained] && $unique == $scan_flops}] \
   "every scan flop is in exactly one chain ($unique in chains, $scan_flops scan flops)"
 set longest [tcl::mathfunc::max {*}$lengths]

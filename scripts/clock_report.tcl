@@ -1,6 +1,6 @@
 # Clock arrivals at the registers and the SRAMs, and utilization over the core
 
-# Register clock pins, without clock gates and macros
+# Register clock pins, without clock gates, macros and spare flops
 proc register_clock_pins {} {
   global sram_masters
   set pins {}
@@ -8,6 +8,7 @@ proc register_clock_pins {} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in $sram_masters} continue
     if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} continue
+    if {[string match spare_* [get_full_name $cell]]} continue
     lappend pins $pin
   }
   if {![llength $pins]} {

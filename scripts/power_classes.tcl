@@ -113,7 +113,8 @@ foreach inst [$block getInsts] {
   if {![info exists ::sta_of([$inst getName])]} continue
   set sinst $::sta_of([$inst getName])
   set p [sta::instance_power $sinst [sta::cmd_scene]]
-  if {[string match RM_* $master]} { set class sram
+  if {[string match spare_* [$inst getName]]} { set class spare
+  } elseif {[string match RM_* $master]} { set class sram
   } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master] && [drives_clock $inst]} { set class clock_tree
   } elseif {[regexp {^sg13g2_(sdf|df|dlh|dll)} $master]} { set class register
   } elseif {[regexp {^sg13g2_buf} $master]} { set class signal_buffer
@@ -131,7 +132,7 @@ set sum 0.0
 foreach class [lsort [array names power]] {
   set sum [expr {$sum + $power($class)}]
 }
-foreach class {clock_tree register logic signal_buffer sram inv_gate_delay} {
+foreach class {clock_tree register logic signal_buffer sram inv_gate_delay spare} {
   if {![info exists power($class)]} continue
   puts [format "power %-15s %6d cells %10.0f um2 %8.3f mW %5.1f%%" $class $count($class) $area($class) \
     [expr {$power($class) * 1e3}] [expr {100.0 * $power($class) / $sum}]]

@@ -61,9 +61,10 @@ proc trace_chain {chain} {
 }
 
 set chain_of [dict create]
+# Spare flops stay out of the chains, tied off until an ECO uses them
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -1,0 +1,266 @@
+# Spare modules of a database: complete, tied off, kept from change, in reach of every cell
+# Usage: SPARE_DB=build/cfe/8_final.odb [SPARE_NETLISTS="a.v b.v"] [SPARE_FAULT=module|untie] \
+#   openroad -exit scripts/check_spares.tcl
+
+source flow/spares.tcl
+
+# Modules per location, from the floorplan's bands and gaps (specification, floorplan chapter)
+set expected_modules {north 7 lanes 28 central 20 south 1 windowa 3 windowb 3 smallrow 2}
+set band_locations {north lanes central south}
+set reach_limit 200.0
+
+set failures 0
+proc judge {ok what} {
+  global failures
+  if {$ok} {
+    puts "PASS $what"
+  } else {
+    puts "FAIL $what"
+    incr failures
+  }
+}
+
+set db_file $::env(SPARE_DB)
+if {![file readable $db_file]} {
+  utl::error FLW 70 "cannot read $db_file"
+}
+read_db $db_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Faults that the check must see
+set fault [expr {[info exists ::env(SPARE_FAULT)] ? $::env(SPARE_FAULT) : ""}]
+if {$fault eq "module"} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_lanes_10_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "fault: module lanes 10 deleted"
+} elseif {$fault eq "untie"} {
+  [[$block findInst spare_central_3_nand2_0] findITerm B] disconnect
+  puts "fault: spare_central_3_nand2_0/B disconnected"
+} elseif {$fault ne ""} {
+  utl::error FLW 71 "SPARE_FAULT must be module or untie"
+}
+
+# Modules by name
+set functions {}
+foreach {function master pins tie} $spare_cells {
+  dict set functions $function $master
+}
+foreach {function master output} $spare_ties {
+  dict set functions $function $master
+}
+array set module {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  incr spare_count
+  if {![regexp {^spare_([a-z]+)_(\d+)_(\w+)$} $name - location index function]} {
+    judge 0 "spare name $name reads as location, index and function"
+    continue
+  }
+  lappend module($location,$index) $inst
+}
+
+# Count and content
+foreach {location count} $expected_modules {
+  set found 0
+  foreach key [array names module "$location,*"] {
+    incr found
+  }
+  judge [expr {$found == $count}] "$location: $found spare modules, $count expected"
+}
+foreach key [array names module] {
+  lassign [split $key ,] location index
+  if {![dict exists $expected_modules $location]} {
+    judge 0 "spare module $location $index lies in no known location"
+  }
+}
+foreach location $band_locations {
+  judge [llength [array names module "$location,*"]] "band $location holds a spare module"
+}
+set incomplete {}
+foreach key [lsort [array names module]] {
+  set present {}
+  foreach inst $module($key) {
+    regexp {^spare_[a-z]+_\d+_(\w+)$} [$inst getName] - function
+    if {![dict exists $functions $function] || [dict get $functions $function] ne [[$inst getMaster] getName]} {
+      lappend incomplete "[$inst getName] ([[$inst getMaster] getName])"
+    }
+    lappend present $function
+  }
+  foreach function [dict keys $functions] {
+    if {$function ni $present} {
+      lappend incomplete "[string map {, _} $key] lacks $function"
+    }
+  }
+}
+judge [expr {![llength $incomplete]}] "every module holds its [dict size $functions] cells with their masters [lrange $incomplete 0 4]"
+
+# Ties: every input pin of a spare cell on its module's tie net, and no output of a spare used
+set untied {}
+set used {}
+foreach key [array names module] {
+  lassign [split $key ,] location index
+  foreach inst $module($key) {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+          set drivers {}
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend drivers [[$other getInst] getName]
+            }
+          }
+          if {[llength $drivers] == 1 && [regexp "^spare_${location}_${index}_tie(lo|hi)" [lindex $drivers 0]]} {
+            set tied 1
+          }
+        }
+        if {!$tied} {
+          lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      } elseif {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && ![string match "spare_${location}_${index}_*" [[$other getInst] getName]]} {
+            lappend used "[$inst getName] drives [[$other getInst] getName]"
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend used "[$inst getName] drives a port"
+        }
+      }
+    }
+  }
+}
+judge [expr {![llength $untied]}] "every spare input is tied off in its own module ([llength $untied] not: [lrange $untied 0 4])"
+judge [expr {![llength $used]}] "no spare output reaches the design ([llength $used]: [lrange $used 0 4])"
+
+# Kept from change and placed
+set loose {}
+set unplaced {}
+foreach key [array names module] {
+  foreach inst $module($key) {
+    if {![$inst isDoNotTouch]} {
+      lappend loose [$inst getName]
+    }
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+      lappend unplaced [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [string match spare_* [$net getName]] && ![$net isDoNotTouch]} {
+        lappend loose [$net getName]
+      }
+    }
+  }
+}
+judge [expr {![llength $loose]}] "spare cells and tie nets kept from change ([llength $loose] not: [lrange $loose 0 4])"
+judge [expr {![llength $unplaced]}] "spare cells placed ([llength $unplaced] not)"
+
+# Reach: the nearest module's centre (the mean of its cells' origins) from every register and gate
+set centres {}
+foreach key [lsort [array names module]] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $module($key) {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $module($key)]
+  lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
+}
+set measured 0
+set farthest 0.0
+set farthest_cell ""
+set beyond {}
+array set served {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+  if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_key ""
+  foreach centre $centres {
+    lassign $centre cx cy key
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_key $key
+    }
+  }
+  if {$best eq ""} {
+    set best Inf
+  }
+  incr measured
+  incr served($best_key)
+  set best [expr {$best / double($dbu)}]
+  if {$best > $farthest} {
+    set farthest $best
+    set farthest_cell [$inst getName]
+  }
+  if {$best > $reach_limit} {
+    lappend beyond [format "%s %.1f" [$inst getName] $best]
+  }
+}
+judge [expr {$measured > 0 && ![llength $beyond]}] [format \
+  "%d registers and gates within %.0f um of a spare module (farthest %.1f um, %s; %d beyond: %s)" \
+  $measured $reach_limit $farthest $farthest_cell [llength $beyond] [lrange $beyond 0 4]]
+
+# Netlist views
+if {[info exists ::env(SPARE_NETLISTS)]} {
+  foreach file $::env(SPARE_NETLISTS) {
+    set found 0
+    if {[file readable $file]} {
+      set handle [open $file]
+      while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*sg13g2_\w+\s+\\?spare_[a-z]+_\d+_\w+\s*\(} $line]} {
+          incr found
+        }
+      }
+      close $handle
+    }
+    judge [expr {$found == $spare_count}] "$file: $found spare instances, $spare_count in the database"
+  }
+}
+
+# Counts by function and location
+set locations [lsort [dict keys $expected_modules]]
+puts [format "%-9s%s" function [join [lmap location $locations {format %9s $location}] ""]]
+foreach function [dict keys $functions] {
+  set line [format "%-9s" $function]
+  foreach location $locations {
+    set count 0
+    foreach key [array names module "$location,*"] {
+      foreach inst $module($key) {
+        if {[string match "*_$function" [$inst getName]]} {
+          incr count
+        }
+      }
+    }
+    append line [format %9d $count]
+  }
+  puts $line
+}
+set area 0.0
+foreach key [array names module] {
+  foreach inst $module($key) {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+}
+puts [format "spare cells: %d in %d modules, %.1f um2" $spare_count [array size module] $area]
+
+if {$failures} {
+  utl::error FLW 72 "$failures spare checks failed"
+}
+puts "spare checks passed"
