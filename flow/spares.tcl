@@ -226,7 +226,8 @@ proc spare_module {location index x y} {
   set insts {}
   foreach {function master output} $spare_ties {
     set inst [odb::dbInst_create $block [$db findMaster $master] [spare_name $location $index $function]]
-    set tie($function) [odb::dbNet_create $block [spare_name $location $index $function]]
+    # A net may not share its instance's name: Verilog and Verilator take them as one identifier.
+    set tie($function) [odb::dbNet_create $block [spare_name $location $index ${function}_net]]
     [$inst findITerm $output] connect $tie($function)
     lappend insts $inst
   }
