@@ -59,44 +59,24 @@ proc spare_sites {boxes} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set reach [expr {$spare_reach * $dbu}]
 
-  # Cell extent of each band at global placement
-  foreach band $band_names {
-    set low($band) ""
-    set high($band) ""
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    dict for {band box} $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$y < $y0 || $y >= $y1} continue
-      if {$low($band) eq "" || $x < $low($band)} {
-        set low($band) $x
-      }
-      if {$high($band) eq "" || $x > $high($band)} {
-        set high($band) $x
-      }
-    }
-  }
-
   # Band lines
-  # A band over 200 um high gets two lines, each covering half its height.
+  # A band over 200 um high gets two lines, each covering half its height. The lines run over the
+  # band's whole width, because repair and the ECO put port and hold buffers along the die's edges
+  # where global placement left none: with the lines over the placed cells' extent alone, 36 of them
+  # in the south band and the north band's west end stood 202 to 393 um from a module (run r31).
   set sites {}
   foreach band $band_names {
     lassign [dict get $boxes $band] x0 y0 x1 y1
-    if {$low($band) eq ""} {
-      utl::error FLW 60 "band $band holds no cells"
-    }
     set height [expr {$y1 - $y0}]
     set lines [expr {int(ceil($height / (200.0 * $dbu)))}]
     set half_line [expr {$height / (2.0 * $lines)}]
     set pitch [expr {2.0 * ($reach - $half_line)}]
-    set span [expr {$high($band) - $low($band)}]
+    set span [expr {$x1 - $x0}]
     set count [expr {max(1, int(ceil($span / $pitch)))}]
     for {set line 0} {$line < $lines} {incr line} {
       set y [expr {round($y0 + (2 * $line + 1) * $half_line)}]
       for {set i 0} {$i < $count} {incr i} {
-        lappend sites [list $band [expr {round($low($band) + ($i + 0.5) * $span / $count)}] $y]
+        lappend sites [list $band [expr {round($x0 + ($i + 0.5) * $span / $count)}] $y]
       }
     }
   }

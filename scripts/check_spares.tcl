@@ -5,7 +5,7 @@
 source flow/spares.tcl
 
 # Modules per location, from the floorplan's bands and gaps (specification, floorplan chapter)
-set expected_modules {north 7 lanes 28 central 20 south 1 windowa 3 windowb 3 smallrow 2}
+set expected_modules {north 8 lanes 28 central 20 south 6 windowa 3 windowb 3 smallrow 2}
 set band_locations {north lanes central south}
 set reach_limit 200.0
 
