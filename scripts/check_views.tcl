@@ -804,10 +804,24 @@ if {$step eq "flat"} {
   if {$parasitics eq "spef"} {
     # The corner's copy of the SPEF, whose capacitance carries the corner's scale
     read_spef $handoff_dir/cfe_$corner.spef
+    # Spare outputs drive no wire, and the spare tiehi's net has no load, so they are left out.
     utl::teeStringBegin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [utl::teeStringEnd]
-    judge [regexp {Found 0 unannotated drivers} $annotation] "the SPEF annotates every driver at the $corner corner"
+    set unannotated {}
+    set listed 0
+    foreach line [split $annotation "\n"] {
+      if {![regexp {^ (\S+)$} $line - pin]} continue
+      incr listed
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+      if {![string match spare_* $pin] || $loads} {
+        lappend unannotated $pin
+      }
+    }
+    regexp {Found (\d+) unannotated drivers} $annotation - found
+    judge [expr {[info exists found] && $found == $listed && ![llength $unannotated]}] \
+      "the SPEF annotates every driver with a load at the $corner corner[findings $unannotated]"
   } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
@@ -1019,7 +1033,15 @@ proc run_session {tool step variables} {
   }
   set done [regexp -line "^check step $step done$" $output]
   if {$step eq "sdc"} {
-    set complaints [regexp -all -inline -line {^.*(?:Warning|Error|WARNING|ERROR).*$} $output]
+    # The spare flops' clocks are tied low: their clock pins, and no other, may show as unclocked.
+    set complaints {}
+    set spare_clocks [llength [regexp -all -inline -line {^  spare_\S+_flop/CLK$} $output]]
+    foreach line [regexp -all -inline -line {^.*(?:Warning|Error|WARNING|ERROR).*$} $output] {
+      if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line - count] && $count == $spare_clocks} {
+        continue
+      }
+      lappend complaints $line
+    }
     judge [expr {!$status && $done && ![llength $complaints]}] \
       "cfe_[dict get $variables CHECK_MODE].sdc reads alone on the hand-off netlist in a fresh sta session, without a warning[findings $complaints]"
   } elseif {!$done || ($status && !$verdicts)} {
