@@ -282,8 +282,9 @@ proc place_spares {} {
   }
   # Supplies first: global_connect skips cells kept from change.
   add_supply_connections
-  # The flops stay free until the clock tree is built: the tree builder stops on a flop kept from
-  # change (ODB-0370), even with its clock tied off.
+  # The flops stay free until the clock tree is built, because the tree builder can stop on a flop
+  # kept from change (ODB-0370). With their clocks tied off it did not: kept from the start on r32's
+  # placed database, they left the tree as it was (1,139 buffers, 26,953 um2).
   foreach inst [spare_instances] {
     if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1

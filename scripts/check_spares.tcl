@@ -30,15 +30,29 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Faults that the check must see
 set fault [expr {[info exists ::env(SPARE_FAULT)] ? $::env(SPARE_FAULT) : ""}]
+# Cells and nets kept from change must be released before odb edits them.
 if {$fault eq "module"} {
+  foreach net [$block getNets] {
+    if {[string match spare_lanes_10_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
   foreach inst [$block getInsts] {
     if {[string match spare_lanes_10_* [$inst getName]]} {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
   }
   puts "fault: module lanes 10 deleted"
 } elseif {$fault eq "untie"} {
-  [[$block findInst spare_central_3_nand2_0] findITerm B] disconnect
+  set inst [$block findInst spare_central_3_nand2_0]
+  set iterm [$inst findITerm B]
+  set net [$iterm getNet]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
   puts "fault: spare_central_3_nand2_0/B disconnected"
 } elseif {$fault ne ""} {
   utl::error FLW 71 "SPARE_FAULT must be module or untie"
