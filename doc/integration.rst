@@ -7,14 +7,13 @@ own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
 place, power, clock and time the instances.
 
-The figures are release 1.2's. They come from run r26, a clean
-``make signoff`` of commit a3ddcbe from an empty build folder, whose final
+The figures are release 1.3's. They come from run r32, a clean
+``make signoff`` of commit 5185ff1 from an empty build folder, whose final
 database met every check of the sign-off command (README, *Sign-off*), and
 from ``make clock-report`` and ``make check-views`` in the same run. Release
-1.2 keeps release 1.1's outline, pins, supply and SRAM places and changes the
-clock tree; where a figure below is older, it names its run, and release 1.1's
-figures are those of run r20 (commit e6e3bca), whose final database the clean
-run r22 of 76aadce rebuilt byte for byte.
+1.3 keeps release 1.2's outline, pins, supply, SRAM places and clock tree plan
+and adds the spare cells of the last section. Release 1.2's figures are those
+of run r26 (commit a3ddcbe); where a figure below is older, it names its run.
 
 Views
 -----
@@ -108,7 +107,7 @@ Clock
 block's four logic bands, and the seven SRAM macros hang on a branch of their
 own that reaches them ahead of the registers, for their read-data setup and
 input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, one corner per session (``make clock-report``, run r26).
+database with its SPEF, one corner per session (``make clock-report``, run r32).
 
 .. list-table::
    :header-rows: 1
@@ -119,33 +118,34 @@ database with its SPEF, one corner per session (``make clock-report``, run r26).
      - SRAM clock pins
      - SRAM branch ahead of the register mean
    * - slow
-     - 2.029 / 2.249 / 2.679 ns
-     - 0.650 ns
-     - 1.721 to 1.855 ns
-     - 0.465 ns
+     - 2.012 / 2.238 / 2.680 ns
+     - 0.668 ns
+     - 1.672 to 1.851 ns
+     - 0.480 ns
    * - fast
-     - 0.822 / 0.915 / 1.068 ns
-     - 0.246 ns
-     - 0.667 to 0.747 ns
-     - 0.215 ns
+     - 0.816 / 0.912 / 1.078 ns
+     - 0.262 ns
+     - 0.653 to 0.758 ns
+     - 0.213 ns
 
-Release 1.1's tree (run r20) had 2.728 / 2.927 / 3.206 ns and 0.478 ns of
-skew at the slow corner, and 1.204 / 1.282 / 1.390 ns and 0.186 ns at the fast
-corner.
+Release 1.2's tree (run r26) had 2.029 / 2.249 / 2.679 ns and 0.650 ns of
+skew at the slow corner, and 0.822 / 0.915 / 1.068 ns and 0.246 ns at the fast
+corner. Release 1.1's (run r20) had 2.728 / 2.927 / 3.206 ns and 0.478 ns,
+and 1.204 / 1.282 / 1.390 ns and 0.186 ns.
 
 These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
 does. From the pin itself, with the 50 ps edge that the views are written with,
-the mean register arrival is 2.070 ns at the slow corner and 0.877 ns at the
-fast corner (``make check-views``, run r26; r20: 2.738 and 1.239 ns). The top's clock tree builder
+the mean register arrival is 2.062 ns at the slow corner and 0.873 ns at the
+fast corner (``make check-views``, run r32; r26: 2.070 and 0.877 ns). The top's clock tree builder
 balances each instance's ``clk`` pin as a sink with that much insertion delay
 behind it.
 
 The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
 and already include the insertion delay. The views also carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
-tree builder: 1.533 to 2.500 ns at the slow corner and 0.629 to 1.030 ns at the
-fast corner (rise and fall, SRAM clock pins included, run r26; r20: 2.366 to
-3.105 and 0.968 to 1.397 ns). Time the views with propagated
+tree builder: 1.492 to 2.505 ns at the slow corner and 0.614 to 1.040 ns at the
+fast corner (rise and fall, SRAM clock pins included, run r32; r26: 1.533 to
+2.500 and 0.629 to 1.030 ns). Time the views with propagated
 clocks, because with an ideal clock OpenSTA takes the block's own insertion
 delay out of its arcs.
 
@@ -226,7 +226,7 @@ clock, and holds its figures to these tables. An input's setup plus the mean
 register clock arrival, and an output's clock-to-output less that arrival, must
 fit the time inside the block, and the hold figures must meet the 0 ns minimum
 outside. The time that the views take inside the block, per port group and at
-its worst port (run r26):
+its worst port (run r32):
 
 .. list-table::
    :header-rows: 1
@@ -239,52 +239,52 @@ its worst port (run r26):
    * - ``smp_data``, ``smp_valid``
      - in
      - 4.588 ns
-     - 1.176 ns
-     - 0.465 ns
+     - 1.142 ns
+     - 0.453 ns
    * - ``smp_ready``
      - out
      - 4.588 ns
-     - 0.679 ns
-     - 0.291 ns
+     - 0.705 ns
+     - 0.299 ns
    * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
      - in
      - 4.188 ns
-     - 1.799 ns
-     - 0.701 ns
+     - 1.753 ns
+     - 0.683 ns
    * - ``cmd_ready``
      - out
      - 4.188 ns
-     - 0.939 ns
-     - 0.379 ns
+     - 1.072 ns
+     - 0.426 ns
    * - ``res_data``, ``res_valid``
      - out
      - 3.788 ns
-     - 1.181 ns
-     - 0.433 ns
+     - 1.394 ns
+     - 0.541 ns
    * - ``res_ready``
      - in
      - 3.788 ns
-     - 2.262 ns
-     - 0.832 ns
+     - 2.426 ns
+     - 0.883 ns
    * - ``bist_*``, ``scan_in_*``
      - in
      - 4.588 ns
-     - 1.499 ns
-     - 0.549 ns
+     - 1.468 ns
+     - 0.542 ns
    * - ``bist_fail``, ``scan_out_*``
      - out
      - 4.588 ns
-     - 1.560 ns
-     - 0.678 ns
+     - 1.512 ns
+     - 0.660 ns
 
 The check also holds the views' hold figures to the 0 ns minimum outside the
-block, and they met it at both corners (run r26). The margins by which they
+block, and they met it at both corners (run r32). The margins by which they
 meet it were read in run r05 (inputs may change up to 0.478 ns before the mean
 register clock arrival at the slow corner and 0.243 ns at the fast corner,
 outputs change no earlier than 0.291 and 0.139 ns after it) and were not read
 again since. Each Liberty view agreed with flat timing of the same database
-within 80 ps at all 418 figures: worst 62.2 ps at the slow corner
-(``scan_in_5``) and 19.1 ps at the fast (``smp_data[58]``), run r26.
+within 80 ps at all 418 figures: worst 66.9 ps at the slow corner
+(``scan_in_2``) and 19.1 ps at the fast (``smp_data[26]``), run r32.
 
 Timing views
 ------------
@@ -338,7 +338,9 @@ difference is 60.4 ps; which ports give the other large differences was not
 read. In r20 the largest are 63.1 ps at the slow corner (``scan_in_5``) and
 19.1 ps at the fast (``smp_data[58]``); the medians were not read. In r26
 they are 62.2 ps (``scan_in_5``) and 19.1 ps (``smp_data[58]``), with medians
-of 4.9 and 15.3 ps and 95% within 12.4 and 19.0 ps.
+of 4.9 and 15.3 ps and 95% within 12.4 and 19.0 ps. In r32 they are 66.9 ps
+(``scan_in_2``) and 19.1 ps (``smp_data[26]``), with medians of 5.1 and
+15.2 ps and 95% within 12.3 and 19.0 ps.
 
 Power
 -----
@@ -347,7 +349,7 @@ The specification limits the static IR drop to 3% of the supply on each rail
 for the whole chip, and the drops of the block and the top add. The block keeps
 0.5% per rail, about six times its measured drop, and the top keeps 2.5% per
 rail from its supply to the block's TopMetal2 pins. The block's drops were
-measured at the workload's power of 41.74 mW (release 1.1: 55.55 mW), with
+measured at the workload's power of 41.81 mW (release 1.2: 41.74 mW), with
 every supply pin shape held at the supply along its length:
 
 .. list-table::
@@ -357,18 +359,18 @@ every supply pin shape held at the supply along its length:
      - drop
      - share of the 1.2 V supply
    * - ``VDD``
-     - 1.02 mV
-     - 0.085%
+     - 0.964 mV
+     - 0.080%
    * - ``VSS``
-     - 0.69 mV
-     - 0.058%
+     - 0.677 mV
+     - 0.056%
 
 The figures come from the sign-off command's ``power`` and ``ir`` checks on the
-final database of run r26, static and at the typical corner, with the ``VDD``
+final database of run r32, static and at the typical corner, with the ``VDD``
 and ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
-(865.2, 1164.8) um for ``VDD`` and (891.3, 1198.1) um for ``VSS``. Release
-1.1's (r20) were 1.01 mV and 0.98 mV, near (964.6, 740.4) and
-(267.6, 940.8) um.
+(865.2, 1164.8) um for ``VDD`` and (924.9, 1198.0) um for ``VSS``. Release
+1.2's (r26) were 1.02 mV and 0.69 mV, near (865.2, 1164.8) and
+(891.3, 1198.1) um.
 
 TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
 east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends
@@ -411,3 +413,63 @@ cycle on ``bist_sel``, ``bist_addr``, ``bist_data`` and ``bist_men`` with
 ``bist_fail`` from cycle ``t + 4``. To leave, the top holds ``bist_men`` low for two
 cycles, drops ``bist_en`` and pulses ``rst_n``. *Mulhouse-CFE interface*, section
 *SRAM test*, gives the sequence in full, with the macro numbering.
+
+Spare cells
+-----------
+
+The block carries 70 spare modules for a metal-only change of its function
+once the top has taken its base layers. Each module holds two NAND2, two
+NOR2, two inverters, an AOI21, a 2:1 mux, an XOR2, a buffer, one scan flop
+with asynchronous reset (the design's register type) and five tie cells, 16
+cells in all; *Mulhouse-CFE specification*, section *Floorplan*, gives the
+cells, the rule that placed them and the measure that they meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - location
+     - modules
+     - names
+   * - north band
+     - 8
+     - ``spare_north_0_*`` to ``spare_north_7_*``
+   * - lanes band
+     - 28
+     - ``spare_lanes_0_*`` to ``spare_lanes_27_*``
+   * - central channel
+     - 20
+     - ``spare_central_0_*`` to ``spare_central_19_*``
+   * - south band
+     - 6
+     - ``spare_south_0_*`` to ``spare_south_5_*``
+   * - gaps of window row A, of window row B
+     - 3 each
+     - ``spare_windowa_0_*`` to ``_2_*``, ``spare_windowb_0_*`` to ``_2_*``
+   * - gaps of the small SRAM row
+     - 2
+     - ``spare_smallrow_0_*``, ``spare_smallrow_1_*``
+
+The last part of each name is the function (``nand2_0``, ``nand2_1``,
+``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``aoi21``, ``mux2``, ``xor2``,
+``buf``, ``flop``, ``tielo_0`` to ``tielo_3``, ``tiehi``), and each tie net
+carries its tie cell's name with ``_net`` added. Every register and gate of
+the final database has a module within 200 um (x plus y). The 1,120 spare
+cells take 15,368 um2, 1.8% of the cell area, and leak 0.19 uW at the typical
+corner; at the workload they draw no other power (run r32).
+
+Every input of a spare is tied low through a tie cell of its own module, and
+no spare output reaches the design. The spare flops' clock pins are tied low
+as well, so they are no sinks of the clock tree and draw no clock power, and
+a flat timing run of the top lists their 70 clock pins as unclocked. They
+are in both netlist views and in the GDS like any other cell.
+
+A metal-only change wires spares in on the block's signal layers, Metal2 to
+Metal5, with Via1 to Via4: it cuts a spare's inputs from their tie net and
+routes new nets to its pins, which the cells carry on Metal1. The block's
+signal nets have no Metal1 wire of their own, only Via1 cuts down to the
+cells' pins (r32's final DEF). Everything below Via1 stays as it is (the
+wells, Activ, GatPoly, the implants, Cont and Metal1), and so do the block's
+supply wires on TopMetal1 and TopMetal2.
+The top must therefore keep the block's base layers as delivered and take the
+changed block's GDS, netlists and timing views in its place. The outline,
+the pins and the abstract do not change.

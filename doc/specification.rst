@@ -648,6 +648,134 @@ SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The supply pins are on
 TopMetal2. The static IR drop is held to 3% of the supply on each rail. Signals
 route on Metal1 to Metal5.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the demodulator top has taken the block's base layers, a late change to
+its function can only be made in metal. The block therefore carries spare
+modules over its whole area, each a small group of standard cells with every
+input tied low, which a metal-only ECO can wire into the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per module
+     - use in an ECO
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_2``
+     - 2
+     - any logic function, with the NORs
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_2``
+     - 2
+     - any logic function, with the NANDs
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_2``
+     - 2
+     - polarity
+   * - ``aoi21``
+     - ``sg13g2_a21oi_2``
+     - 1
+     - enables and select logic
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a new select or hold path
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - compares and parity
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - drive and delay
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new or moved register, of the design's own type (scan, asynchronous reset)
+   * - ``tielo_0`` to ``tielo_3``
+     - ``sg13g2_tielo``
+     - 4
+     - each ties six inputs of the module low
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - drives nothing, kept for a change that needs a constant high
+
+A module holds 16 cells of 219.5 um2. The flop's clock, reset, scan enable,
+scan input and data input are tied low like the gates' inputs, so it sits in
+reset, belongs to no scan chain and is not a sink of the clock tree. It
+costs no clock power, and it joins the tree only when an ECO connects its
+clock pin. Each tie cell drives at most six pins, the flow's fanout limit.
+
+The modules are placed after global placement and scan stitching, by
+``flow/spares.tcl``, at sites laid out from the bands and macro rows:
+
+- Each band gets lines along its length, one for a band up to 200 um high and
+  two for a higher one, each line in the middle of its share of the band's
+  height. Along a line the modules stand at equal distances over the band's
+  whole width, at most 2 x (175 um minus half the line's share) apart. The
+  whole width matters: repair and the ECO put port and hold buffers along the
+  die's edges, where global placement leaves none (run r31).
+- Each gap of a macro row that holds cell rows gets one module at its centre.
+- The command parser, the result unit, the control and the window sequencer,
+  whose logic late changes touch most often, get two more modules each, at
+  the centres of the west and east halves of their registers.
+- Each module moves along its line, by at most 15 um, to the 30 um square with
+  the least cell area, and the detailed placer then legalizes it with the
+  rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - location
+     - modules
+     - sites
+   * - ``north``
+     - 8
+     - one line of 6, and 2 for the command parser
+   * - ``lanes``
+     - 28
+     - two lines of 12, 2 for the result unit and 2 for the control
+   * - ``central``
+     - 20
+     - two lines of 9, and 2 for the window sequencer
+   * - ``south``
+     - 6
+     - one line of 6
+   * - ``windowa``, ``windowb``
+     - 3 each
+     - the middle gap and the two side gaps of window rows A and B
+   * - ``smallrow``
+     - 2
+     - the two gaps of the small SRAM row
+
+That is 70 modules, 1,120 cells and 15,368 um2, about 1.8% of the cell area.
+They leak 0.19 uW at the typical corner and draw no other power, because no
+input of theirs switches (run r32).
+The lines are laid for a reach of 175 um, and the measure is 200 um: every
+register and gate of the final database has a module within 200 um, counted
+from the cell's origin to the module's centre (the mean of its cells'
+origins) in x plus y. The 25 um between the two cover the 15 um move and the
+module's spread after legalization.
+
+Every spare instance is named ``spare_<location>_<index>_<function>``, with
+the index counted per location from south to north and west to east, such as
+``spare_lanes_10_nand2_0``. Its tie nets take their tie cell's name with
+``_net`` added (``spare_lanes_10_tielo_0_net``). The gates, the tie cells and
+the tie nets are kept from every later repair, resizing, removal and buffering
+(``dont_touch``) from the moment they are placed, and the flops from the end
+of the tree builder's run, because the tree builder can stop on a flop kept
+from change. With the clocks tied off it did not: a trial with the flops kept
+from the start, on r32's placed database, built the same tree.
+``scripts/check_spares.tcl`` (``make check-spares``)
+holds the final database to all of this: the count per location, every
+module's cells and masters, every spare input tied in its own module, no spare
+output in the design, protection, placement and the 200 um measure, and the
+same number of spare instances in both netlist views.
+
 References
 ----------
 

@@ -368,8 +368,8 @@ the RTL they come from.
 Own checks on the layout
 ------------------------
 
-Three scripts of our own check what the sign-off command does not trace. Each
-was seen to fail once on a bad input, as the README records.
+Four scripts of our own check what the sign-off command does not trace. Each
+was seen to fail once on a bad input, as the README and the run records say.
 
 - ``scripts/scan_shift.sh DATABASE`` traces the eight chains in a stitched
   database, writes its netlist and shifts a pattern through every chain in
@@ -381,8 +381,17 @@ was seen to fail once on a bad input, as the README records.
   edges, order and layers, the supply grid's layers, the gaps' crossings
   against their tracks, the clock gates and their test enables, and the eight
   scan chains (each from its scan-in to its scan-out, balanced, every scan flop
-  in one chain). CI runs it on the global placement; ``make signoff`` runs it
-  with ``CFE_PLACED_DB`` set to the final database.
+  in one chain, no spare flop in any). CI runs it on the global placement;
+  ``make signoff`` runs it with ``CFE_PLACED_DB`` set to the final database.
+- ``scripts/check_spares.tcl`` (``make check-spares``) holds the final
+  database and both netlist views to the spare modules of the specification
+  (section *Floorplan*): the count per location, every module's cells and
+  masters, every spare input tied low in its own module, no spare output in
+  the design, the cells and tie nets kept from change, and every register and
+  gate within 200 um of a module. ``make signoff`` runs it.
+  ``make check-spares SPARE_FAULT=module`` (module ``lanes_10`` deleted) and
+  ``SPARE_FAULT=untie`` (one spare input disconnected) pass only when the
+  check fails on that fault.
 - ``scripts/xcheck.sh`` simulates the RTL in Icarus with four-state values and
   checks that no control output is unknown after reset.
 

@@ -316,9 +316,37 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - not run
      - n/a
+   * - :doc:`r31_r32_spares` (trial)
+     - 55efe73 (spare modules)
+     - clean run stopped in detailed routing: CI's scan-shift build failed on the netlist (tie nets named as their cells)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+   * - :doc:`r31_r32_spares` (r31)
+     - 658c700 (64 spare modules)
+     - clean ``make signoff``; SIGNOFF PASS, 28 checks; the spare check (36 cells beyond 200 um) and the view check (4 items on the spares) failed
+     - +0.141 (sign-off)
+     - 0
+     - +0.0256 (sign-off)
+     - 0
+     - 0 markers
+     - 865,140; 41.82 mW
+   * - :doc:`r31_r32_spares` (r32, release 1.3)
+     - 5185ff1 (70 spare modules over each band's width)
+     - clean ``make signoff``; SIGNOFF PASS, 28 checks; every own check passed
+     - +0.186 (sign-off)
+     - 0
+     - +0.0265 (sign-off)
+     - 0
+     - 0 markers
+     - 866,762; 41.81 mW
 
 Release records
 ---------------
 
 - :doc:`release_1_1`: release 1.1 (commit 76aadce, run r22), its hand-off views with sizes and MD5s.
 - :doc:`release_1_2`: release 1.2 (commit a3ddcbe, run r26), its hand-off views with sizes and MD5s.
+- :doc:`release_1_3`: release 1.3 (commit 5185ff1, run r32), its hand-off views with sizes and MD5s.

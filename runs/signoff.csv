@@ -1,17 +1,17 @@
 name,figure,value
 cfe,bench_cycles_per_estimate,1026
 cfe,bench_latency_cycles,1333
-cfe,cell_area_um2,851191
+cfe,cell_area_um2,866762
 cfe,core_area_um2,2.56179e+06
 cfe,die_area_um2,2.68116e+06
 cfe,excepted_endpoints,710
 cfe,exceptions,8
-cfe,hold_slack_ns,0.005579
+cfe,hold_slack_ns,0.026494
 cfe,max_delays_ns,8.138
 cfe,multicycles,3
 cfe,period_ns,8.138
-cfe,power_mw,41.7375
-cfe,setup_slack_ns,0.241255
+cfe,power_mw,41.8147
+cfe,setup_slack_ns,0.186374
 cfe,synth_cells,89109
 cfe,timed_endpoints,27885
-cfe,wire_length_um,3.47959e+06
+cfe,wire_length_um,3.50139e+06

@@ -7,17 +7,30 @@ a 32-bin zoomed spectrum for each delay in eight frequency lanes, and returns
 the interpolated peak as fine delay, fine frequency and amplitude. It is one flat
 block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
-![Floorplan of run r26](runs/cfe_bands.png)
+![Floorplan of run r32](runs/cfe_bands.png)
 
-The final layout of run r26 (the same as r25's), with every standard cell coloured by its band:
+The final layout of run r32 (release 1.3), with every standard cell coloured by its band:
 north (green) for the sample and command ports, lanes (blue) for the lanes, the
 power, peak and result units and the partial buffers' read side, the central
 channel (red) between the window rows for the window sequencer, aligner, code
 replica, despreaders and the partial buffers' write side, and south (purple)
-for the BIST collar and the reset synchronizer. The plain routed view is
-[runs/cfe_route.png](runs/cfe_route.png).
+for the BIST collar and the reset synchronizer. The orange squares mark the 70
+spare modules. The plain routed view is [runs/cfe_route.png](runs/cfe_route.png).
 
 ## Sign-off
+
+Release 1.3 (commit 5185ff1) is signed off. Run r32, a clean `make signoff`
+of 5185ff1 from an empty build folder, gave **SIGNOFF PASS** (28 checks
+passed) at 03:31 on 23 December 2026, with `power_mw` 41.81 mW against the
+goal of at most 45.0, and our own floorplan, scan-shift, four-state, view and
+spare checks passed on the same database
+([runs/r31_r32_spares.rst](runs/r31_r32_spares.rst)). `runs/signoff.csv` is
+r32's `--record`. Release 1.3 adds 70 spare modules for a metal-only change of
+function: 1,120 cells, 15,368 um2 (1.8% of the cell area), every register and
+gate within 200 um of a module (farthest 179.0 um in r32). The commits after
+5185ff1 change documents, records, the spare check's fault modes and one
+comment in `flow/spares.tcl` only. The README's figures come from commit 5185ff1's run r32 (r32 column), commit
+a3ddcbe's run r26 (r26 column) and commit 76aadce's run r22 (r22 column).
 
 Release 1.2 (commit a3ddcbe) is signed off. Run r26, a clean `make signoff`
 of a3ddcbe from an empty build folder, gave **SIGNOFF PASS** (28 checks
@@ -25,10 +38,6 @@ passed) at 20:46 on 22 December 2026, with `power_mw` 41.74 mW against the
 goal of at most 45.0 and 55.55 mW in release 1.1, and our own floorplan,
 scan-shift, four-state and view checks passed on the same database
 ([runs/r26_clean_a3ddcbe.rst](runs/r26_clean_a3ddcbe.rst)).
-`runs/signoff.csv` is r26's `--record`. The README's figures come from
-commit a3ddcbe's run r26 (r26 column) and commit 76aadce's run r22 (r22
-column).
-
 Run r25 had signed off a3ddcbe first, from the ECO on in the build folder of
 the clean run r24 of 1ad222e, whose only miss was five clock pins of
 `u_code_gen.chips` 830 um apart on one leaf of a gated clock (225.19 ps at the
@@ -45,37 +54,38 @@ database is byte for byte that of run r20
 ## Targets and results
 
 Slack, electrical, DRC and power figures are the sign-off command's, on its
-own extraction: r26's from its run with commit a3ddcbe (`runs/signoff.csv`;
-r25 gave the same figures),
-r22's from its run with commit 76aadce (`runs/signoff.csv`),
-r17's and r14's from theirs. r22's final database is r20's (the same figures);
-r17 is the same database before the ECO; r14 is release 1.0.
+own extraction: r32's from its run with commit 5185ff1 (`runs/signoff.csv`),
+r26's from its run with commit a3ddcbe (r25 gave the same figures), r22's from
+its run with commit 76aadce. r22's final database is r20's (the same figures).
+The runs before them, r17 (no ECO) and r14 (release 1.0), are in
+[runs/runs.rst](runs/runs.rst).
 
-| target | limit | r26 (a3ddcbe, clean `make signoff`, release 1.2) | r22 (76aadce, clean `make signoff`, release 1.1) | r17 (eb03059, no ECO) | r14, release 1.0 |
-|---|---|---|---|---|---|
-| setup, mode `func`, slow corner | 0 | +0.241 ns (`u_sample_in.count[3]` to `u_cmd.check_expired`), TNS 0 | +0.079 ns (`u_window.row[0]` to `u_control.slot_overrun[1]`), TNS 0 | -0.081 ns, 2 endpoints, TNS -0.127 ns | -3.075 ns, 78 endpoints, TNS -44.2 ns |
-| setup, other modes and corners | 0 | `func` +2.250 (typical), +2.838 (fast); `scan` +21.175, +22.212, +22.800 ns | `func` +2.186 (typical), +2.784 (fast); `scan` +20.903, +21.991, +22.611 ns | met | met |
-| hold, both modes, every corner | 0 | +0.090 slow, +0.077 typical, +0.0056 ns fast (`bist_en` to `u_bist.enable_pin`) | +0.079 slow, +0.103 typical, +0.047 ns fast (`u_cmd.start_step[13]`) | met (+0.048 ns fast) | met |
-| recovery | 0 | `func` +0.299 ns slow, `scan` +18.889 ns | `func` +0.333 ns slow (`rst_n` to the synchronizer), `scan` +18.988 ns | met | met |
-| removal | 0 | `func` +0.496 ns fast, `scan` +0.421 ns fast | `func` +0.540 ns fast, `scan` +0.272 ns fast | met; `scan` +0.008 ns fast | `scan` -0.071 ns fast |
-| cycles per estimate | at most 1,088 | 1,026 | 1,026 | 1,026 | 1,026 |
-| descriptor to result | at most 1,400 cycles | 1,333 | 1,333 | 1,333 | 1,333 |
-| bench, coverage, mutants | as in the specification | pass (15 of 15, 3 of 3, 2 of 2) | pass (15 of 15, 3 of 3, 2 of 2) | pass | pass |
-| gate simulation, equivalence | all runs, proved | 24 of 24, pass | 24 of 24, pass | 24 of 24, pass | 24 of 24, pass |
-| routing, LVS | clean | 0 router violations, LVS pass | 0 router violations, LVS pass | 0, pass | 0, pass |
-| DRC, the kit's deck with the extra rules | no marker | 0 markers (3 of 3 items) | 0 markers (3 of 3 items) | pass | pass |
-| antennas | none | 0 nets | 0 nets | 0 nets | 0 nets |
-| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | met at every corner in both modes | 3 SRAM BIST pins over slew (worst `u_grid` `A_BIST_WEN` 0.669 ns against 0.595), `u_win1` `A_DOUT[44]` 65.7 fF against 64 | 2 over slew, 3 over capacitance, 67 ports without a buffer |
-| clock-pin slew, typical corner | 150 ps | 102.9 ps | 108.1 ps | 108.1 ps | 190.7 ps |
-| register clock skew (`scripts/clock_report.tcl`) | | 0.650 ns slow, 0.246 ns fast; SRAM branch 0.465 and 0.215 ns ahead | 0.478 ns slow, 0.186 ns fast; SRAM branch 0.328 and 0.247 ns ahead | 0.504 and 0.176 ns | 0.596 and 0.251 ns |
-| static IR drop | 3% per rail | 0.0848% (1.02 mV) | 0.0845% (1.01 mV) | 0.085% | 0.11% |
-| power | | 41.74 mW at the workload's activity (goal at most 45.0); clock tree 9.47 mW against 22.64 | 55.55 mW at the workload's activity | 55.54 mW | 57.4 mW |
-| outline | at most 2,681,199 um2 | the same die | die 1,866.95 x 1,436.12 um, 2,681,164 um2; 64.9% utilization (cells and macros over the core) | the same die | the same die |
-| cells | planned 43,584 logic cells at eight lanes (limit: at most 66,000) | 43,575 logic cells, 4,310 registers; 851,191 um2 of cells; 1,177 clock tree buffers, 28,314 um2 | 89,109 synthesized with ABC's buffers, 43,575 logic cells without them, 4,310 registers; 913,494 um2 of cells | 913,240 um2 | 921,051 um2 |
-| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers and gates | pass: `u_bist` 63 of 64, `u_result` 173 of 177 | pass: 33 of 35 units whole, `u_bist` 63 of 64, `u_result` 173 of 177 | pass | pass |
-| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed | 39 passed, 0 failed | 39 passed | 39 passed |
-| scan shift, final netlist | every chain | 16 passed, 0 failed | 16 passed, 0 failed | 16 passed | 16 passed |
-| no unknown control output after reset | none | 3 passed, 0 failed | 3 passed, 0 failed | 3 passed | 3 passed |
+| target | limit | r32 (5185ff1, clean `make signoff`, release 1.3) | r26 (a3ddcbe, clean `make signoff`, release 1.2) | r22 (76aadce, clean `make signoff`, release 1.1) |
+|---|---|---|---|---|
+| setup, mode `func`, slow corner | 0 | +0.186 ns (`g_lane[3].u_lane.twiddle_first` to `g_lane[1].u_lane.result_q[9]`), TNS 0 | +0.241 ns (`u_sample_in.count[3]` to `u_cmd.check_expired`), TNS 0 | +0.079 ns (`u_window.row[0]` to `u_control.slot_overrun[1]`), TNS 0 |
+| setup, other modes and corners | 0 | `func` +2.155 (typical), +2.784 (fast); `scan` +20.994, +22.117, +22.746 ns | `func` +2.250 (typical), +2.838 (fast); `scan` +21.175, +22.212, +22.800 ns | `func` +2.186 (typical), +2.784 (fast); `scan` +20.903, +21.991, +22.611 ns |
+| hold, both modes, every corner | 0 | +0.131 slow, +0.089 typical, +0.0265 ns fast (`bist_en` to `u_bist.enable_pin`) | +0.090 slow, +0.077 typical, +0.0056 ns fast (`bist_en` to `u_bist.enable_pin`) | +0.079 slow, +0.103 typical, +0.047 ns fast (`u_cmd.start_step[13]`) |
+| recovery | 0 | `func` +0.383 ns slow, `scan` +19.020 ns | `func` +0.299 ns slow, `scan` +18.889 ns | `func` +0.333 ns slow (`rst_n` to the synchronizer), `scan` +18.988 ns |
+| removal | 0 | `func` +0.493 ns fast, `scan` +0.431 ns fast | `func` +0.496 ns fast, `scan` +0.421 ns fast | `func` +0.540 ns fast, `scan` +0.272 ns fast |
+| cycles per estimate | at most 1,088 | 1,026 | 1,026 | 1,026 |
+| descriptor to result | at most 1,400 cycles | 1,333 | 1,333 | 1,333 |
+| bench, coverage, mutants | as in the specification | pass (15 of 15, 3 of 3, 2 of 2) | pass (15 of 15, 3 of 3, 2 of 2) | pass (15 of 15, 3 of 3, 2 of 2) |
+| gate simulation, equivalence | all runs, proved | 24 of 24, pass | 24 of 24, pass | 24 of 24, pass |
+| routing, LVS | clean | 0 router violations, LVS pass | 0 router violations, LVS pass | 0 router violations, LVS pass |
+| DRC, the kit's deck with the extra rules | no marker | 0 markers (3 of 3 items) | 0 markers (3 of 3 items) | 0 markers (3 of 3 items) |
+| antennas | none | 0 nets | 0 nets | 0 nets |
+| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes |
+| clock-pin slew, typical corner | 150 ps | 106.1 ps | 102.9 ps | 108.1 ps |
+| register clock skew (`scripts/clock_report.tcl`) |  | 0.668 ns slow, 0.262 ns fast; SRAM branch 0.480 and 0.213 ns ahead | 0.650 ns slow, 0.246 ns fast; SRAM branch 0.465 and 0.215 ns ahead | 0.478 ns slow, 0.186 ns fast; SRAM branch 0.328 and 0.247 ns ahead |
+| static IR drop | 3% per rail | 0.0803% (0.964 mV) | 0.0848% (1.02 mV) | 0.0845% (1.01 mV) |
+| power |  | 41.81 mW at the workload's activity (goal at most 45.0); clock tree 9.50 mW; spares 0.19 uW of leakage | 41.74 mW at the workload's activity (goal at most 45.0); clock tree 9.47 mW against 22.64 | 55.55 mW at the workload's activity |
+| outline | at most 2,681,199 um2 | the same die | the same die | die 1,866.95 x 1,436.12 um, 2,681,164 um2; 64.9% utilization (cells and macros over the core) |
+| cells | planned 43,584 logic cells at eight lanes (limit: at most 66,000) | 43,575 logic cells, 4,310 registers; 866,762 um2 of cells, 15,368 um2 of them spares; 1,176 clock tree buffers, 28,299 um2 | 43,575 logic cells, 4,310 registers; 851,191 um2 of cells; 1,177 clock tree buffers, 28,314 um2 | 89,109 synthesized with ABC's buffers, 43,575 logic cells without them, 4,310 registers; 913,494 um2 of cells |
+| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers and gates | pass: `u_bist` 63 of 64, `u_result` 173 of 177 | pass: `u_bist` 63 of 64, `u_result` 173 of 177 | pass: 33 of 35 units whole, `u_bist` 63 of 64, `u_result` 173 of 177 |
+| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed | 39 passed, 0 failed | 39 passed, 0 failed |
+| scan shift, final netlist | every chain | 16 passed, 0 failed | 16 passed, 0 failed | 16 passed, 0 failed |
+| no unknown control output after reset | none | 3 passed, 0 failed | 3 passed, 0 failed | 3 passed, 0 failed |
+| spare modules (`scripts/check_spares.tcl`) | every register and gate within 200 um of a module | 70 modules, 1,120 cells, 15,368 um2; farthest cell 179.0 um; all tied off and kept from change | none | none |
 
 ## How closure went
 
@@ -103,15 +113,33 @@ r17 is the same database before the ECO; r14 is release 1.0.
   and r20's ECO and final database byte for byte and gave SIGNOFF PASS
   ([runs/r22_clean_76aadce.rst](runs/r22_clean_76aadce.rst)).
 
+- Release 1.3 added spare modules. Its first clean run r31 signed off, but
+  its lines of modules covered only the placed cells' extent, and 36 port and
+  hold buffers that repair and the ECO put along the south edge and at the
+  north band's west end stood 202 to 393 um from a module. With the lines over
+  each band's whole width, r32 signed off with every cell within 179 um
+  ([runs/r31_r32_spares.rst](runs/r31_r32_spares.rst)).
+
 Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Releases
 
 | release | commit | sign-off run | verdict | changed since the previous release |
 |---|---|---|---|---|
+| 1.3 | 5185ff1 | r32, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; 70 spare modules of 16 cells for a metal-only change of function, placed after scan stitching along every band and in every macro row gap, more at the command parser, result unit, control and window sequencer, kept from later repair (55efe73 to dd1fb45); the ECO reads its constraints again on the extracted wires, so that its port budgets count from sign-off's reference register (fast hold on `bist_en` from +0.0056 to +0.0265 ns); cell area from 851,191 to 866,762 um2, power from 41.74 to 41.81 mW |
 | 1.2 | a3ddcbe | r26, clean `make signoff` from an empty build folder (r25 before it, from the ECO on in r24's build folder) | SIGNOFF PASS, 28 checks | no RTL change; the clock tree built to its sinks' need: `sg13g2_buf_8` at root, tree and leaves, the kit's fanout of 8, buffers every 300 um, leaf drivers sized up at the tree stage (80af64c); the ECO buffers clock pins over slew in groups within 100 um (a3ddcbe); clock tree from 1,901 buffers and 22.64 mW to 1,177 and 9.47 mW; power from 55.55 to 41.74 mW; the goal `power_mw` at most 45.0 |
 | 1.1 | 76aadce | r22, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; mode `func` gives the aligner's used flags two cycles after its shift, with the bench check that holds them (88bc5ad); reset delay cell, port buffers and clock-pin buffers at global route (7aeff4f); the central channel 12% higher and placed at its own density (a9060b6); the trim ECO on the routed database, with SRAM pins buffered against their slew and capacitance limits (00e5e80 to e6e3bca); setup from -3.075 to +0.079 ns |
 | 1.0 | b941349 | r14, clean `make signoff` finished without the ECO stage | SIGNOFF FAIL, not signed off | first release |
+
+Release 1.3 is commit **5185ff1**, the commit that the clean run r32 built
+and signed off. Its record, [runs/release_1_3.rst](runs/release_1_3.rst),
+lists each hand-off view with its path, size, r32's MD5 and the command that
+rebuilds it. The spare modules, their names and the layers on which a
+metal-only change reaches them are in doc/specification.rst (*Floorplan*,
+*Spare cells*) and doc/integration.rst (*Spare cells*). The commits after
+5185ff1 change documents, records, one comment in `flow/spares.tcl` and the
+fault modes of `scripts/check_spares.tcl` (which 5185ff1's check could not
+apply to cells kept from change); `make signoff` does not use those modes.
 
 Release 1.2 is commit **a3ddcbe**, the commit that the clean run r26 built
 and signed off. The head's flow files are a3ddcbe's: commits 192d694 and
@@ -141,12 +169,28 @@ power-aware netlist, SPEF and Liberty at the slow and fast corners, the
 standalone SDC of modes `func` and `scan`) are built by `make handoff` and
 read back by `make check-views`; doc/integration.rst gives the port budgets
 from both sides, the clock, IR and test access, now with the figures of
-release 1.2's run r26.
+release 1.3's run r32.
 
 ## Status
 
 Closed:
 
+- Spare modules for a metal-only change (release 1.3): 70 modules of two
+  NAND2, two NOR2, two inverters, an AOI21, a mux, an XOR2, a buffer, the
+  design's scan flop with reset and five tie cells; 1,120 cells, 15,368 um2,
+  0.19 uW of leakage; every input tied low in its own module, the flops in no
+  chain and on no clock; kept from repair, resizing, removal and buffering;
+  present in the final database, both netlists, the GDS and LVS.
+  `scripts/check_spares.tcl` checks count, content, ties, protection, the
+  netlists and the measure (every register and gate within 200 um of a module,
+  farthest 179.0 um) and fails on a deleted module and on an untied input
+  (r32, [runs/r31_r32_spares.rst](runs/r31_r32_spares.rst)).
+- Fast-corner hold on `bist_en`: the ECO picked the port budgets' reference
+  register before the extracted wires were read, 24 ps later at the fast corner
+  than sign-off's, so it read +0.030 ns where sign-off read +0.0056. It now
+  reads its constraints again on the extracted wires; r31's ECO then repaired
+  two port paths, and r32's fast hold is +0.0265 ns, within 3 ps of the ECO's
+  own figure.
 - Specification, interface, the model and vectors, the RTL at eight lanes
   (frozen at 623cdf5), the bench with both figures, coverage and mutants in CI.
 - Every unit held to its band (design review C1): the floorplan sizes the
@@ -160,8 +204,7 @@ Closed:
 - Power recovered for release 1.2: 41.74 mW at the workload against the
   goal of 45.0, from a clean `make signoff` of a3ddcbe (r26, SIGNOFF PASS,
   28 checks; own checks passed on the same database). Release 1.2's views are
-  recorded with their MD5s, and doc/integration.rst gives r26's clock, port
-  budget, view and IR figures.
+  recorded with their MD5s in runs/release_1_2.rst.
 - SIGNOFF PASS from a clean `make signoff` of release 1.1 (r22, commit 76aadce):
   setup, hold, recovery and removal in both modes at the slow, typical and
   fast corners; slew, capacitance and fanout; clock-pin slew; DRC, LVS,
@@ -174,10 +217,18 @@ Open:
 - The global route's clock-pin repair still puts one buffer for a whole leaf
   net at the centre of its pins; the tree builder gave one leaf to five
   registers of the gated clock `u_code_gen.clk_state` 830 um apart. The ECO
-  now groups such pins (r24's miss); the cause in the tree stage is not fixed.
-- Fast-corner hold is +0.0056 ns, on the input `bist_en` to
-  `u_bist.enable_pin` (r25 and r26); the ECO's hold margin of 0.02 ns does
-  not reach it.
+  now groups such pins (r24's miss; r32's clock-pin slew 106.1 ps against
+  150). The cause in the tree stage was left for release 1.3, because a fix
+  changes the tree of every gated clock and the placement after it, and needs
+  a trial of its own.
+- The spare flops' 70 clock pins show as unclocked in every timing session
+  that reads the constraints, the top's flat timing included; the flow's
+  constraint check and the view check accept exactly those pins.
+- The 200 um measure holds for the cells of r32's final database. A cell that
+  a later change puts at an empty row end may lie farther from every module.
+  `scripts/check_spares.tcl` reads the module content from
+  `flow/spares.tcl`, the table that placed the spares, so an error in that
+  table passes the check.
 - The flow's timer counts antenna diodes as loads: 9 nets of r22 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
@@ -262,7 +313,8 @@ views and reads them back (`make handoff check-views`), measures the clock
 (`make reset-report`), draws the layout, and runs our own checks on the routed
 design, while `signoff run signoff/cfe.toml --record` runs beside them. The own
 checks are the floorplan, band-share and scan check, the scan shift through all
-eight chains of the final netlist and the four-state check. Each stage reruns
+eight chains of the final netlist, the four-state check and the spare check
+(`make check-spares`). Each stage reruns
 only when the content of its inputs changes. On 15 cores with nothing else
 running, a clean run takes 1 hour 26 minutes to 2 hours 56 minutes in all (r24: 1 hour 26 minutes):
 r22 took 1 hour 44 minutes to the routed database, 29 minutes for the ECO and
@@ -270,7 +322,7 @@ r22 took 1 hour 44 minutes to the routed database, 29 minutes for the ECO and
 41), 2 hours 56 minutes in all, and the clean run of 6dd3a1f took 1 hour 31
 minutes; beside other runs, r17 took 2 hours 24 minutes to the routed
 database, and r26, with two placement trials beside it from its 31st minute on,
-1 hour 39 minutes in all.
+1 hour 39 minutes in all. r32 took 1 hour 19 minutes, with nothing beside it.
 
 `make rc-fit` fits each routing layer's resistance and capacitance, and the
 via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
@@ -301,7 +353,7 @@ committed.
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
 | `formal/` | SymbiYosys proofs (`make formal`) |
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages: bands, reset trees, the ECO stage, the views |
-| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views) and routing analyses |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages: bands, reset trees, spare modules, the ECO stage, the views |
+| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views, spares) and routing analyses |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | run table, run records, the layout pictures and `signoff.csv` |
