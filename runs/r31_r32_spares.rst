@@ -143,8 +143,10 @@ ECO now reads its constraints again once the SPEF is in:
         [INFO RSZ-0033] No hold violations found.
         sign-off: hold +0.0265 ns, bist_en to u_bist.enable_pin, fast corner
 
-In r32 the ECO's figure and sign-off's agree within 3 ps, and the path was
-above the margin already, so the ECO added nothing for it.
+In r31 the ECO's two hold buffers went on the inputs ``bist_en`` and
+``bist_addr[1]``, ahead of their port buffers. In r32 the ECO's figure and
+sign-off's agree within 3 ps, and the path was above the margin already, so
+the ECO added nothing for it.
 
 Release 1.2 against release 1.3
 -------------------------------
