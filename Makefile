@@ -38,13 +38,13 @@ finish: $(BUILD)/8_final.gds
 # prerequisites differs from that of its last successful run. Otherwise it only touches its output,
 # so that a changed date alone costs no rerun.
 define stage
-	@mkdir -p $(STAMPS) $(LOGS)
-	@md5sum $^ > $(STAMPS)/$(notdir $@).md5.new
-	@if [ -e $@ ] && cmp -s $(STAMPS)/$(notdir $@).md5.new $(STAMPS)/$(notdir $@).md5; then \
-	  echo "$@: inputs unchanged"; touch $@; rm $(STAMPS)/$(notdir $@).md5.new; \
+	@mkdir -p $(@D)/stamps $(@D)/logs
+	@md5sum $^ > $(@D)/stamps/$(notdir $@).md5.new
+	@if [ -e $@ ] && cmp -s $(@D)/stamps/$(notdir $@).md5.new $(@D)/stamps/$(notdir $@).md5; then \
+	  echo "$@: inputs unchanged"; touch $@; rm $(@D)/stamps/$(notdir $@).md5.new; \
 	else \
 	  $(1); \
-	  mv $(STAMPS)/$(notdir $@).md5.new $(STAMPS)/$(notdir $@).md5; \
+	  mv $(@D)/stamps/$(notdir $@).md5.new $(@D)/stamps/$(notdir $@).md5; \
 	fi
 endef
 
@@ -120,12 +120,12 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb
 
 define STREAM
 $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-  --output $(BUILD)/8_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) \
+  --output $(@D)/8_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(@D) \
   --map-files $(PLATFORM_DIR)/sg13g2.map; \
-GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=cfe -rd in_def=$(BUILD)/8_final.def \
-  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/8_final.lyt \
-  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/8_gds.log; \
-test -z "$$(grep -m1 ERROR $(LOGS)/8_gds.log)"
+GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=cfe -rd in_def=$(@D)/8_final.def \
+  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/8_final.lyt \
+  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/logs/8_gds.log; \
+test -z "$$(grep -m1 ERROR $(@D)/logs/8_gds.log)"
 endef
 
 # Hand-off views: GDS, LEF, netlists, SPEF, the SDC of each mode and the Liberty of each corner, each
@@ -134,23 +134,25 @@ endef
 HANDOFF ?= $(BUILD)/handoff
 VIEWS_DB ?= $(BUILD)/8_final.odb
 VIEWS_PARASITICS ?= spef
-VIEWS_GDS := $(if $(filter $(BUILD)/8_final.odb,$(VIEWS_DB)),$(BUILD)/8_final.gds)
+VIEWS_GDS := $(if $(filter %/8_final.odb,$(VIEWS_DB)),$(VIEWS_DB:.odb=.gds))
+VIEWS_LOGS := $(dir $(VIEWS_DB))logs
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) HANDOFF=$(HANDOFF) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
 handoff: $(VIEWS_DB) $(VIEWS_GDS) flow/views.tcl
-	@mkdir -p $(LOGS)
+	@mkdir -p $(VIEWS_LOGS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(HANDOFF)/cfe.gds,@echo "no GDS for $(VIEWS_DB)")
-	$(VIEWS_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_lef.log
-	$(VIEWS_ENV) VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_netlist.log
-	$(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS_ENV) VIEW=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_spef.log)
-	$(VIEWS_ENV) VIEW=sdc VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_func.log
-	$(VIEWS_ENV) VIEW=sdc VIEW_MODE=scan $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_scan.log
-	$(VIEWS_ENV) VIEW=liberty VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
-	$(VIEWS_ENV) VIEW=liberty VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
+	$(VIEWS_ENV) VIEW=lef $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_lef.log
+	$(VIEWS_ENV) VIEW=netlist $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_netlist.log
+	$(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS_ENV) VIEW=spef $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_spef.log)
+	$(VIEWS_ENV) VIEW=sdc VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_func.log
+	$(VIEWS_ENV) VIEW=sdc VIEW_MODE=scan $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_scan.log
+	$(VIEWS_ENV) VIEW=liberty VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_slow.log
+	$(VIEWS_ENV) VIEW=liberty VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_LOGS)/handoff_fast.log
 
 # Read-back check of the hand-off views. VIEWS_FAULT=pin checks a copy of the views whose abstract
 # has smp_data[0] and smp_data[1] exchanged, VIEWS_FAULT=corner one with the two Liberty files
-# swapped; either passes only when the check fails on that fault.
+# swapped; either passes only when the check fails on that fault. VIEWS_UNLOADED names the cells that an
+# ECO has left without a load, which the check then accepts, each of them only so.
 VIEWS_CHECK ?= $(BUILD)/check_views
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 FAULT_LINE_pin := FAIL north pins west to east differ
@@ -158,7 +160,8 @@ FAULT_LINE_corner := FAIL slow corner: the Liberty's setup, hold and clock-to-ou
 check-views:
 	@mkdir -p $(LOGS)
 ifeq ($(VIEWS_FAULT),)
-	$(VIEWS_ENV) VIEWS_CHECK=$(VIEWS_CHECK) $(CHECK_OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views.log
+	$(VIEWS_ENV) VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_UNLOADED="$(VIEWS_UNLOADED)" $(CHECK_OPENROAD) scripts/check_views.tcl 2>&1 \
+	  | tee $(VIEWS_LOGS)/check_views.log
 else
 	@test -n "$(FAULT_LINE_$(VIEWS_FAULT))" || { echo "VIEWS_FAULT must be pin or corner"; exit 1; }
 	rm -rf $(HANDOFF)_$(VIEWS_FAULT) && cp -r $(HANDOFF) $(HANDOFF)_$(VIEWS_FAULT)
@@ -181,8 +184,8 @@ FAULT_LINE_untie := FAIL every spare input is tied off in its own module (1 not
 check-spares: $(SPARE_DB)
 	@mkdir -p $(LOGS)
 ifeq ($(SPARE_FAULT),)
-	SPARE_DB=$(SPARE_DB) SPARE_NETLISTS="$(HANDOFF)/cfe.v $(HANDOFF)/cfe_pg.v" \
-	  $(CHECK_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
+	SPARE_DB=$(SPARE_DB) SPARE_NETLISTS="$(HANDOFF)/cfe.v $(HANDOFF)/cfe_pg.v" SPARE_USED="$(SPARE_USED)" \
+	  $(CHECK_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(dir $(SPARE_DB))logs/check_spares.log
 else
 	@test -n "$(FAULT_LINE_$(SPARE_FAULT))" || { echo "SPARE_FAULT must be module or untie"; exit 1; }
 	! SPARE_DB=$(SPARE_DB) SPARE_FAULT=$(SPARE_FAULT) $(CHECK_OPENROAD) scripts/check_spares.tcl 2>&1 \
@@ -192,11 +195,12 @@ else
 endif
 
 # Clock arrivals and utilization, one corner a session
-clock-report: $(BUILD)/8_final.odb
-	CLOCK_REPORT_DB=$(BUILD)/8_final.odb CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=slow \
-	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
-	CLOCK_REPORT_DB=$(BUILD)/8_final.odb CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=fast \
-	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
+CLOCK_DB ?= $(BUILD)/8_final.odb
+clock-report: $(CLOCK_DB)
+	CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=slow \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(dir $(CLOCK_DB))logs/clock_report_slow.log
+	CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=fast \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(dir $(CLOCK_DB))logs/clock_report_fast.log
 
 # Power by cell class, and each clock gate's enable duty, at the workload's activity that the last
 # sign-off run wrote (its power check's activity file). POWER_DB and POWER_SPEF take another
@@ -294,14 +298,106 @@ SCAN_DB ?= $(BUILD)/5_1_global_place.odb
 scan-shift: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
-# Everything CI runs
-test: model bench bench-internal xcheck flow-ci scan-shift
+# Release 1.4: the beat sequence number, as a metal-only change of release 1.3's final database.
+# eco/beat_number holds the patches of the RTL, model, vectors and bench, which source.sh applies to
+# a copy in build/eco/src, and the ECO's scripts. Release 1.3 builds as above, untouched. Its
+# synthesis is rerun on the copy's RTL in a make of its own, for the equivalence of the patch.
+ECO_BUILD := build/eco
+ECO_SYNTH := $(ECO_BUILD)/synth/1_synth.v
+ECO_SOURCE_INPUTS := eco/beat_number/source.sh $(sort $(wildcard eco/beat_number/*.patch)) \
+  $(sort $(wildcard rtl/*.sv)) tb/cfe_tb.sv $(sort $(wildcard model/*.py)) $(sort $(shell find tests/cases -type f))
 
-# The whole sign-off, outside CI: every result rebuilt to GDS, the sign-off command's every check, and
-# our own checks on the routed design. The sign-off command runs alongside the views, reports and own
+.PHONY: eco-source eco-synth eco-edit eco-route eco-finish bench-1.4 mutants-1.4 image-1.4 signoff-1.3
+
+ifeq ($(BUILD),build/cfe)
+eco-source: $(ECO_BUILD)/source.done
+eco-synth: $(ECO_SYNTH)
+eco-edit: $(ECO_BUILD)/eco_edit.odb
+eco-route: $(ECO_BUILD)/eco_routed.odb
+eco-finish: $(ECO_BUILD)/8_final.gds
+
+$(ECO_BUILD)/source.done: $(ECO_SOURCE_INPUTS)
+	$(call stage,eco/beat_number/source.sh $(ECO_BUILD)/src 2>&1 | tee $(ECO_BUILD)/logs/source.log && touch $@)
+
+$(ECO_SYNTH): $(ECO_BUILD)/source.done
+	$(MAKE) BUILD=$(ECO_BUILD)/synth RTL_DIR=$(ECO_BUILD)/src/rtl $@
+
+# The edit checks that release 1.3's rebuilt database is run r32's before it touches it
+$(ECO_BUILD)/eco_edit.odb: $(BUILD)/8_final.odb eco/beat_number/eco.tcl $(FLOW_COMMON)
+	$(call stage,$(OPENROAD) eco/beat_number/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_edit.log)
+
+ECO_ROUTE := ROUTE_INPUT=$(ECO_BUILD)/eco_edit.odb ROUTE_NETS=$(ECO_BUILD)/changed_nets.txt \
+  ROUTE_KEEP=$(ECO_BUILD)/extended_nets.txt ROUTE_OUTPUT=$(abspath $(ECO_BUILD))/eco_routed.odb \
+  $(OPENROAD) eco/beat_number/route_nets.tcl
+$(ECO_BUILD)/eco_routed.odb: $(ECO_BUILD)/eco_edit.odb eco/beat_number/route_nets.tcl $(FLOW_COMMON)
+	$(call stage,$(ECO_ROUTE) 2>&1 | tee $(ECO_BUILD)/logs/eco_route.log)
+
+# The final database, and its wires against release 1.3's: only the changed nets may differ
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/eco_routed.odb eco/beat_number/finish.tcl eco/beat_number/compare_wires.py \
+  scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call stage,$(OPENROAD) eco/beat_number/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_final.log && \
+	  python3 eco/beat_number/compare_wires.py $(BUILD)/8_final.def $(ECO_BUILD)/8_final.def \
+	    $(ECO_BUILD)/changed_nets.txt > $(ECO_BUILD)/wire_compare.txt || { tail -5 $(ECO_BUILD)/wire_compare.txt; false; })
+
+# Picture of the change
+image-1.4: $(ECO_BUILD)/8_final.odb
+	PICTURE_DB=$(ECO_BUILD)/8_final.odb PICTURE_NETS=$(ECO_BUILD)/changed_nets.txt PICTURE_OUT=$(ECO_BUILD)/picture.txt \
+	  $(OPENROAD) eco/beat_number/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	$(PYTHON_EXE) eco/beat_number/picture.py $(ECO_BUILD)/picture.txt runs/cfe_1_4_change.png 900
+
+$(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb
+	$(call stage,$(STREAM))
+
+# Bench of release 1.4 on its patched copy, and the counter's mutants
+bench-1.4: $(ECO_BUILD)/source.done
+	signoff run signoff/cfe_1_4.toml --only lock,design,bench -j 8 --out build/signoff/function_1_4
+
+mutants-1.4: bench-1.4
+	eco/beat_number/mutants.sh
+endif
+
+# Everything CI runs
+test: model bench bench-internal xcheck flow-ci scan-shift bench-1.4
+
+# Release 1.4's sign-off, outside CI: release 1.3 rebuilt to GDS, the ECO on its final database, the
+# sign-off command's every check on the ECO's configuration, and our own checks on the ECO's
+# database. As below, the command runs alongside the views and own checks, every step runs, and the
+# target fails if any of them failed.
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_VIEWS := VIEWS_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF)
+signoff: $(ECO_BUILD)/8_final.gds $(ECO_SYNTH)
+	@mkdir -p $(ECO_LOGS)
+	@status=0; \
+	echo "sign-off command started; its output goes to $(ECO_LOGS)/signoff.log"; \
+	signoff run signoff/cfe_1_4.toml -j 8 --record > $(ECO_LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) handoff $(ECO_VIEWS) || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF) || status=1; \
+	$(MAKE) image-1.4 || status=1; \
+	CFE_PLACED_DB=$(ECO_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/check_floorplan_final.log || status=1; \
+	SCAN_WORK=build/verif/scan_eco scripts/scan_shift.sh $(ECO_BUILD)/8_final.odb 2>&1 \
+	  | tee $(ECO_LOGS)/scan_shift_final.log || status=1; \
+	RTL_DIR=$(ECO_BUILD)/src/rtl XCHECK_WORK=build/verif/xcheck_eco scripts/xcheck.sh 2>&1 \
+	  | tee $(ECO_LOGS)/xcheck.log || status=1; \
+	$(MAKE) check-views $(ECO_VIEWS) VIEWS_CHECK=$(ECO_BUILD)/check_views \
+	  VIEWS_UNLOADED="$$(tr '\n' ' ' < $(ECO_BUILD)/ties_released.txt)" || status=1; \
+	$(MAKE) check-spares SPARE_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF) \
+	  SPARE_USED="$$(tr '\n' ' ' < $(ECO_BUILD)/spares_used.txt)" || status=1; \
+	$(MAKE) mutants-1.4 || status=1; \
+	wait $$signoff_pid || status=1; \
+	tail -40 $(ECO_LOGS)/signoff.log; \
+	echo "sign-off report: build/signoff/cfe_1_4/report.json"; \
+	echo "ECO: $(ECO_LOGS)/eco_edit.log, $(ECO_LOGS)/eco_route.log, $(ECO_LOGS)/8_final.log"; \
+	echo "GDS and views: $(ECO_HANDOFF), read back in $(ECO_LOGS)/check_views.log"; \
+	echo "own checks: $(ECO_LOGS)/check_floorplan_final.log, $(ECO_LOGS)/scan_shift_final.log, $(ECO_LOGS)/xcheck.log, $(ECO_LOGS)/check_spares.log"; \
+	exit $$status
+
+# Release 1.3's sign-off: every result rebuilt to GDS, the sign-off command's every check, and our
+# own checks on the routed design. The sign-off command runs alongside the views, reports and own
 # checks, which read the same final database and GDS and write nothing that it reads; its DRC alone
 # took 54 minutes in run r09. Every step runs, and the target fails if any of them failed.
-signoff: $(BUILD)/8_final.gds
+signoff-1.3: $(BUILD)/8_final.gds
 	@mkdir -p $(LOGS)
 	@status=0; \
 	echo "sign-off command started; its output goes to $(LOGS)/signoff.log"; \

@@ -235,7 +235,7 @@ One beat per descriptor or bad packet, in the order in which they were taken.
    * - 12
      - frequency edge: the peak lies at bin 0 or 31 and the frequency offset is 0
    * - 15:13
-     - 0
+     - sequence number: beats delivered since the functional logic last left reset, modulo 8 (0 in release 1.3)
    * - 25:16
      - delay, unsigned, half-chips after hypothesis 0 with six fraction bits
    * - 47:26
@@ -265,11 +265,23 @@ One beat per descriptor or bad packet, in the order in which they were taken.
      - ``BAD_PACKET``
      - the packet was malformed
 
-With a status other than ``OK``, bits 63:11 are 0.
+With a status other than ``OK``, bits 63:16 and 12:11 are 0. Bits 15:13 carry
+the sequence number whatever the status.
 
 The output queue holds two results. ``res_valid`` and ``res_data`` come from its
 head register, and ``res_ready`` pops it in the same cycle. A taken result is
 never presented again.
+
+A beat is delivered in a cycle with ``res_valid`` and ``res_ready`` both high.
+The sequence number of a beat is the number of beats delivered before it since
+the functional logic last left reset, modulo 8, so the first beat after a reset
+carries 0 and the ninth carries 0 again. The number advances only on a
+delivery: a beat held by back-pressure keeps its number for as long as it is
+held. Bits 15:13 follow the count in every cycle, so with ``res_valid`` low they
+show the number that the next beat will carry, and they are 0 in reset and in
+SRAM test. After its clock-domain crossing the demodulator top can compare each
+beat's number with its own count of received beats to see a lost or repeated
+beat. Release 1.4 adds the number, and release 1.3 gives 0 in bits 15:13.
 
 Requests that meet
 ------------------
@@ -301,13 +313,15 @@ Requests that meet
      - the functional logic is reset at once and stays in reset until the next ``rst_n``; descriptors in flight are dropped without results; no result leaves after ``bist_en`` is seen
    * - reset and traffic
      - everything in flight is dropped without results; see *Reset*
+   * - reset or ``bist_en`` and the sequence number
+     - the count returns to 0 with the rest of the result unit, and the first beat delivered after the functional logic leaves reset carries 0
 
 Reset
 -----
 
 While ``rst_n`` is low, and for the two cycles the synchronizer takes after it
 rises, ``smp_ready``, ``cmd_ready`` and ``res_valid`` are low and ``bist_fail``
-is 0. The first cycle with ``smp_ready`` or ``cmd_ready`` high may carry a
+is 0. The result sequence number is 0 from reset until the first delivery. The first cycle with ``smp_ready`` or ``cmd_ready`` high may carry a
 transfer. After reset the parser drops words up to and including the next
 ``cmd_last`` unless the first word it sees is a header with the marker; dropped
 words get no result.

@@ -249,6 +249,30 @@ change of ``BIN_STEP`` cannot mislead the reader.
 Results with a status other than ``OK`` carry zero in the delay, frequency,
 amplitude and edge fields.
 
+Sequence number
+~~~~~~~~~~~~~~~
+
+Every result beat carries a sequence number in bits 15:13: the number of
+beats that the result port has delivered since the functional logic last left
+reset, modulo 8. A beat is delivered in a cycle with ``res_valid`` and
+``res_ready`` both high. The first beat after a reset carries 0. The count
+moves only on a delivery, so a beat held by back-pressure keeps its number,
+and a beat of any status carries one. ``rst_n`` and ``bist_en`` clear the
+count with the rest of the result unit. The demodulator top passes the beats
+through a clock-domain crossing and uses the number to see a lost or repeated
+beat.
+
+The count is a 3-bit register in the result unit, advanced by the delivery,
+and the beat leaves as ``{head_beat[60:13], beat_number, head_beat[12:0]}``.
+Because ``res_valid`` stays low for the two cycles after the reset's release,
+no delivery can fall in the cycle of the release or the next. No clock gate of
+the result unit is enabled in every delivery cycle (a lone ``BAD_PACKET`` beat
+is delivered with every enable low), so the count runs on the free clock.
+
+Release 1.4 adds the number as a metal-only change of release 1.3's layout
+(*Release 1.4 change*, under *Floorplan*). Release 1.3 and earlier give 0 in
+bits 15:13.
+
 Control
 -------
 
@@ -406,8 +430,8 @@ Reset
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. While it is low and until the synchronizer releases it,
 ``smp_ready``, ``cmd_ready`` and ``res_valid`` are low. A reset drops every
-descriptor in flight without a result, clears both queues, sets ``N`` and ``V``
-to 0 and ``BIN_STEP`` to its reset value. After a reset the command parser
+descriptor in flight without a result, clears both queues and the result
+sequence count, sets ``N`` and ``V`` to 0 and ``BIN_STEP`` to its reset value. After a reset the command parser
 discards words up to the next ``cmd_last`` unless the first word is a header
 with the marker. The synchronizer is bypassed while ``scan_mode`` is high.
 
@@ -516,9 +540,10 @@ Logic synthesis mapped the smaller RTL to 0.5% more area.
 Test
 ----
 
-Full scan is inserted after synthesis in eight chains. The 4,361 flops of the
-frozen RTL give seven chains of 546 flops and one of 539, shifted at 25 MHz with
-``scan_en`` high and ``scan_mode`` high.
+Full scan is inserted after synthesis in eight chains. The 4,310 scan flops of
+release 1.3's final netlist form seven chains of 539 flops and one of 537 (run
+r32), shifted at 25 MHz with ``scan_en`` high and ``scan_mode`` high. Release
+1.4's three counter flops stay out of the chains (*Release 1.4 change*).
 
 Floorplan
 ---------
@@ -775,6 +800,72 @@ holds the final database to all of this: the count per location, every
 module's cells and masters, every spare input tied in its own module, no spare
 output in the design, protection, placement and the 200 um measure, and the
 same number of spare instances in both netlist views.
+
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the sequence number of the result beat (*Sequence number*)
+to release 1.3's final layout in metal only. Release 1.3's RTL, bench, vectors,
+model and scripts stay as they are, so that ``make`` still rebuilds its final
+database, and the ECO starts from that database only if it has run r32's MD5
+(``77f22f2319e0b94eb5085f2f47c401f0``). The changed RTL, model, vectors and
+bench are patches in ``eco/beat_number``, which ``make`` applies to a copy in
+``build/eco/src``. The ECO itself is ``eco/beat_number/eco.tcl`` (the netlist
+edit), ``route_nets.tcl`` (the routing of the changed nets) and ``finish.tcl``.
+
+The result unit sits at the north-east of the lanes band and its pins on the
+north edge, with the small SRAM row between them. The macros block Metal1 to
+Metal4, so wires in those layers cross the row only in its two gaps, and the
+other result bits use the east gap (x from 1,142 to 1,403 um). The counter
+takes three spare modules on the south side of the row, next to its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - flop at (um)
+     - cells used
+     - function
+   * - ``lanes_27``
+     - (1553.8, 1186.9)
+     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
+     - delivery term ``res_valid & res_ready``, bit 0, port buffer of ``res_data[13]``
+   * - ``lanes_21``
+     - (1447.7, 1111.3)
+     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
+     - carry into bit 1, bit 1, port buffer of ``res_data[14]``
+   * - ``lanes_24``
+     - (1379.0, 1134.0)
+     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
+     - carry into bit 2, bit 2, port buffer of ``res_data[15]``
+
+``lanes_27`` is the result unit's own module. Its flop lies 57 um from the
+``res_valid`` register and 96 um from the first gate on ``res_ready``, in x plus
+y. The other two lie
+on the way to the gap, so only the three port nets cross the row. On the north
+side the two taps would have run back about 400 um from the east end of the
+north band, and the gap's own module ``smallrow_1`` is a single module.
+
+Each bit toggles when its carry is high: bit 0 on a delivery, bit 1 on a
+delivery with bit 0 high, bit 2 on one with bits 0 and 1 high. A module ANDs its
+carry-in with its bit (``nand2_0`` and ``inv_0``) and XORs its carry into the
+flop's next state. ``res_valid`` is taken on its register's net, ahead of its
+port buffer, and ``res_ready`` after its port buffer, where the result unit's
+logic takes it, so the new input path has the same start as the old ones. Each
+pin is driven by its module's ``buf`` (``sg13g2_buf_4``) alone on the port net,
+as every switching port is buffered, and the tie cell that held the pin low stays
+in place with its output disconnected, because removing it would change the
+base layers.
+
+Each flop's clock comes from the nearest leaf of ``clk`` with no clock gate above
+it and fewer than eight loads, antenna diodes counted, and its clear from the
+nearest net of the result unit's reset tree with fewer than eight loads. A gated
+leaf would not do: a lone ``BAD_PACKET`` beat is delivered with every clock
+enable of the result unit low. The flops stay out of the scan chains, so the
+chains and their lengths are those of release 1.3 and the top's test patterns
+still apply. Their scan input and enable stay tied low in their modules. Only
+the changed nets are routed, on Metal2 to Metal4 with Via1 to Via3 and the pins
+on Metal1, with every other wire held as it was.
 
 References
 ----------

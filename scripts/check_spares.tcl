@@ -1,6 +1,8 @@
 # Spare modules of a database: complete, tied off, kept from change, in reach of every cell
-# Usage: SPARE_DB=build/cfe/8_final.odb [SPARE_NETLISTS="a.v b.v"] [SPARE_FAULT=module|untie] \
-#   openroad -exit scripts/check_spares.tcl
+# Usage: SPARE_DB=build/cfe/8_final.odb [SPARE_NETLISTS="a.v b.v"] [SPARE_USED="cell ..."] \
+#   [SPARE_FAULT=module|untie] openroad -exit scripts/check_spares.tcl
+# SPARE_USED names the spare cells that an ECO has taken into the design; every other spare cell must
+# still be free.
 
 source flow/spares.tcl
 
@@ -114,12 +116,22 @@ foreach key [lsort [array names module]] {
 }
 judge [expr {![llength $incomplete]}] "every module holds its [dict size $functions] cells with their masters [lrange $incomplete 0 4]"
 
-# Ties: every input pin of a spare cell on its module's tie net, and no output of a spare used
+# Ties: every input pin of a free spare cell on its module's tie net, and no output of a free spare
+# used
+set expected_used [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set unknown {}
+foreach name $expected_used {
+  if {[$block findInst $name] eq "NULL" || ![string match spare_* $name]} {
+    lappend unknown $name
+  }
+}
+judge [expr {![llength $unknown]}] "[llength $expected_used] spare cells named as used by the ECO exist[expr {[llength $unknown] ? ": not $unknown" : ""}]"
 set untied {}
 set used {}
 foreach key [array names module] {
   lassign [split $key ,] location index
   foreach inst $module($key) {
+    if {[$inst getName] in $expected_used} continue
     set master [[$inst getMaster] getName]
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
@@ -155,7 +167,33 @@ foreach key [array names module] {
   }
 }
 judge [expr {![llength $untied]}] "every spare input is tied off in its own module ([llength $untied] not: [lrange $untied 0 4])"
-judge [expr {![llength $used]}] "no spare output reaches the design ([llength $used]: [lrange $used 0 4])"
+judge [expr {![llength $used]}] "no free spare output reaches the design ([llength $used]: [lrange $used 0 4])"
+
+# Used cells: each has an input or output in the design
+set idle {}
+foreach name $expected_used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  regexp {^spare_([a-z]+)_(\d+)_} $name - location index
+  set joined 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![string match "spare_${location}_${index}_*" [$net getName]]} {
+      set joined 1
+    }
+  }
+  if {!$joined} {
+    lappend idle $name
+  }
+}
+judge [expr {![llength $idle]}] "every spare cell named as used is wired into the design[expr {[llength $idle] ? ": not $idle" : ""}]"
+set used_modules {}
+foreach name $expected_used {
+  if {[regexp {^spare_([a-z]+)_(\d+)_} $name - location index] && "$location,$index" ni $used_modules} {
+    lappend used_modules "$location,$index"
+  }
+}
 
 # Kept from change and placed
 set loose {}
@@ -179,56 +217,71 @@ foreach key [array names module] {
 judge [expr {![llength $loose]}] "spare cells and tie nets kept from change ([llength $loose] not: [lrange $loose 0 4])"
 judge [expr {![llength $unplaced]}] "spare cells placed ([llength $unplaced] not)"
 
-# Reach: the nearest module's centre (the mean of its cells' origins) from every register and gate
+# Reach: the nearest module's centre (the mean of its free cells' origins) from every register and
+# gate. A module that an ECO has partly used counts with the cells it has left.
 set centres {}
+set whole_centres {}
 foreach key [lsort [array names module]] {
   set sum_x 0.0
   set sum_y 0.0
+  set count 0
   foreach inst $module($key) {
+    if {[$inst getName] in $expected_used} continue
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
+    incr count
   }
-  set count [llength $module($key)]
-  lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
+  if {!$count} continue
+  set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $key]
+  lappend centres $centre
+  if {$key ni $used_modules} {
+    lappend whole_centres $centre
+  }
 }
-set measured 0
-set farthest 0.0
-set farthest_cell ""
-set beyond {}
-array set served {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
-  if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_key ""
-  foreach centre $centres {
-    lassign $centre cx cy key
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set best_key $key
+proc reach_figures {centres} {
+  global block dbu reach_limit
+  set measured 0
+  set farthest 0.0
+  set farthest_cell ""
+  set beyond {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach centre $centres {
+      lassign $centre cx cy key
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+    if {$best eq ""} {
+      set best Inf
+    }
+    incr measured
+    set best [expr {$best / double($dbu)}]
+    if {$best > $farthest} {
+      set farthest $best
+      set farthest_cell [$inst getName]
+    }
+    if {$best > $reach_limit} {
+      lappend beyond [format "%s %.1f" [$inst getName] $best]
     }
   }
-  if {$best eq ""} {
-    set best Inf
-  }
-  incr measured
-  incr served($best_key)
-  set best [expr {$best / double($dbu)}]
-  if {$best > $farthest} {
-    set farthest $best
-    set farthest_cell [$inst getName]
-  }
-  if {$best > $reach_limit} {
-    lappend beyond [format "%s %.1f" [$inst getName] $best]
-  }
+  return [list $measured $farthest $farthest_cell $beyond]
 }
+lassign [reach_figures $centres] measured farthest farthest_cell beyond
 judge [expr {$measured > 0 && ![llength $beyond]}] [format \
-  "%d registers and gates within %.0f um of a spare module (farthest %.1f um, %s; %d beyond: %s)" \
+  "%d registers and gates within %.0f um of a spare module's free cells (farthest %.1f um, %s; %d beyond: %s)" \
   $measured $reach_limit $farthest $farthest_cell [llength $beyond] [lrange $beyond 0 4]]
+if {[llength $used_modules]} {
+  lassign [reach_figures $whole_centres] measured farthest farthest_cell beyond
+  puts [format "note: from whole modules alone, farthest %.1f um (%s), %d cells beyond %.0f um" \
+    $farthest $farthest_cell [llength $beyond] $reach_limit]
+}
 
 # Netlist views
 if {[info exists ::env(SPARE_NETLISTS)]} {
@@ -273,6 +326,27 @@ foreach key [array names module] {
   }
 }
 puts [format "spare cells: %d in %d modules, %.1f um2" $spare_count [array size module] $area]
+puts [format "used: %d cells in %d modules (%s), free: %d cells, %d whole modules" [llength $expected_used] \
+  [llength $used_modules] [join [lmap key $used_modules {string map {, _} $key}] " "] \
+  [expr {$spare_count - [llength $expected_used]}] [expr {[array size module] - [llength $used_modules]}]]
+foreach name [lsort $expected_used] {
+  puts "used $name"
+}
+if {[llength $expected_used]} {
+  set line [format "%-9s" "free"]
+  foreach location $locations {
+    set count 0
+    foreach key [array names module "$location,*"] {
+      foreach inst $module($key) {
+        if {[$inst getName] ni $expected_used} {
+          incr count
+        }
+      }
+    }
+    append line [format %9d $count]
+  }
+  puts $line
+}
 
 if {$failures} {
   utl::error FLW 72 "$failures spare checks failed"

@@ -13,6 +13,8 @@ set handoff_dir [setting HANDOFF $build_dir/handoff]
 set parasitics [setting VIEWS_PARASITICS spef]
 set check_dir [setting VIEWS_CHECK $build_dir/check_views]
 set step [setting CHECK_STEP all]
+# Cells whose outputs an ECO has left without a load, such as the tie cells that held a pin before it
+set unloaded_cells [setting VIEWS_UNLOADED ""]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
@@ -804,24 +806,34 @@ if {$step eq "flat"} {
   if {$parasitics eq "spef"} {
     # The corner's copy of the SPEF, whose capacitance carries the corner's scale
     read_spef $handoff_dir/cfe_$corner.spef
-    # Spare outputs drive no wire, and the spare tiehi's net has no load, so they are left out.
+    # Spare outputs drive no wire, and the spare tiehi's net has no load, so they are left out, as
+    # are exactly the cells that VIEWS_UNLOADED names, each of which must show here without a load.
     utl::teeStringBegin
     report_parasitic_annotation -report_unannotated
     set annotation [utl::teeStringEnd]
     set unannotated {}
+    set seen_unloaded {}
     set listed 0
     foreach line [split $annotation "\n"] {
       if {![regexp {^ (\S+)$} $line - pin]} continue
       incr listed
       set net [get_nets -quiet -of_objects [get_pins $pin]]
       set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
-      if {![string match spare_* $pin] || $loads} {
+      set cell [file dirname $pin]
+      if {!$loads && $cell in $unloaded_cells} {
+        lappend seen_unloaded $cell
+      } elseif {![string match spare_* $pin] || $loads} {
         lappend unannotated $pin
+      }
+    }
+    foreach cell $unloaded_cells {
+      if {$cell ni $seen_unloaded} {
+        lappend unannotated "$cell (named as unloaded, not found so)"
       }
     }
     regexp {Found (\d+) unannotated drivers} $annotation - found
     judge [expr {[info exists found] && $found == $listed && ![llength $unannotated]}] \
-      "the SPEF annotates every driver with a load at the $corner corner[findings $unannotated]"
+      "the SPEF annotates every driver with a load at the $corner corner[findings $unannotated][expr {[llength $unloaded_cells] ? ", the unloaded cells [join $unloaded_cells {, }] aside" : ""}]"
   } else {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
