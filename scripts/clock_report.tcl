@@ -8,7 +8,8 @@ proc register_clock_pins {} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] in $sram_masters} continue
     if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} continue
-    if {[string match spare_* [get_full_name $cell]]} continue
+    # spare flops with their clock still tied off; one that an ECO has clocked counts
+    if {[string match spare_* [get_full_name $cell]] && [string match spare_*_net [get_full_name [get_nets -of_objects $pin]]]} continue
     lappend pins $pin
   }
   if {![llength $pins]} {

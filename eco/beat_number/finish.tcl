@@ -34,6 +34,13 @@ foreach corner {slow fast} side {max min} {
   report_checks -path_delay $side -corner $corner -through [get_nets {beat_number_delivery_n}] -format end
   report_checks -path_delay $side -corner $corner -to [get_pins -of_objects $flops -filter "lib_pin_name == D"]
 }
+puts "== counter clocks"
+set mean [mean_register_arrival]
+foreach flop {spare_lanes_27_flop spare_lanes_21_flop spare_lanes_24_flop} {
+  set pin [get_pins $flop/CLK]
+  puts [format "%s/CLK on %s: late arrival %.3f ns, register mean %.3f ns" $flop [get_full_name [get_nets -of_objects $pin]] \
+    [get_property $pin arrival_max_rise] $mean]
+}
 puts "== counter clears"
 report_checks -path_delay max -corner slow -to [get_pins -of_objects $flops -filter "lib_pin_name == RESET_B"] \
   -group_path_count 3 -format end

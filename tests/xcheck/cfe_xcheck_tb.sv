@@ -68,15 +68,16 @@ module cfe_xcheck_tb;
   int failed;
 
   // Icarus's $isunknown misreads a concatenation, so the controls are reduced by XOR, which gives x for
-  // any x or z bit.
+  // any x or z bit. The result's sequence number (bits 15:13, release 1.4) counts as a control: it is
+  // known in every cycle after reset, valid or not.
   always @(negedge clk) begin
     cycle <= cycle + 1;
     if (checking) begin
-      if ((^{smp_ready, cmd_ready, res_valid, bist_fail}) === 1'bx) begin
+      if ((^{smp_ready, cmd_ready, res_valid, bist_fail, res_data[15:13]}) === 1'bx) begin
         phase_errors++;
         if (phase_errors < 5) begin
-          $display("%s, cycle %0d: smp_ready %b cmd_ready %b res_valid %b bist_fail %b", phase, cycle, smp_ready,
-                   cmd_ready, res_valid, bist_fail);
+          $display("%s, cycle %0d: smp_ready %b cmd_ready %b res_valid %b bist_fail %b sequence %b", phase, cycle,
+                   smp_ready, cmd_ready, res_valid, bist_fail, res_data[15:13]);
         end
       end else if (res_valid && (^res_data) === 1'bx) begin
         phase_errors++;
