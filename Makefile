@@ -323,7 +323,7 @@ $(ECO_SYNTH): $(ECO_BUILD)/source.done
 	$(MAKE) BUILD=$(ECO_BUILD)/synth RTL_DIR=$(ECO_BUILD)/src/rtl $@
 
 # The edit checks that release 1.3's rebuilt database is run r32's before it touches it
-$(ECO_BUILD)/eco_edit.odb: $(BUILD)/8_final.odb eco/beat_number/eco.tcl $(FLOW_COMMON)
+$(ECO_BUILD)/eco_edit.odb: $(BUILD)/8_final.odb eco/beat_number/eco.tcl eco/beat_number/gap_tracks.tcl $(FLOW_COMMON)
 	$(call stage,$(OPENROAD) eco/beat_number/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_edit.log)
 
 ECO_ROUTE := ROUTE_INPUT=$(ECO_BUILD)/eco_edit.odb ROUTE_NETS=$(ECO_BUILD)/changed_nets.txt \
@@ -333,7 +333,7 @@ $(ECO_BUILD)/eco_routed.odb: $(ECO_BUILD)/eco_edit.odb eco/beat_number/route_net
 	$(call stage,$(ECO_ROUTE) 2>&1 | tee $(ECO_BUILD)/logs/eco_route.log)
 
 # The final database, and its wires against release 1.3's: only the changed nets may differ
-$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/eco_routed.odb eco/beat_number/finish.tcl eco/beat_number/compare_wires.py \
+$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/eco_routed.odb eco/beat_number/finish.tcl eco/beat_number/gap_tracks.tcl eco/beat_number/compare_wires.py \
   scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,$(OPENROAD) eco/beat_number/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_final.log && \
 	  python3 eco/beat_number/compare_wires.py $(BUILD)/8_final.def $(ECO_BUILD)/8_final.def \

@@ -19,7 +19,7 @@ proc note {line} {
 set release_md5 77f22f2319e0b94eb5085f2f47c401f0
 set md5 [lindex [exec md5sum $start_odb] 0]
 if {$md5 ne $release_md5} {
-  utl::error ECO 1 "$start_odb has MD5 $md5, release 1.3's is $release_md5: the rebuild differs, so no ECO"
+  utl::error FLW 111 "$start_odb has MD5 $md5, release 1.3's is $release_md5: the rebuild differs, so no ECO"
 }
 note "start $start_odb, MD5 $md5 (release 1.3, run r32)"
 
@@ -36,7 +36,7 @@ proc um {value} {
 proc instance {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error ECO 2 "no instance $name"
+    utl::error FLW 112 "no instance $name"
   }
   return $inst
 }
@@ -90,6 +90,8 @@ proc reach {iterm net} {
 # next to its inputs, and lanes_21 and lanes_24 take bits 1 and 2 on the way to the gap, so that
 # only the three port nets cross the row. On the north side the two taps would run about 400 um
 # back from the east end of the north band, and the gap module smallrow_1 is a single module.
+source eco/beat_number/gap_tracks.tcl
+note [gap_tracks]
 set modules {lanes_27 lanes_21 lanes_24}
 set functions {flop buf nand2_0 nand2_1 inv_0 inv_1 nor2_0 nor2_1 xor2 aoi21 mux2 tielo_0 tielo_1 tielo_2 tielo_3 tiehi}
 set row_bottom ""
@@ -102,22 +104,22 @@ foreach module $modules {
   foreach function $functions {
     set inst [instance spare_${module}_$function]
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
-      utl::error ECO 3 "[$inst getName] is not placed"
+      utl::error FLW 113 "[$inst getName] is not placed"
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_${module}_tie*_net [$net getName]])} {
-        utl::error ECO 4 "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its module: the module is in use"
+        utl::error FLW 114 "[$inst getName]/[[$iterm getMTerm] getName] is not tied in its module: the module is in use"
       }
       if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_* [$net getName]]} {
-        utl::error ECO 5 "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]: the module is in use"
+        utl::error FLW 115 "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]: the module is in use"
       }
     }
   }
   lassign [[instance spare_${module}_flop] getLocation] x y
   if {$y >= $row_bottom} {
-    utl::error ECO 6 "module $module is not south of the small SRAM row"
+    utl::error FLW 116 "module $module is not south of the small SRAM row"
   }
   note "module $module: free, flop at ([um $x], [um $y]) um"
 }
@@ -130,7 +132,7 @@ set valid_buffer [[driver_of [[$block findBTerm res_valid] getNet]] getInst]
 set valid_net [[$valid_buffer findITerm A] getNet]
 set valid_register [[driver_of $valid_net] getInst]
 if {![string match u_result.res_valid* [$valid_register getName]]} {
-  utl::error ECO 7 "res_valid's port buffer is not fed by the result unit's register"
+  utl::error FLW 117 "res_valid's port buffer is not fed by the result unit's register"
 }
 set ready_net [[$block findBTerm res_ready] getNet]
 while {1} {
@@ -141,7 +143,7 @@ while {1} {
   set ready_net [$ready_net getNet]
 }
 if {$ready_net eq [[$block findBTerm res_ready] getNet]} {
-  utl::error ECO 8 "res_ready's port net would carry the tap"
+  utl::error FLW 118 "res_ready's port net would carry the tap"
 }
 note "tap res_valid: [$valid_net getName] ([llength [loads_of $valid_net]] loads), driven by [$valid_register getName]"
 note "tap res_ready: [$ready_net getName] ([llength [loads_of $ready_net]] loads), driven by [[[driver_of $ready_net] getInst] getName]"
@@ -237,7 +239,7 @@ proc nearest_with_room {iterm nets} {
     }
   }
   if {$best eq ""} {
-    utl::error ECO 9 "no net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::error FLW 119 "no net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return $best
 }
@@ -274,7 +276,7 @@ set added_pins [dict create]
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
-    utl::error ECO 10 "cannot create net $name"
+    utl::error FLW 120 "cannot create net $name"
   }
   $net setSigType SIGNAL
   return $net
@@ -369,7 +371,7 @@ foreach module $modules bit {13 14 15} count $count_nets {
   set port_net [[$block findBTerm "res_data\[$bit\]"] getNet]
   set tie [driver_of $port_net]
   if {$tie eq "" || ![string match sg13g2_tielo [[[$tie getInst] getMaster] getName]]} {
-    utl::error ECO 11 "res_data\[$bit\] is not held by a tie cell"
+    utl::error FLW 121 "res_data\[$bit\] is not held by a tie cell"
   }
   $port_net setDoNotTouch 0
   $tie disconnect

@@ -9,6 +9,8 @@ load_stage $eco_dir/eco_routed.odb
 
 check_placement -verbose
 check_supplies
+source eco/beat_number/gap_tracks.tcl
+puts [gap_tracks]
 write_db $eco_dir/8_final.odb
 write_sdc -no_timestamp $eco_dir/8_final.sdc
 write_def $eco_dir/8_final.def
