@@ -374,6 +374,8 @@ signoff: $(ECO_BUILD)/8_final.gds $(ECO_SYNTH)
 	$(MAKE) handoff $(ECO_VIEWS) || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF) || status=1; \
 	$(MAKE) image-1.4 || status=1; \
+	$(PYTHON_EXE) eco/beat_number/mask_diff.py $(BUILD)/8_final.gds $(ECO_BUILD)/8_final.gds > $(ECO_LOGS)/mask_diff.txt \
+	  || status=1; \
 	CFE_PLACED_DB=$(ECO_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/check_floorplan_final.log || status=1; \
 	SCAN_WORK=build/verif/scan_eco scripts/scan_shift.sh $(ECO_BUILD)/8_final.odb 2>&1 \

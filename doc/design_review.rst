@@ -227,3 +227,89 @@ are named as in ``design.json`` (``+test=NAME``).
      - minor
      - Removed with the next flow change.
      - ``grep setup_margin flow/settings.tcl`` finds nothing
+
+Release 1.4 change
+------------------
+
+The plan of the beat sequence number as a metal-only change (specification,
+*Sequence number* and *Release 1.4 change*) was read against the requirements
+and the routed release 1.3 before the ECO was written. E1 to E8 are its
+findings. The bench runs are those of ``eco/beat_number/design.json``, and the
+sign-off is ``signoff/cfe_1_4.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the counter flops on ``res_data[15:13]`` directly, each pin hangs
+       on a flop output that also feeds the incrementer, and the pins have no
+       buffer, because the flow skips ports driven by tie cells.
+     - serious
+     - Each pin is driven by its own spare ``sg13g2_buf_4``, alone on the port
+       net. ``res_ready`` is tapped after its port buffer and ``res_valid`` on
+       its register's net.
+     - the electrical check of the release 1.4 sign-off and the view check
+       on release 1.4's views (run r34)
+   * - E2
+     - The result unit's reset nets are filled to the fanout limit, so three
+       more clears on one of them break it.
+     - serious
+     - Each clear goes to the nearest net of the result unit's reset tree
+       with fewer than eight loads (6, 3 and 6 loads before).
+     - the fanout, recovery and removal checks of the release 1.4 sign-off
+       (run r34)
+   * - E3
+     - Leaves carry up to eight sinks, and three modules about 150 um apart
+       may not share one.
+     - minor
+     - Each flop goes to the nearest free leaf with fewer than eight loads,
+       and only to a leaf that clocks flops alone: on a leaf that feeds clock
+       gates the flops of bits 1 and 2 were clocked 0.3 ns early and missed
+       hold at ``res_data[15:14]`` by up to 0.06 ns (trial on r32's database).
+     - the clock-pin slew check of the release 1.4 sign-off and
+       ``make clock-report`` on its database (run r34)
+   * - E4
+     - A lone ``BAD_PACKET`` beat is delivered with every clock enable of the
+       result unit low, so a counter on a gated leaf would repeat a number.
+     - minor
+     - Struck: free leaves only.
+     - ``+test=errors +then=lone_bad_packet``, and the equivalence check of
+       the release 1.4 sign-off against the resynthesized RTL (run r34)
+   * - E5
+     - Removing the tie cells that held the pins would change the placement
+       and the base layers, and leaving them unloaded trips the view check.
+     - minor
+     - They stay in place, disconnected, and the view check accepts exactly
+       those three (``VIEWS_UNLOADED``).
+     - the ``[frozen]`` check of the release 1.4 sign-off, and the view
+       check, which fails on those three without the setting (run r34)
+   * - E6
+     - The result unit sits south of the small SRAM row and its pins north of
+       it, and the macros block Metal1 to Metal4.
+     - minor
+     - The counter is on the south side, and only the three port nets cross
+       the row, in its east gap, which the other result bits use. The ECO
+       counts the gap's free tracks first.
+     - ``build/eco/eco_edit.txt`` (the gap's tracks), the route report and
+       the layer comparison of ``[frozen]`` (run r34)
+   * - E7
+     - The lock rule seemed to ask for a locked limits file of the ECO
+       configuration's own name.
+     - minor, not taken
+     - None: the command asks for one only where a locked file of that name
+       exists, so ``signoff/cfe_1_4.toml`` includes the locked
+       ``signoff/cfe.limits.toml``.
+     - the lock check of the release 1.4 sign-off (run r34)
+   * - E8
+     - ``[frozen]`` compares with the database that make rebuilds, so a
+       rebuild that differs from release 1.3 would still pass.
+     - minor
+     - The ECO stops unless the rebuilt final database has run r32's MD5.
+     - the ECO's first step: stops with FLW-0111 on r32's ``7_2_eco.odb``;
+       the rebuild of run r33 and the clean run r34 had r32's MD5

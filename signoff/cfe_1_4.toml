@@ -41,23 +41,20 @@ reason = "the amplitude never exceeds 11,585 (the square root of a power below 2
 
 # The start is release 1.3's final database as make rebuilds it; the ECO stops unless it has run
 # r32's MD5. Via4 and every layer above it stay as they were, so only Metal1 to Metal4 and Via1 to
-# Via3 may change.
+# Via3 may change. The change uses these cells, each in place and with its master, so none of them
+# changes a kept item, and the command takes an except name only where it matches a change:
+#   spare_lanes_27_flop, _nand2_0, _inv_0, _mux2, _buf: bit 0, the delivery term, its XOR and the
+#     port buffer of res_data[13]
+#   spare_lanes_21_flop, _nand2_0, _inv_1, _xor2, _buf: bit 1, its carry and XOR, res_data[14]
+#   spare_lanes_24_flop, _nand2_0, _inv_0, _xor2, _buf: bit 2, its carry and XOR, res_data[15]
+#   cfe, cfe_8889, cfe_8890: the tie cells that held res_data[13], [14] and [15] low, left in place
+#     with their outputs disconnected
 [frozen]
 start = "build/cfe/8_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = [
-  # bit 0 and the delivery term: flop, port buffer of res_data[13], nand2 and inv of res_valid and res_ready, xor2
-  "spare_lanes_27_flop", "spare_lanes_27_buf", "spare_lanes_27_nand2_0", "spare_lanes_27_inv_0", "spare_lanes_27_xor2",
-  # bit 1: flop, port buffer of res_data[14], nand2 and inv of the carry, xor2
-  "spare_lanes_21_flop", "spare_lanes_21_buf", "spare_lanes_21_nand2_0", "spare_lanes_21_inv_0", "spare_lanes_21_xor2",
-  # bit 2: flop, port buffer of res_data[15], nand2 and inv of the carry, xor2
-  "spare_lanes_24_flop", "spare_lanes_24_buf", "spare_lanes_24_nand2_0", "spare_lanes_24_inv_0", "spare_lanes_24_xor2",
-  # tie cells that held res_data[13], res_data[14] and res_data[15] low, left in place and disconnected
-  "cfe", "cfe_8889", "cfe_8890",
-]
-reason = "release 1.4's beat sequence number is wired from spare cells of modules lanes_27, lanes_21 and lanes_24 (flop, buf_4, nand2_0, inv_0 and xor2 of each: the counter, its delivery term and incrementer, and the port buffers of res_data[15:13]); the three tie cells that held those pins low stay in place with their outputs disconnected"
 
+# Power at the workload's activity, the project's own target as for release 1.3
 [[goal]]
 figure = "power_mw"
 max = 45.0
