@@ -366,7 +366,7 @@ test: model bench bench-internal xcheck flow-ci scan-shift bench-1.4
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_VIEWS := VIEWS_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF)
-signoff: $(ECO_BUILD)/8_final.gds $(ECO_SYNTH)
+signoff: $(ECO_BUILD)/8_final.gds $(ECO_SYNTH) $(BUILD)/8_final.gds
 	@mkdir -p $(ECO_LOGS)
 	@status=0; \
 	echo "sign-off command started; its output goes to $(ECO_LOGS)/signoff.log"; \

@@ -467,9 +467,97 @@ A metal-only change wires spares in on the block's signal layers, Metal2 to
 Metal5, with Via1 to Via4: it cuts a spare's inputs from their tie net and
 routes new nets to its pins, which the cells carry on Metal1. The block's
 signal nets have no Metal1 wire of their own, only Via1 cuts down to the
-cells' pins (r32's final DEF). Everything below Via1 stays as it is (the
-wells, Activ, GatPoly, the implants, Cont and Metal1), and so do the block's
-supply wires on TopMetal1 and TopMetal2.
+cells' pins (r32's final DEF), so Metal1 changes only by the landing pads of
+new Via1 cuts. Everything below it stays as it is (the wells, Activ,
+GatPoly, the implants and Cont), and so do the block's supply wires on
+TopMetal1 and TopMetal2.
 The top must therefore keep the block's base layers as delivered and take the
 changed block's GDS, netlists and timing views in its place. The outline,
 the pins and the abstract do not change.
+
+Release 1.4 change
+------------------
+
+Release 1.4 gives the result beat its sequence number in bits 15:13
+(*Mulhouse-CFE interface*, *Result beat*). It is release 1.3's final layout
+with a metal-only change: the base layers, the cells and their places, the
+outline, the pins and the abstract are release 1.3's, and so are the supply
+grid, the clock tree's cells and the scan chains. The change wires 15 spare
+cells of three modules in the lanes band, south of the small SRAM row, and
+routes 30 nets again; every other wire is release 1.3's
+(*Mulhouse-CFE specification*, *Release 1.4 change*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - against release 1.3
+   * - below Metal1 (wells, Activ, GatPoly, implants, Cont)
+     - unchanged
+   * - Metal1
+     - landing pads of 44 new or moved Via1 cuts only
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - changed
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+
+A block already taped out on release 1.3's base layers can therefore take
+release 1.4 with new masks from Metal1 to Metal4 alone. The top replaces the
+block's GDS, both netlists, the SPEF and both Liberty files with release
+1.4's, and keeps the LEF, whose pins and obstructions are unchanged. Its own
+timing must be run again with the new Liberty, which now has arcs on
+``res_data[15:13]``. The scan chains, their lengths and order are unchanged,
+so the top's test patterns stay as they are. The three counter flops are
+outside the chains, and the top's functional test sees them through the
+result port. After the top's clock-domain crossing it compares each beat's
+number with its own count of received beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells used
+   * - ``spare_lanes_27``
+     - ``flop``, ``nand2_0``, ``inv_0``, ``mux2``, ``buf``
+   * - ``spare_lanes_21``
+     - ``flop``, ``nand2_0``, ``inv_1``, ``xor2``, ``buf``
+   * - ``spare_lanes_24``
+     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
+
+The tie cells ``cfe``, ``cfe_8889`` and ``cfe_8890`` held ``res_data[13]`` to
+``res_data[15]`` low in release 1.3. They stay in place with their outputs
+unconnected, so the SPEF has no net on them and a netlist reader sees three
+tie cells without a load. Of the 1,120 spare cells 1,105 are free, and 67
+modules are whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - location
+     - whole modules
+     - free cells
+   * - north band
+     - 8
+     - 128
+   * - lanes band
+     - 25
+     - 433
+   * - central channel
+     - 20
+     - 320
+   * - south band
+     - 6
+     - 96
+   * - gaps of window rows A and B
+     - 6
+     - 96
+   * - gaps of the small SRAM row
+     - 2
+     - 32
+
+Every register and gate still has free spare cells within 200 um, counted to
+the mean of a module's free cells. Counted to whole modules alone, 93 cells
+near the three used modules are farther, up to 239.1 um
+(``u_grid.u_mem_8922``), so the next change there that needs a flop or a
+``buf_4`` takes one from ``lanes_22``, ``lanes_20`` or farther.
+

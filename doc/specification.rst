@@ -828,11 +828,11 @@ takes three spare modules on the south side of the row, next to its inputs:
      - function
    * - ``lanes_27``
      - (1553.8, 1186.9)
-     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
+     - ``flop``, ``nand2_0``, ``inv_0``, ``mux2``, ``buf``
      - delivery term ``res_valid & res_ready``, bit 0, port buffer of ``res_data[13]``
    * - ``lanes_21``
      - (1447.7, 1111.3)
-     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
+     - ``flop``, ``nand2_0``, ``inv_1``, ``xor2``, ``buf``
      - carry into bit 1, bit 1, port buffer of ``res_data[14]``
    * - ``lanes_24``
      - (1379.0, 1134.0)
@@ -841,31 +841,47 @@ takes three spare modules on the south side of the row, next to its inputs:
 
 ``lanes_27`` is the result unit's own module. Its flop lies 57 um from the
 ``res_valid`` register and 96 um from the first gate on ``res_ready``, in x plus
-y. The other two lie
-on the way to the gap, so only the three port nets cross the row. On the north
-side the two taps would have run back about 400 um from the east end of the
-north band, and the gap's own module ``smallrow_1`` is a single module.
+y. The other two lie on the way to the gap, so only the three port nets cross
+the row. On the north side the two taps would have run back about 400 um from
+the east end of the north band, and the gap's own module ``smallrow_1`` is a
+single module. Before the change the gap had 453 of its 542 Metal2 tracks and
+482 of its 542 Metal4 tracks free at the row's mid-height. The three port nets
+cross it on Metal4.
 
 Each bit toggles when its carry is high: bit 0 on a delivery, bit 1 on a
 delivery with bit 0 high, bit 2 on one with bits 0 and 1 high. A module ANDs its
-carry-in with its bit (``nand2_0`` and ``inv_0``) and XORs its carry into the
-flop's next state. ``res_valid`` is taken on its register's net, ahead of its
-port buffer, and ``res_ready`` after its port buffer, where the result unit's
-logic takes it, so the new input path has the same start as the old ones. Each
-pin is driven by its module's ``buf`` (``sg13g2_buf_4``) alone on the port net,
-as every switching port is buffered, and the tie cell that held the pin low stays
-in place with its output disconnected, because removing it would change the
-base layers.
+carry-in with its bit (``nand2_0`` and an inverter) and XORs its carry into the
+flop's next state. In ``lanes_27`` the XOR is the ``mux2``, which selects the
+delivery term or its complement by bit 0, and ``lanes_21`` uses ``inv_1``: the
+output pins of ``lanes_27``'s ``xor2`` and ``lanes_21``'s ``inv_0`` lie under
+Metal2 wires of other nets, and the router, which must leave those in place,
+ended with shorts there. ``res_valid`` is taken on its register's net, ahead of
+its port buffer, and ``res_ready`` after its port buffer, where the result
+unit's logic takes it. Each pin is driven by its module's ``buf``
+(``sg13g2_buf_4``) alone on the port net, as every switching port is buffered,
+and the tie cell that held the pin low stays in place with its output
+disconnected, because removing it would change the base layers.
 
-Each flop's clock comes from the nearest leaf of ``clk`` with no clock gate above
-it and fewer than eight loads, antenna diodes counted, and its clear from the
-nearest net of the result unit's reset tree with fewer than eight loads. A gated
-leaf would not do: a lone ``BAD_PACKET`` beat is delivered with every clock
-enable of the result unit low. The flops stay out of the scan chains, so the
-chains and their lengths are those of release 1.3 and the top's test patterns
-still apply. Their scan input and enable stay tied low in their modules. Only
-the changed nets are routed, on Metal2 to Metal4 with Via1 to Via3 and the pins
-on Metal1, with every other wire held as it was.
+Each flop's clock comes from the nearest leaf of ``clk`` with no clock gate
+above it, fewer than eight loads (antenna diodes counted) and only flops as
+sinks. A gated leaf would not do, since a lone ``BAD_PACKET`` beat is delivered
+with every clock enable of the result unit low. A leaf that feeds clock gates
+sits higher in the tree: on one of them the flops of bits 1 and 2 were clocked
+0.3 ns early and missed hold at ``res_data[15:14]`` by up to 0.06 ns at the fast
+corner. All three flops take ``clknet_4_14__leaf_clk_band_lanes_regs``, which
+had five loads. Each clear comes from the nearest net of the result unit's reset
+tree with fewer than eight loads (``net2896``, ``rst_tree_2_lanes_0_177`` and
+``net2937``, with 6, 3 and 6 loads before). The flops stay out of the scan
+chains, so the chains and their lengths are those of release 1.3 and the top's
+test patterns still apply. Their scan input and enable stay tied low in their
+modules, and they are the only functional flops outside the chains.
+
+Only the changed nets are routed. A net that lost a pin, and every new net, is
+routed afresh on Metal2 to Metal4 with the pins' vias on Metal1. The
+``res_valid`` register's net, which only gains a load and runs partly on
+Metal5, keeps its wire, and a branch from the register's output joins the new
+load. Every other wire is held as it was (*Release 1.4 change* in the
+integration notes gives the masks).
 
 References
 ----------

@@ -395,6 +395,79 @@ was seen to fail once on a bad input, as the README and the run records say.
 - ``scripts/xcheck.sh`` simulates the RTL in Icarus with four-state values and
   checks that no control output is unknown after reset.
 
+Release 1.4
+-----------
+
+Release 1.4's RTL, model, vectors and bench are patches in ``eco/beat_number``
+(``rtl.patch``, ``model.patch``, ``vectors.patch``, ``bench.patch``).
+``eco/beat_number/source.sh`` (``make eco-source``) applies them to copies of
+release 1.3's ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` in
+``build/eco/src``, runs the patched model's own tests, and fails unless the
+patched vectors are exactly what the patched ``gen_cases.py`` writes.
+``eco/beat_number/make_patches.py`` writes the patches from an edited copy.
+The checkout's ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/`` stay release
+1.3's.
+
+The bench patch was written from the changed specification and interface
+document by another engineer than the RTL patch. It keeps every check of the
+release 1.3 bench and compares every bit of every beat with the vectors,
+bits 15:13 included, and the two beats that the ``bist`` run computes itself.
+A scoreboard of its own counts the deliveries since the functional logic last
+left reset and checks bits 15:13 in every cycle against that count, valid or
+not, and 0 during SRAM test. The sign-off command allows twelve runs, so the
+four new cases are played after a case of a kindred run, with the reset of a
+case start between them (``+then=CASE``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - the new case
+   * - ``+test=errors +then=lone_bad_packet``
+     - bad packets delivered alone between estimates, with every clock enable of the result unit low, one of them numbered 7
+   * - ``+test=reset +then=number_reset``
+     - two resets in mid-traffic with the count at 5, and after each a beat taken in the first cycle it is valid, numbered 0
+   * - ``+test=bist +then=number_bist``
+     - ``bist_en`` raised with beats held and an estimate in flight, the SRAM test, ``rst_n``, and traffic numbered from 0 again (a new script operation, ``BIST``)
+   * - ``+test=backpressure +seed=3 +then=number_wrap +then_seed=4``
+     - 40 beats under random back-pressure (``res_ready`` low for up to 300 cycles), so the count wraps five times, with beats held for up to 290 cycles
+
+Each new case fails if it does not reach what it is there for (wraps, hold
+lengths, lone beats, resets with the count away from 0).
+``eco/beat_number/mutants.sh`` (``make mutants-1.4``) runs the bench against
+six mutants of the counter, each in its own copy of the patched RTL with the
+assertions compiled out, and passes only if the copy without a mutant passes
+every run and each mutant fails one: the count on ``res_valid`` alone, on
+``res_ready`` alone, on ``res_valid && !res_ready``, modulo 7, saturating at 7,
+and without its reset. All six are killed. The script fails on an
+expression that changes nothing and on a mutant that changes no output.
+
+``make signoff`` runs the sign-off command on ``signoff/cfe_1_4.toml``, whose
+``files.synth`` is the patched RTL synthesized by release 1.3's synthesis, so
+equivalence proves the layout's netlist against the changed RTL. Our own
+checks run on the ECO's final database: the floorplan check, the scan shift
+through the eight chains (the three counter flops are outside them), the
+four-state check on the patched RTL, which holds ``res_data[15:13]`` known in
+every cycle after reset and fails on a counter without its reset ("sequence
+xxx"), the view check with ``VIEWS_UNLOADED`` naming the three tie cells that
+held the pins (without it, the check fails on exactly those three), and the
+spare check with ``SPARE_USED`` naming the 15 used cells. The spare check
+then holds every other spare cell to the release 1.3 rules and the 200 um
+measure to the modules' free cells, and fails when a named cell is not wired
+in or a used one is not named.
+
+Weaknesses of the release 1.4 bench, as its author lists them: the reset
+before ``lone_bad_packet`` comes with the count already at 0, so it tests
+nothing; the cycles between ``bist_en`` and the functional reset are not
+checked for the number; a mutant caught in a first case hides what its
+second case would show; every run has one seed; and
+``scripts/bench_internal.sh`` builds release 1.3's sources only, so the bench's
+internal checks were run on release 1.4 by hand (all twelve runs and the four
+new cases alone passed). The documents do not define a delivery in the cycle
+that ``bist_en`` rises, and the bench keeps release 1.3's rule that no beat
+leaves from that edge on.
+
 Power and clock-gate reports
 ----------------------------
 

@@ -343,6 +343,24 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 866,762; 41.81 mW
+   * - :doc:`r33_r34_release_1_4` (r33)
+     - 4a7f29b (release 1.3's flow, later records)
+     - clean rebuild to the final database, every stage with r32's MD5
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 866,762
+   * - :doc:`r33_r34_release_1_4` (r34, release 1.4)
+     - 36df618, then a2b9083 before the ECO (beat sequence number, metal-only ECO)
+     - clean ``make -j2 signoff``: release 1.3 rebuilt with r32's MD5, the ECO on it; SIGNOFF PASS on ``cfe_1_4``, 29 checks; every own check and the counter's mutants passed
+     - +0.186 (sign-off)
+     - 0
+     - +0.0267 (sign-off)
+     - 0
+     - 0 markers
+     - 866,762; 41.84 mW
 
 Release records
 ---------------
@@ -350,3 +368,4 @@ Release records
 - :doc:`release_1_1`: release 1.1 (commit 76aadce, run r22), its hand-off views with sizes and MD5s.
 - :doc:`release_1_2`: release 1.2 (commit a3ddcbe, run r26), its hand-off views with sizes and MD5s.
 - :doc:`release_1_3`: release 1.3 (commit 5185ff1, run r32), its hand-off views with sizes and MD5s.
+- :doc:`release_1_4`: release 1.4 (commit a2b9083, run r34), its hand-off views with sizes and MD5s.

@@ -15,3 +15,19 @@ cfe,setup_slack_ns,0.186374
 cfe,synth_cells,89109
 cfe,timed_endpoints,27885
 cfe,wire_length_um,3.50139e+06
+cfe_1_4,bench_cycles_per_estimate,1026
+cfe_1_4,bench_latency_cycles,1333
+cfe_1_4,cell_area_um2,866762
+cfe_1_4,core_area_um2,2.56179e+06
+cfe_1_4,die_area_um2,2.68116e+06
+cfe_1_4,excepted_endpoints,710
+cfe_1_4,exceptions,8
+cfe_1_4,hold_slack_ns,0.026744
+cfe_1_4,max_delays_ns,8.138
+cfe_1_4,multicycles,3
+cfe_1_4,period_ns,8.138
+cfe_1_4,power_mw,41.8376
+cfe_1_4,setup_slack_ns,0.186374
+cfe_1_4,synth_cells,89293
+cfe_1_4,timed_endpoints,27903
+cfe_1_4,wire_length_um,3.50394e+06
