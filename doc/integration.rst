@@ -12,8 +12,11 @@ The figures are release 1.3's. They come from run r32, a clean
 database met every check of the sign-off command (README, *Sign-off*), and
 from ``make clock-report`` and ``make check-views`` in the same run. Release
 1.3 keeps release 1.2's outline, pins, supply, SRAM places and clock tree plan
-and adds the spare cells of the last section. Release 1.2's figures are those
-of run r26 (commit a3ddcbe); where a figure below is older, it names its run.
+and adds the spare cells of the section *Spare cells*. Release 1.2's figures
+are those of run r26 (commit a3ddcbe); where a figure below is older, it names
+its run. Release 1.4 is release 1.3 with a metal-only change, and its last
+section gives what differs, from run r34 (commit 4274bef's inputs); every
+figure before it holds for release 1.4 too, within the changes it lists.
 
 Views
 -----
@@ -495,11 +498,22 @@ routes 30 nets again; every other wire is release 1.3's
    * - below Metal1 (wells, Activ, GatPoly, implants, Cont)
      - unchanged
    * - Metal1
-     - landing pads of 44 new or moved Via1 cuts only
+     - only the pads of the Via1 cuts that the change adds or removes (44 cuts in one stream only)
    * - Via1, Metal2, Via2, Metal3, Via3, Metal4
      - changed
    * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
      - unchanged
+
+``make signoff`` writes release 1.4's views into ``build/eco/handoff`` and
+the layer report into ``build/eco/logs/mask_diff.txt`` (r34: differing
+shapes on Metal2, Metal3 and Metal4, and Via1, Via2 and Via3 cells in one
+stream only). The ``res_data[15:13]`` arcs of release 1.4's Liberty start from
+the counter flops, whose clocks arrive 0.13 ns after the registers' mean at
+the slow corner, and the three pins carry 0.056 to 0.088 pF of their own wire
+in it, because their buffers sit in the lanes band and their nets cross the
+small SRAM row. The SDC files name ``g_lane[0].u_lane.accumulator_q[19]`` as
+the port budgets' reference register, where release 1.3's named
+``accumulator_q[17]``; the budgets are the same.
 
 A block already taped out on release 1.3's base layers can therefore take
 release 1.4 with new masks from Metal1 to Metal4 alone. The top replaces the

@@ -799,7 +799,10 @@ from the start, on r32's placed database, built the same tree.
 holds the final database to all of this: the count per location, every
 module's cells and masters, every spare input tied in its own module, no spare
 output in the design, protection, placement and the 200 um measure, and the
-same number of spare instances in both netlist views.
+same number of spare instances in both netlist views. After a change,
+``SPARE_USED`` names the cells that it has wired in. Each of them must then
+be wired in, every other spare cell must still be free, and the measure is
+counted to the mean of each module's free cells.
 
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~

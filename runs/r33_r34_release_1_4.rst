@@ -33,6 +33,17 @@ What ran
   the same command, after ``make build/cfe/8_final.gds`` wrote release 1.3's
   GDS, which the recipe did not yet ask for (the Makefile now does).
 
+- **r35**, ``make -j2 signoff`` of 4274bef in r34's build folder (08:26 to
+  08:54). 4274bef makes the ``signoff`` recipe build release 1.3's GDS, which
+  the mask report reads and a clean run of a2b9083 would have lacked. Every
+  stage's inputs were unchanged; the sign-off command, the views, our own
+  checks, the mutants and the mask report ran again and gave r34's SIGNOFF
+  PASS, figures and ``runs/signoff.csv``, and ``make`` exited 0. The views
+  without a date record have r34's MD5s. A first start of r35 on a2b9083, by
+  mistake before the clone had moved, was stopped after a minute; it had
+  emptied r34's sign-off folder and view folder, whose figures were already
+  taken down here.
+
 The ECO's own steps took 4 minutes: the netlist edit 1, the routing 2 (127 s
 in the router's session), the finish and the GDS 1. r34's ECO databases have
 the MD5s of the last trial's (``eco_routed.odb``
@@ -214,7 +225,7 @@ same timer are those of release 1.3: setup +0.186 ns, hold +0.040 ns.
 Sign-off
 --------
 
-``signoff run signoff/cfe_1_4.toml -j 8 --record`` in r34 gave **SIGNOFF PASS
+r34's ``signoff run signoff/cfe_1_4.toml -j 8 --record`` in r34 gave **SIGNOFF PASS
 cfe_1_4: 29 passed; not applicable: lock, rebuilt, levels, faults, record**
 (the clone has no lock folder beside it; ``signoff lock`` in the project passes,
 and ``record`` writes ``runs/signoff.csv``). Its DRC check took 1,656 s.

@@ -1,8 +1,12 @@
 Release 1.4: the beat sequence number in metal, and its hand-off views
 =======================================================================
 
-Release 1.4 is commit **a2b9083**, the commit that the clean run r34 built
-(:doc:`r33_r34_release_1_4`). It is release 1.3's final layout with a
+Release 1.4 is commit **4274bef**. The clean run r34 ran on 36df618 and,
+from before its ECO, on a2b9083; every build stage's inputs are the same in
+all three commits, and the later two change the sign-off configuration (no
+``frozen.except``) and add the mask report and release 1.3's GDS to the
+``signoff`` recipe. r35 ran 4274bef's ``make -j2 signoff`` in r34's build
+folder with the same result (:doc:`r33_r34_release_1_4`). It is release 1.3's final layout with a
 metal-only change that puts the result beat's sequence number in bits 15:13.
 The base layers, cells, places, outline, pins, supply grid, clock tree cells
 and scan chains are release 1.3's. The change uses 15 spare cells of modules

@@ -361,6 +361,15 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 866,762; 41.84 mW
+   * - :doc:`r33_r34_release_1_4` (r35)
+     - 4274bef (``signoff`` recipe builds release 1.3's GDS)
+     - ``make -j2 signoff`` in r34's build folder, every stage unchanged; SIGNOFF PASS on ``cfe_1_4``, 29 checks, r34's figures
+     - +0.186 (sign-off)
+     - 0
+     - +0.0267 (sign-off)
+     - 0
+     - 0 markers
+     - 866,762; 41.84 mW
 
 Release records
 ---------------
@@ -368,4 +377,4 @@ Release records
 - :doc:`release_1_1`: release 1.1 (commit 76aadce, run r22), its hand-off views with sizes and MD5s.
 - :doc:`release_1_2`: release 1.2 (commit a3ddcbe, run r26), its hand-off views with sizes and MD5s.
 - :doc:`release_1_3`: release 1.3 (commit 5185ff1, run r32), its hand-off views with sizes and MD5s.
-- :doc:`release_1_4`: release 1.4 (commit a2b9083, run r34), its hand-off views with sizes and MD5s.
+- :doc:`release_1_4`: release 1.4 (commit 4274bef, runs r34 and r35), its hand-off views with sizes and MD5s.
