@@ -409,7 +409,7 @@ The checkout's ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/`` stay release
 1.3's.
 
 The bench patch was written from the changed specification and interface
-document by another engineer than the RTL patch. It keeps every check of the
+document alone, apart from the RTL patch. It keeps every check of the
 release 1.3 bench and compares every bit of every beat with the vectors,
 bits 15:13 included, and the two beats that the ``bist`` run computes itself.
 A scoreboard of its own counts the deliveries since the functional logic last
@@ -457,7 +457,7 @@ then holds every other spare cell to the release 1.3 rules and the 200 um
 measure to the modules' free cells, and fails when a named cell is not wired
 in or a used one is not named.
 
-Weaknesses of the release 1.4 bench, as its author lists them: the reset
+Known weaknesses of the release 1.4 bench: the reset
 before ``lone_bad_packet`` comes with the count already at 0, so it tests
 nothing; the cycles between ``bist_en`` and the functional reset are not
 checked for the number; a mutant caught in a first case hides what its

@@ -227,7 +227,7 @@ Closed:
 
 - Release 1.4, the beat sequence number as a metal-only ECO: the patches in
   `eco/beat_number` (the RTL patch, the model and its vectors, and a bench
-  patch written from the changed documents by another engineer, with four new
+  patch written from the changed documents alone, apart from the RTL patch, with four new
   cases played after kindred runs to stay within twelve runs, and six counter
   mutants, all killed), the ECO on release 1.3's rebuilt final database, which
   stops unless it has r32's MD5 (seen failing on r32's `7_2_eco.odb`), and a
