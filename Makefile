@@ -6,7 +6,10 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-RTL_DIR ?= rtl
+# Release 1.5 builds from a copy of the sources with the patches of eco/beat_number and release/1_5
+SRC := build/src
+RTL_DIR ?= $(SRC)/rtl
+export RTL_DIR
 BUILD := build/cfe
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -16,11 +19,19 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads 12 -exit
 PYTHON_EXE ?= python3
 
+SOURCE_INPUTS := release/1_5/source.sh $(sort $(wildcard release/1_5/*.patch)) eco/beat_number/source.sh \
+  $(sort $(wildcard eco/beat_number/*.patch)) $(sort $(wildcard rtl/*.sv)) tb/cfe_tb.sv $(sort $(wildcard model/*.py)) \
+  $(sort $(shell find tests/cases -type f))
+ifeq ($(RTL_DIR),$(SRC)/rtl)
+RTL_FILES := $(SRC)/rtl.md5
+else
 RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+endif
 FLOW_COMMON := flow/settings.tcl flow/bands.tcl flow/spares.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views check-spares clock-report reset-report image image-route image-bands power-classes gate-duty flow-ci test bench bench-internal model xcheck scan-shift signoff formal
+.PHONY: source rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views check-spares clock-report reset-report image image-route image-bands power-classes gate-duty flow-ci test bench bench-internal model xcheck scan-shift signoff formal
 
+source: $(SRC)/source.md5
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -47,6 +58,16 @@ define stage
 	  mv $(@D)/stamps/$(notdir $@).md5.new $(@D)/stamps/$(notdir $@).md5; \
 	fi
 endef
+
+# Patched sources, written again whenever a patch or a source changes; the stamp holds the copy's md5s
+$(SRC)/source.md5: $(SOURCE_INPUTS)
+	@mkdir -p build/logs
+	release/1_5/source.sh $(SRC) 2>&1 | tee build/logs/source.log
+	cd $(SRC) && find rtl tb model tests -type f | sort | xargs md5sum > source.md5
+
+# The RTL's own md5s, so that a change of the bench or vectors alone does not synthesize again
+$(SRC)/rtl.md5: $(SRC)/source.md5
+	grep ' rtl/' $< > $@
 
 # Synthesis, by OpenROAD-flow-scripts
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/kept_check.tcl flow/units.tcl constraints/cfe_func.sdc
@@ -276,14 +297,20 @@ model:
 	@changed=$$(git status --porcelain -- tests/cases); \
 	if [ -n "$$changed" ]; then echo "tests/cases differs from model/gen_cases.py:"; echo "$$changed"; exit 1; fi
 
-# Bench on the RTL, coverage and mutants, by the sign-off command
-bench:
+# Bench on the patched sources, coverage and mutants, by the sign-off command
+bench: $(SRC)/source.md5
 	signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# Bench on the RTL with the checks that reach inside the design, which the sign-off bench may not hold.
-# It takes its SRAM models from make bench.
-bench-internal:
-	scripts/bench_internal.sh
+# Bench on the patched sources with the checks that reach inside the design, which the sign-off bench
+# may not hold, and the runs of the two release 1.5 cases again at sixteen lanes. It takes its SRAM
+# models from make bench.
+bench-internal: $(SRC)/source.md5
+	$(PYTHON_EXE) -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
+	  release/1_5/design.json > $(SRC)/runs.txt
+	TB_DIR=$(SRC)/tb BENCH_RUNS=$(SRC)/runs.txt scripts/bench_internal.sh
+	grep -e expired_far_back -e bist_reset $(SRC)/runs.txt > $(SRC)/runs_16.txt
+	TB_DIR=$(SRC)/tb BENCH_RUNS=$(SRC)/runs_16.txt BENCH_DEFINES=-DCFE_LANES=16 \
+	  BENCH_INTERNAL_WORK=build/verif/bench_internal_16 scripts/bench_internal.sh
 
 # Formal proofs with sby: cfe_result's estimate_at_head, the removed holding register of commit 52345c4,
 # and the mutants that are equivalent at their units' outputs (104, 105, 108, 110); FORMAL_JOBS=6
@@ -291,115 +318,21 @@ formal:
 	scripts/formal.sh
 
 # Own checks: four-state reset in Icarus, scan shift through every chain of a stitched database
-xcheck:
+xcheck: $(SRC)/source.md5
 	scripts/xcheck.sh
 
 SCAN_DB ?= $(BUILD)/5_1_global_place.odb
 scan-shift: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
-# Release 1.4: the beat sequence number, as a metal-only change of release 1.3's final database.
-# eco/beat_number holds the patches of the RTL, model, vectors and bench, which source.sh applies to
-# a copy in build/eco/src, and the ECO's scripts. Release 1.3 builds as above, untouched. Its
-# synthesis is rerun on the copy's RTL in a make of its own, for the equivalence of the patch.
-ECO_BUILD := build/eco
-ECO_SYNTH := $(ECO_BUILD)/synth/1_synth.v
-ECO_SOURCE_INPUTS := eco/beat_number/source.sh $(sort $(wildcard eco/beat_number/*.patch)) \
-  $(sort $(wildcard rtl/*.sv)) tb/cfe_tb.sv $(sort $(wildcard model/*.py)) $(sort $(shell find tests/cases -type f))
-
-.PHONY: eco-source eco-synth eco-edit eco-route eco-finish bench-1.4 mutants-1.4 image-1.4 signoff-1.3
-
-ifeq ($(BUILD),build/cfe)
-eco-source: $(ECO_BUILD)/source.done
-eco-synth: $(ECO_SYNTH)
-eco-edit: $(ECO_BUILD)/eco_edit.odb
-eco-route: $(ECO_BUILD)/eco_routed.odb
-eco-finish: $(ECO_BUILD)/8_final.gds
-
-$(ECO_BUILD)/source.done: $(ECO_SOURCE_INPUTS)
-	$(call stage,eco/beat_number/source.sh $(ECO_BUILD)/src 2>&1 | tee $(ECO_BUILD)/logs/source.log && touch $@)
-
-$(ECO_SYNTH): $(ECO_BUILD)/source.done
-	$(MAKE) BUILD=$(ECO_BUILD)/synth RTL_DIR=$(ECO_BUILD)/src/rtl $@
-
-# The edit checks that release 1.3's rebuilt database is run r32's before it touches it
-$(ECO_BUILD)/eco_edit.odb: $(BUILD)/8_final.odb eco/beat_number/eco.tcl eco/beat_number/gap_tracks.tcl $(FLOW_COMMON)
-	$(call stage,$(OPENROAD) eco/beat_number/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_edit.log)
-
-ECO_ROUTE := ROUTE_INPUT=$(ECO_BUILD)/eco_edit.odb ROUTE_NETS=$(ECO_BUILD)/changed_nets.txt \
-  ROUTE_KEEP=$(ECO_BUILD)/extended_nets.txt ROUTE_OUTPUT=$(abspath $(ECO_BUILD))/eco_routed.odb \
-  $(OPENROAD) eco/beat_number/route_nets.tcl
-$(ECO_BUILD)/eco_routed.odb: $(ECO_BUILD)/eco_edit.odb eco/beat_number/route_nets.tcl $(FLOW_COMMON)
-	$(call stage,$(ECO_ROUTE) 2>&1 | tee $(ECO_BUILD)/logs/eco_route.log)
-
-# The final database, and its wires against release 1.3's: only the changed nets may differ
-$(ECO_BUILD)/8_final.odb: $(ECO_BUILD)/eco_routed.odb eco/beat_number/finish.tcl eco/beat_number/gap_tracks.tcl eco/beat_number/compare_wires.py \
-  scripts/clock_report.tcl $(FLOW_COMMON)
-	$(call stage,$(OPENROAD) eco/beat_number/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/8_final.log && \
-	  python3 eco/beat_number/compare_wires.py $(BUILD)/8_final.def $(ECO_BUILD)/8_final.def \
-	    $(ECO_BUILD)/changed_nets.txt > $(ECO_BUILD)/wire_compare.txt || { tail -5 $(ECO_BUILD)/wire_compare.txt; false; })
-
-# Picture of the change
-image-1.4: $(ECO_BUILD)/8_final.odb
-	PICTURE_DB=$(ECO_BUILD)/8_final.odb PICTURE_NETS=$(ECO_BUILD)/changed_nets.txt PICTURE_OUT=$(ECO_BUILD)/picture.txt \
-	  $(OPENROAD) eco/beat_number/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
-	$(PYTHON_EXE) eco/beat_number/picture.py $(ECO_BUILD)/picture.txt runs/cfe_1_4_change.png 900
-
-$(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb
-	$(call stage,$(STREAM))
-
-# Bench of release 1.4 on its patched copy, and the counter's mutants
-bench-1.4: $(ECO_BUILD)/source.done
-	signoff run signoff/cfe_1_4.toml --only lock,design,bench -j 8 --out build/signoff/function_1_4
-
-mutants-1.4: bench-1.4
-	eco/beat_number/mutants.sh
-endif
-
 # Everything CI runs
-test: model bench bench-internal xcheck flow-ci scan-shift bench-1.4
+test: model bench bench-internal xcheck flow-ci scan-shift
 
-# Release 1.4's sign-off, outside CI: release 1.3 rebuilt to GDS, the ECO on its final database, the
-# sign-off command's every check on the ECO's configuration, and our own checks on the ECO's
-# database. As below, the command runs alongside the views and own checks, every step runs, and the
-# target fails if any of them failed.
-ECO_HANDOFF := $(ECO_BUILD)/handoff
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_VIEWS := VIEWS_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF)
-signoff: $(ECO_BUILD)/8_final.gds $(ECO_SYNTH) $(BUILD)/8_final.gds
-	@mkdir -p $(ECO_LOGS)
-	@status=0; \
-	echo "sign-off command started; its output goes to $(ECO_LOGS)/signoff.log"; \
-	signoff run signoff/cfe_1_4.toml -j 8 --record > $(ECO_LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) handoff $(ECO_VIEWS) || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF) || status=1; \
-	$(MAKE) image-1.4 || status=1; \
-	$(PYTHON_EXE) eco/beat_number/mask_diff.py $(BUILD)/8_final.gds $(ECO_BUILD)/8_final.gds > $(ECO_LOGS)/mask_diff.txt \
-	  || status=1; \
-	CFE_PLACED_DB=$(ECO_BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
-	  | tee $(ECO_LOGS)/check_floorplan_final.log || status=1; \
-	SCAN_WORK=build/verif/scan_eco scripts/scan_shift.sh $(ECO_BUILD)/8_final.odb 2>&1 \
-	  | tee $(ECO_LOGS)/scan_shift_final.log || status=1; \
-	RTL_DIR=$(ECO_BUILD)/src/rtl XCHECK_WORK=build/verif/xcheck_eco scripts/xcheck.sh 2>&1 \
-	  | tee $(ECO_LOGS)/xcheck.log || status=1; \
-	$(MAKE) check-views $(ECO_VIEWS) VIEWS_CHECK=$(ECO_BUILD)/check_views \
-	  VIEWS_UNLOADED="$$(tr '\n' ' ' < $(ECO_BUILD)/ties_released.txt)" || status=1; \
-	$(MAKE) check-spares SPARE_DB=$(ECO_BUILD)/8_final.odb HANDOFF=$(ECO_HANDOFF) \
-	  SPARE_USED="$$(tr '\n' ' ' < $(ECO_BUILD)/spares_used.txt)" || status=1; \
-	$(MAKE) mutants-1.4 || status=1; \
-	wait $$signoff_pid || status=1; \
-	tail -40 $(ECO_LOGS)/signoff.log; \
-	echo "sign-off report: build/signoff/cfe_1_4/report.json"; \
-	echo "ECO: $(ECO_LOGS)/eco_edit.log, $(ECO_LOGS)/eco_route.log, $(ECO_LOGS)/8_final.log"; \
-	echo "GDS and views: $(ECO_HANDOFF), read back in $(ECO_LOGS)/check_views.log"; \
-	echo "own checks: $(ECO_LOGS)/check_floorplan_final.log, $(ECO_LOGS)/scan_shift_final.log, $(ECO_LOGS)/xcheck.log, $(ECO_LOGS)/check_spares.log"; \
-	exit $$status
-
-# Release 1.3's sign-off: every result rebuilt to GDS, the sign-off command's every check, and our
-# own checks on the routed design. The sign-off command runs alongside the views, reports and own
-# checks, which read the same final database and GDS and write nothing that it reads; its DRC alone
-# took 54 minutes in run r09. Every step runs, and the target fails if any of them failed.
-signoff-1.3: $(BUILD)/8_final.gds
+# Sign-off: every result rebuilt to GDS from the patched sources, the sign-off command's every check,
+# and our own checks on the routed design. The sign-off command runs alongside the views, reports and
+# own checks, which read the same final database and GDS and write nothing that it reads; its DRC
+# alone took 54 minutes in run r09. Every step runs, and the target fails if any of them failed.
+signoff: $(BUILD)/8_final.gds $(SRC)/source.md5
 	@mkdir -p $(LOGS)
 	@status=0; \
 	echo "sign-off command started; its output goes to $(LOGS)/signoff.log"; \
@@ -409,7 +342,7 @@ signoff-1.3: $(BUILD)/8_final.gds
 	  | tee $(LOGS)/check_floorplan_final.log || status=1; \
 	SCAN_WORK=build/verif/scan_final scripts/scan_shift.sh $(BUILD)/8_final.odb 2>&1 \
 	  | tee $(LOGS)/scan_shift_final.log || status=1; \
-	scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
+	XCHECK_WORK=build/verif/xcheck_final scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-spares || status=1; \
 	wait $$signoff_pid || status=1; \
@@ -419,4 +352,3 @@ signoff-1.3: $(BUILD)/8_final.gds
 	echo "clock and utilization: $(LOGS)/clock_report_slow.log, $(LOGS)/clock_report_fast.log"; \
 	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log, $(LOGS)/check_spares.log"; \
 	exit $$status
-

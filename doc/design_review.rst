@@ -66,9 +66,10 @@ are named as in ``design.json`` (``+test=NAME``).
      - A row write and a read went in on the cycle that ``A_BIST_EN`` rose, and
        estimates in flight completed on BIST data.
      - serious
-     - ``bist_en`` holds the functional logic in reset until the next
-       ``rst_n``. The collar switches ``A_BIST_EN`` only after a cycle with
-       ``A_MEN`` and ``A_BIST_MEN`` low, and each SRAM wrapper asserts it.
+     - ``bist_en`` holds the functional logic in reset until a reset with
+       ``bist_en`` low (G2). The collar switches ``A_BIST_EN`` only after a
+       cycle with ``A_MEN`` and ``A_BIST_MEN`` low, and each SRAM wrapper
+       asserts it.
      - ``bist``
    * - R7
      - A first count of 37,000 cells at eight lanes put four lanes nearer
@@ -313,3 +314,89 @@ sign-off is ``signoff/cfe_1_4.toml``.
      - The ECO stops unless the rebuilt final database has run r32's MD5.
      - the ECO's first step: stops with FLW-0111 on r32's ``7_2_eco.odb``;
        the rebuild of run r33 and the clean run r34 had r32's MD5
+
+Release 1.5 change
+------------------
+
+Release 1.5 mends two faults of the plan (G1, G2) in a new layout. The mends
+were then read against the requirements, the documents and the mended RTL,
+working each case cycle by cycle, and G3 to G7 are the findings. The bench
+runs are those of ``release/1_5/design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - After a reset (``N`` and ``V`` at 0) a descriptor at ``S = 0x7FFFF3``
+       has ``A = 0x800FF9``, negative, while ``S[23:4] - (N[23:4] - V)`` is
+       0x7FFFF, positive as a signed 20-bit number. It was accepted with
+       reads of rows written before the reset and returned ``OK``. Every span
+       ``2^19 + V + 1`` to ``2^19 + 256`` rows back did so while ``V`` was
+       below 257.
+     - serious
+     - ``EXPIRED`` when ``A <= 0`` and ``N[23:4] - S[23:4]`` (unsigned) is
+       ``V`` or more, in the RTL, the model and the specification's table.
+     - ``+test=window +then=expired_far_back``, also at sixteen lanes
+       (``make bench-internal``); the model's ``test_window_check_far_back``
+   * - G2
+     - ``rst_n`` pulsed with ``bist_en`` high cleared the collar's mode
+       registers, so ``smp_ready`` and ``cmd_ready`` were high for one cycle
+       before the collar held the functional logic in reset again, and
+       accesses in the first four cycles after the reset were lost.
+     - serious
+     - The mode registers have no asynchronous reset. ``hold`` is cleared
+       only at an edge in reset with the registered ``bist_en`` low, so the
+       block stays in SRAM test through ``rst_n``, and the collar takes
+       accesses from the third cycle after ``rst_n`` rises.
+     - ``+test=smoke +then=bist_reset``, also at sixteen lanes
+   * - G3
+     - With ``bist_en`` first sampled high at the first edge after ``rst_n``
+       rises, ``hold`` and the synchronizer's second stage both rise at the
+       second edge, so ``rst_n_func`` can pulse high for the difference of
+       their clock-to-output delays.
+     - minor
+     - None: no register loads in the pulse, which starts after the timed
+       removal check of that edge and ends long before the next edge. The
+       documented entry raises ``bist_en`` only once the reset is released.
+       The reason is given beside ``rst_n_func``.
+     - the recovery and removal checks of sign-off; a zero-delay bench cannot
+       show it
+   * - G4
+     - ``rst_n`` falling just before the edge that takes a write to a macro
+       clears the collar's pin registers in the macro's setup window, so the
+       word can be written wrongly and a later pass fails a good macro.
+     - minor
+     - Interface, *SRAM test*: ``rst_n`` falls only after a cycle with
+       ``bist_men`` low.
+     - none (a rule for the test program)
+   * - G5
+     - After ``rst_n`` in SRAM test, ``bist_en`` falling in the second cycle
+       or later keeps the functional logic in reset, but the collar returns
+       the macros to their functional ports at once, because no access has
+       been given since the reset, and a write given then is lost.
+     - minor
+     - Interface, *SRAM test*: a later drop keeps the functional logic in
+       reset until the next reset, with the macros back on their functional
+       ports after the first cycle without an access.
+     - none
+   * - G6
+     - With ``scan_mode`` high, ``rst_n_func`` is the pin, so ``bist_en``
+       holds nothing and the readies rise during the SRAM test.
+     - minor
+     - Interface, *SRAM test*, and integration notes: the test is run with
+       ``scan_mode`` and ``scan_en`` low.
+     - none
+   * - G7
+     - The specification gave the ``EXPIRED`` margin's reason as the loss of
+       the oldest valid row at the next row write, which holds only once
+       ``V`` is 512.
+     - minor
+     - The specification gives the margin as one comparison for every ``V``,
+       needed at ``V = 512``.
+     - ``+test=window``

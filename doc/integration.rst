@@ -348,12 +348,13 @@ of 4.9 and 15.3 ps and 95% within 12.4 and 19.0 ps. In r32 they are 66.9 ps
 Power
 -----
 
-The specification limits the static IR drop to 3% of the supply on each rail
-for the whole chip, and the drops of the block and the top add. The block keeps
-0.5% per rail, about six times its measured drop, and the top keeps 2.5% per
-rail from its supply to the block's TopMetal2 pins. The block's drops were
-measured at the workload's power of 41.81 mW (release 1.2: 41.74 mW), with
-every supply pin shape held at the supply along its length:
+The chip's static IR drop limit is shared between the block and the top,
+because their drops add. The block is held to its share
+(*Mulhouse-CFE specification*, section *Floorplan*), which is about six times
+its measured drop, and the top keeps 2.5% per rail from its supply to the
+block's TopMetal2 pins. The block's drops were measured at the workload's power
+of 41.81 mW (release 1.2: 41.74 mW), with every supply pin shape held at the
+supply along its length:
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +409,15 @@ Full scan has eight chains, shifted at 25 MHz with ``scan_mode`` and
 ``scan_out_N``. Chains 0 to 6 hold 539 flops and chain 7 holds 537, 4,310 in
 all (stitched at global placement, run r12).
 
-The SRAM test is entered with ``rst_n`` high by raising ``bist_en`` with
-``bist_men`` low. Eight cycles later the functional logic is held in reset and
-the collar drives the macros' BIST ports, and the top gives one access per
-cycle on ``bist_sel``, ``bist_addr``, ``bist_data`` and ``bist_men`` with
-``bist_wen`` or ``bist_ren``. A read given in cycle ``t`` sets the macro's bit of
-``bist_fail`` from cycle ``t + 4``. To leave, the top holds ``bist_men`` low for two
-cycles, drops ``bist_en`` and pulses ``rst_n``. *Mulhouse-CFE interface*, section
+The SRAM test is entered with ``rst_n`` high and ``scan_mode`` and ``scan_en``
+low by raising ``bist_en`` with ``bist_men`` low. Eight cycles later the
+functional logic is held in reset and the collar drives the macros' BIST ports,
+and the top gives one access per cycle on ``bist_sel``, ``bist_addr``,
+``bist_data`` and ``bist_men`` with ``bist_wen`` or ``bist_ren``. A read given
+in cycle ``t`` sets the macro's bit of ``bist_fail`` from cycle ``t + 4``. A
+pulse of ``rst_n`` with ``bist_en`` high clears ``bist_fail`` and keeps the
+block in SRAM test. To leave, the top holds ``bist_men`` low for two cycles,
+drops ``bist_en`` and pulses ``rst_n``. *Mulhouse-CFE interface*, section
 *SRAM test*, gives the sequence in full, with the macro numbering.
 
 Spare cells

@@ -3,9 +3,15 @@ Mulhouse-CFE interface
 
 Mulhouse-CFE has three valid/ready streams on its north edge, in the
 canceller's pin order, and its clock, reset, scan and SRAM test pins on the
-south edge. Every port is synchronous to ``clk`` except ``rst_n``. A transfer
-takes place in a cycle in which both valid and ready are high at the rising
-edge.
+south edge. Every port is synchronous to ``clk`` except ``rst_n``.
+
+Cycle ``t`` is the clock period that ends with rising edge ``t``. An input
+given in cycle ``t`` is sampled at that edge, and an output in cycle ``t`` is
+its value just before it. A transfer takes place in a cycle in which both valid
+and ready are high. Once a sender has raised valid, it must hold valid and the
+data until the transfer. The block does the same on the result stream, except
+when ``rst_n`` or ``bist_en`` resets the functional logic and drops the waiting
+result.
 
 Ports
 -----
@@ -96,7 +102,7 @@ South edge:
    * - ``bist_en``
      - in
      - 1
-     - SRAM test mode
+     - SRAM test mode, kept through ``rst_n`` while high (*SRAM test*)
    * - ``bist_sel``
      - in
      - 3
@@ -199,14 +205,15 @@ Flow control on the command port
 --------------------------------
 
 The port takes the fourth word of a packet with a descriptor header only in a
-cycle in which the descriptor could be accepted (*Control* in the specification):
-the order queue has room and either the window check gives an error or the
-reads can start at once, and at the earliest two cycles after it took the
-word holding ``S``, which the window check needs. The port takes the second word
-of a packet with a configuration header only when every earlier packet has been
-handled. Other words are taken one per cycle, except that the port pauses for
-two cycles after each packet's last word and while the result order queue is
-full.
+cycle in which the descriptor could be accepted (*Control* in the specification).
+In that cycle the order queue has room and either the window check gives an
+error or the reads can start at once. The window check takes four cycles, so
+the fourth word is taken at the earliest four cycles after the word holding
+``S``, whatever the check's outcome. The port takes the second word of a packet
+with a configuration header only when every earlier packet has been handled.
+Other words are taken one per cycle, except that the port pauses while the
+result order queue is full and for two cycles after every word with
+``cmd_last``, including one that ends words dropped after a reset.
 
 The window check of a descriptor counts every sample word that the sample port
 took at least four cycles before the command port takes the descriptor's last
@@ -257,7 +264,7 @@ One beat per descriptor or bad packet, in the order in which they were taken.
      - a row of the span was overwritten before it was read, or the sample index was loaded during the reads
    * - 2
      - ``EXPIRED``
-     - the span starts before the oldest valid row, or in it
+     - the span ends in a complete row, and its first row lies ``V`` or more rows back from the row being gathered, ``V`` being the valid row count (*Spans and window checks* in the specification)
    * - 3
      - ``EARLY``
      - the span ends more than 512 samples beyond the last complete row
@@ -296,7 +303,7 @@ Requests that meet
    * - ``SAMPLE_INDEX`` write and the sample stream
      - sample words taken in a later cycle than the write's last word get the new numbering; earlier ones the old
    * - ``SAMPLE_INDEX`` write and a descriptor in its reads
-     - the descriptor completes with ``OVERRUN``; later phases of earlier descriptors are not affected
+     - A descriptor whose last row read comes in a later cycle than the one in which the write's last word is taken completes with ``OVERRUN``. One whose last read comes in that cycle or earlier is not affected. Reads issue in the unstalled cycles from two cycles after acceptance.
    * - row write and a row read in the same cycle
      - the write wins, and the read is issued in the next unstalled cycle (global stall)
    * - row write and the span being read
@@ -310,7 +317,7 @@ Requests that meet
    * - error result and estimate result ready together
      - the one from the earlier descriptor leaves first
    * - ``bist_en`` and functional traffic
-     - the functional logic is reset at once and stays in reset until the next ``rst_n``; descriptors in flight are dropped without results; no result leaves after ``bist_en`` is seen
+     - With ``bist_en`` given high in cycle ``t``, transfers on all three streams in cycles ``t`` and ``t + 1`` still take place, and the functional logic is in reset from cycle ``t + 2``. Descriptors in flight are dropped without results. The functional logic stays in reset through ``rst_n`` until a reset with ``bist_en`` low (*SRAM test*).
    * - reset and traffic
      - everything in flight is dropped without results; see *Reset*
    * - reset or ``bist_en`` and the sequence number
@@ -321,10 +328,12 @@ Reset
 
 While ``rst_n`` is low, and for the two cycles the synchronizer takes after it
 rises, ``smp_ready``, ``cmd_ready`` and ``res_valid`` are low and ``bist_fail``
-is 0. The result sequence number is 0 from reset until the first delivery. The first cycle with ``smp_ready`` or ``cmd_ready`` high may carry a
-transfer. After reset the parser drops words up to and including the next
-``cmd_last`` unless the first word it sees is a header with the marker; dropped
-words get no result.
+is 0. With ``bist_en`` low, and with the cycle in which ``rst_n`` rises counted
+as cycle 1, ``smp_ready`` and ``cmd_ready`` rise in cycle 4 (in cycle 2 with
+``scan_mode`` high), and that cycle may carry a transfer. The result sequence
+number is 0 from reset until the first delivery. After reset the parser drops
+words up to and including the next ``cmd_last`` unless the first word it sees
+is a header with the marker. Dropped words get no result.
 
 SRAM test
 ---------
@@ -334,9 +343,9 @@ Macros are numbered 0 to 3 for ``u_win0`` to ``u_win3`` (512 x 64), 4 and 5 for
 inputs are registered at the pins, and the collar drives the selected macros'
 BIST ports from those registers.
 
-1. With ``rst_n`` high and the reset released, raise ``bist_en`` with
-   ``bist_men`` low. The functional logic is reset two cycles later, as at an
-   entry in mid-traffic.
+1. With ``rst_n`` high and the reset released, and with ``scan_mode`` and
+   ``scan_en`` low, raise ``bist_en`` with ``bist_men`` low. The functional logic is reset as at an entry in
+   mid-traffic (*Requests that meet*).
 2. Wait 8 cycles. The functional logic is now held in reset and the collar has
    switched the macros to their BIST ports.
 3. Give one access per cycle: ``bist_men`` high with ``bist_wen`` (write the
@@ -356,3 +365,24 @@ it while ``bist_men`` stays high, are still performed and compared: the collar
 switches the macros back only after the first cycle with ``bist_men`` low. The
 first access may be given in the ninth cycle after the one in which ``bist_en``
 rises.
+
+While ``bist_en`` is high, the block stays in SRAM test through ``rst_n``. The
+reset clears ``bist_fail`` and the collar's pin registers. The functional logic
+stays in reset, ``smp_ready``, ``cmd_ready`` and ``res_valid`` stay low, and
+the macros stay on their BIST ports. An access given in cycle 3 or later,
+counted as in *Reset*, is made and compared as in step 4. A test program can
+therefore clear ``bist_fail`` with ``rst_n`` between passes. ``rst_n`` must
+fall only after a cycle with ``bist_men`` low, because it clears the collar's
+registers at once and a word being accessed would be left undefined.
+
+The block leaves SRAM test only at a reset with ``bist_en`` low. The test's
+hold on the functional logic is cleared at a clock edge at which the
+synchronized reset is still asserted and ``bist_en`` was low in the cycle
+before. The synchronizer holds the reset for two edges after ``rst_n`` rises,
+so it is enough to drop ``bist_en`` before ``rst_n`` rises or in the cycle in
+which it rises, and ``rst_n`` needs no minimum width. If ``bist_en`` falls
+later, the functional logic stays in reset until the next reset, and the
+collar returns the macros to their functional ports after the first cycle
+without an access. The clock must run across the release, because the
+collar's mode registers have no asynchronous reset. At power-up they are set
+by the same edges, with ``bist_en`` low.

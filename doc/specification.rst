@@ -13,8 +13,9 @@ channel.
 The ports, packet formats and result beat are given in the interface document
 (*Mulhouse-CFE interface*). This document gives the operation, the bit-exact
 arithmetic, the timing budget, the floorplan and the clocking. The Python model
-in ``model/`` implements every numeric rule below and is the reference for the
-testbench.
+in ``model/``, with the patches of ``eco/beat_number`` and ``release/1_5``
+applied as ``make source`` does, implements every numeric rule below and is the
+reference for the testbench.
 
 Operation
 ---------
@@ -69,10 +70,10 @@ gathered before an index load is written but is not counted. The valid rows are
 therefore the ``V`` rows just below the row being gathered, ``N[23:4]``.
 
 Loading ``SAMPLE_INDEX`` sets ``N`` (low two bits cleared), sets ``V`` to 0,
-discards the part of the row gathered so far, and ends every descriptor still in
-its reads with status ``OVERRUN``. All of this happens when the command port
-takes the write's last word, and the first sample word taken at the sample port
-in a later cycle gets index ``N``.
+discards the part of the row gathered so far, and ends every descriptor whose
+last row read is still to come with status ``OVERRUN``. All of this happens
+when the command port takes the write's last word, and the first sample word
+taken at the sample port in a later cycle gets index ``N``.
 
 Spans and window checks
 -----------------------
@@ -80,8 +81,7 @@ Spans and window checks
 A descriptor's span runs from ``S`` to ``S + 4101``: hypothesis 7's last chip
 uses sample ``S + 7 + 2 * 2047``. Its rows run from ``S[23:4]`` to
 ``(S + 4101)[23:4]``, which is 257 rows when ``S[3:0] <= 10`` and 258 rows
-otherwise. All arithmetic on indices is modulo 2^24 and on rows modulo 2^20, and
-differences are read as two's-complement numbers.
+otherwise. All arithmetic on indices is modulo 2^24 and on rows modulo 2^20.
 
 The checks are made in the cycle that the descriptor is accepted (see *Control*)
 from ``N`` and ``V`` as they stand in that cycle:
@@ -95,14 +95,19 @@ from ``N`` and ``V`` as they stand in that cycle:
      - result ``EARLY``; no reads
    * - ``A`` is 1 to 512
      - the descriptor waits, and is not accepted yet
-   * - ``A <= 0`` and ``S[23:4] - (N[23:4] - V)`` (20-bit, signed) is below 1
+   * - ``A <= 0`` and ``N[23:4] - S[23:4]`` (20-bit, unsigned) is ``V`` or more
      - result ``EXPIRED``; no reads
    * - otherwise
      - reads start
 
 ``A`` is the number of samples by which the span ends beyond the last complete
-row. The second check keeps one row of margin: a span whose first row is the
-oldest valid row would lose it at the next row write.
+row. ``N[23:4] - S[23:4]`` is the number of rows from the span's first row back
+to the row being gathered, and the valid rows lie 1 to ``V`` rows back. The
+third row keeps one row of margin at every ``V``, so that one comparison serves.
+The margin is needed once ``V`` is 512, when the oldest valid row is the next
+to be written. Just after a reset (``N`` and
+``V`` at 0) every span with ``A <= 0`` is ``EXPIRED``, such as one at
+``S = 0x7FFFF3``, whose ``A`` of ``0x800FF9`` is negative.
 
 From acceptance until its last row has been read, every row write is compared
 with the span's oldest unread row ``U``. If a row write for row ``R`` finds
@@ -309,8 +314,10 @@ last word is taken later, and to none before.
 
 A ``SAMPLE_INDEX`` write applies to the first sample word accepted at the sample
 port in a cycle after the one in which the command port took the packet's last
-word. The canceller pauses the sample stream around the write, so that it knows
-which sample carries the new index.
+word. The sample stream must keep running until the write's last word is taken,
+because a descriptor ahead of the write may be waiting for its span. The
+canceller knows from the cycle of that transfer which sample word takes the new
+index.
 
 Global stall
 ~~~~~~~~~~~~
@@ -345,10 +352,10 @@ acceptance) and the cycle in which its estimate is handed to the result queue
 (the cycle before ``res_valid`` rises for it). In particular, a descriptor
 accepted with no other result outstanding, with ``res_ready`` high from the
 cycle before its acceptance to its result, sees no result-queue stall, and its
-latency is ``L + R + e``: ``L`` is one number for the design (1,326 cycles at
-eight lanes), ``e`` is 1 for a span of 258 rows and 0 for 257, and ``R`` is the
-number of row-completing sample words taken from the cycle of its acceptance
-to three cycles before its result.
+latency is ``L + R + e``: ``L`` depends only on ``LANES`` (2,346, 1,326 and 822
+cycles at four, eight and sixteen lanes), ``e`` is 1 for a span of 258 rows and
+0 for 257, and ``R`` is the number of row-completing sample words taken from the
+cycle of its acceptance to three cycles before its result.
 
 In a stalled cycle no SRAM read is issued (``A_MEN`` and ``A_REN`` low), and the
 row write goes in with ``A_REN`` low. Each SRAM and its capture register are two
@@ -435,8 +442,9 @@ sequence count, sets ``N`` and ``V`` to 0 and ``BIN_STEP`` to its reset value. A
 discards words up to the next ``cmd_last`` unless the first word is a header
 with the marker. The synchronizer is bypassed while ``scan_mode`` is high.
 
-There is one clock domain and one reset, so no reset of a part of the block
-exists.
+``bist_en`` resets the functional logic alone, with the same effect on it as
+``rst_n``. The BIST collar, its ``bist_fail`` bits and the macros are not reset
+(*SRAM test*).
 
 The synchronized reset clears about 4,400 registers over the whole die. Each
 net that clears more than 64 registers gets a planned buffer tree at placement,
@@ -460,12 +468,21 @@ edge. That placement was not tried.
 SRAM test
 ---------
 
-``bist_en`` holds the functional logic in reset until the next ``rst_n``. The
-collar switches the macros' ``A_BIST_EN`` only after a cycle in which both
-``A_MEN`` and ``A_BIST_MEN`` are low, at entry and at exit, as the macro
+``bist_en`` holds the functional logic in reset until a reset with ``bist_en``
+low. The collar switches the macros' ``A_BIST_EN`` only after a cycle in which
+both ``A_MEN`` and ``A_BIST_MEN`` are low, at entry and at exit, as the macro
 datasheet requires. It then drives the selected macros' BIST port from the
 registered ``bist_`` inputs and compares their read data with the byte pattern
 replicated across the word. The interface document gives the sequence.
+
+The collar registers ``bist_en`` (``enable_pin``) and one cycle later sets
+``hold``, which resets the functional logic. ``hold`` is cleared only at a clock
+edge at which the synchronized reset is asserted and ``enable_pin`` is low. The
+mode registers (``enable_pin``, ``hold`` and ``mem_bist_en``) have no
+asynchronous reset, and at power-up the edges of the reset clear them with
+``bist_en`` low. ``rst_n`` with ``bist_en`` high therefore leaves the block in
+SRAM test with the macros on their BIST ports, and clears the collar's pin
+registers, its compare pipeline and ``bist_fail``.
 
 Clocking
 --------
@@ -670,8 +687,9 @@ Metal5 straps.
 Power grid: a core ring and stripes on TopMetal1 (vertical) and TopMetal2
 (horizontal), Metal1 followpins on the rows, and Metal5 straps across each
 SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The supply pins are on
-TopMetal2. The static IR drop is held to 3% of the supply on each rail. Signals
-route on Metal1 to Metal5.
+TopMetal2. The chip's static IR drop is limited to 3% of the supply on each
+rail. Because the drops of the block and the top add, the block is held to a
+share of 0.5% per rail. Signals route on Metal1 to Metal5.
 
 Spare cells
 ~~~~~~~~~~~

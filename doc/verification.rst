@@ -443,7 +443,8 @@ every run and each mutant fails one: the count on ``res_valid`` alone, on
 and without its reset. All six are killed. The script fails on an
 expression that changes nothing and on a mutant that changes no output.
 
-``make signoff`` runs the sign-off command on ``signoff/cfe_1_4.toml``, whose
+At commit ed0f95c, ``make signoff`` ran the sign-off command on
+``signoff/cfe_1_4.toml``, whose
 ``files.synth`` is the patched RTL synthesized by release 1.3's synthesis, so
 equivalence proves the layout's netlist against the changed RTL. Our own
 checks run on the ECO's final database: the floorplan check, the scan shift
@@ -461,12 +462,55 @@ Known weaknesses of the release 1.4 bench: the reset
 before ``lone_bad_packet`` comes with the count already at 0, so it tests
 nothing; the cycles between ``bist_en`` and the functional reset are not
 checked for the number; a mutant caught in a first case hides what its
-second case would show; every run has one seed; and
-``scripts/bench_internal.sh`` builds release 1.3's sources only, so the bench's
-internal checks were run on release 1.4 by hand (all twelve runs and the four
-new cases alone passed). The documents do not define a delivery in the cycle
-that ``bist_en`` rises, and the bench keeps release 1.3's rule that no beat
-leaves from that edge on.
+second case would show; and every run has one seed.
+
+Release 1.5
+-----------
+
+Release 1.5's RTL, model, vectors and bench are patches in ``release/1_5`` on
+top of release 1.4's. ``release/1_5/source.sh`` (``make source``) writes
+release 1.4's copy with ``eco/beat_number/source.sh``, applies its own
+patches to it in ``build/src``, runs the patched model's own tests, and fails
+unless the patched vectors are exactly what the patched ``gen_cases.py``
+writes. ``release/1_5/make_patches.py`` writes the patches from an edited copy
+of release 1.4's sources. The layout, the sign-off bench (``make bench``) and
+``make bench-internal`` all use ``build/src``.
+
+The two new cases were written from the documents and the failing cases of
+design review G1 and G2, apart from the RTL patch, and follow a kindred run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - the new case
+   * - ``+test=window +then=expired_far_back``
+     - the window filled, a reset, and with the samples stopped descriptors at ``S = 0x7FFFF3``, at row ``0x80000 - 200`` and at the edges of the span's ``A``, each ``EXPIRED`` with zero fields, or ``EARLY`` where ``A`` is positive; after 16 sample words (``V = 4``) spans ``2^19 + 4`` to ``2^19 + 257`` rows back; after 1,040 more words a span one row inside the valid rows (``OK``, bit-exact) and one at the oldest valid row (``EXPIRED``)
+   * - ``+test=smoke +then=bist_reset``
+     - the SRAM test entered and a pattern written and read back, then six ``rst_n`` pulses with ``bist_en`` high while a sample word and a command word are offered: the readies stay low in every cycle, ``bist_fail`` is 0 after each pulse, reads against a wrong pattern given in the third and fourth cycle after the release set ``bist_fail`` to 0x7F, and writes given then are read back clean; then the documented exit and one descriptor checked against the model
+
+Every run also checks that an ``EARLY`` or ``EXPIRED`` result of a descriptor
+with nothing queued ahead of it comes within four cycles of acceptance
+(three in every run). Both cases failed on release 1.4's RTL and pass on
+release 1.5's: ``expired_far_back`` with eight results wrong (stale ``OK``
+estimates and two ``OVERRUN``), first ``result 0 (expect.hex line 2):
+expected 0000000000000210 (tag 10 status 2 ...), seen 000c2ddb01800010``, and
+``bist_reset`` with ``in SRAM test: smp_ready 1 cmd_ready 1 res_valid 0``,
+lost reads and a lost write. With only the window check reverted to the
+signed comparison, ``expired_far_back`` alone fails, and with only the mode
+registers given back their asynchronous reset, ``bist_reset`` alone fails.
+The bench takes the lane count from ``CFE_LANES`` (default 8), and
+``make bench-internal`` runs the two cases again at sixteen lanes, where both
+also failed on release 1.4's RTL.
+
+Known weaknesses of the release 1.5 bench: an asynchronous reset on
+``mem_bist_en`` alone goes unseen, because neither the pins nor the SRAM
+model show the ports switching during a reset with no access; a pulse on
+``rst_n_func`` at the edge that releases the reset (design review G3) cannot
+show in a zero-delay simulation; the bench's resets always span at least two
+clock edges; and the exit with ``bist_en`` dropped in the cycle in which
+``rst_n`` rises, or later, was checked in a scratch bench only.
 
 Power and clock-gate reports
 ----------------------------

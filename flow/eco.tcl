@@ -1,11 +1,10 @@
 # ECO on the routed database: slew, capacitance, setup and hold repaired against extracted wires
 #
 # One round: extract in a session of its own; inside an incremental global route, put a delay cell
-# ahead of the reset synchronizer's clears, a buffer at each port that meets logic, move the clock of
-# the aligner's settings up its delay chain, buffer clock pins over slew, and repair slew,
-# capacitance, setup and hold; legalize with the untouched cells locked, destroy the wires of the
-# nets whose pins changed, route those nets globally and in detail, repair antennas, save, and
-# extract again.
+# ahead of the reset synchronizer's clears, a buffer at each port that meets logic, buffer clock pins
+# over slew, and repair slew, capacitance, setup and hold; legalize with the untouched cells locked,
+# destroy the wires of the nets whose pins changed, route those nets globally and in detail, repair
+# antennas, save, and extract again.
 
 source flow/settings.tcl
 source scripts/clock_report.tcl

@@ -4,8 +4,9 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 66000
 
+# Static IR drop: the block's share of the chip's 3% per rail, since the drops of the block and the top add
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "Metal5"

@@ -1,5 +1,6 @@
+# Release 1.5: a new layout of the patched sources in build/src (make source)
 include = "signoff/cfe.limits.toml"
-design = "design.json"
+design = "release/1_5/design.json"
 patience = 4
 
 [files]
@@ -35,8 +36,8 @@ reason = "scan chains are stitched after global placement"
 
 [[allow]]
 what = "constant_output"
-names = ["res_data[13]", "res_data[14]", "res_data[15]", "res_data[62]", "res_data[63]"]
-reason = "bits 15:13 of the result beat are defined as 0, and the amplitude never exceeds 11,585 (the square root of a power below 2^27), so its two top bits are 0"
+names = ["res_data[62]", "res_data[63]"]
+reason = "the amplitude never exceeds 11,585 (the square root of a power below 2^27), so its two top bits are 0"
 
 # Power at the workload's activity, the target of the power recovery for release 1.2 (a clock tree
 # built to its sinks' need); it is this project's target, not the specification's
