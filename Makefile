@@ -312,10 +312,11 @@ bench-internal: $(SRC)/source.md5
 	TB_DIR=$(SRC)/tb BENCH_RUNS=$(SRC)/runs_16.txt BENCH_DEFINES=-DCFE_LANES=16 \
 	  BENCH_INTERNAL_WORK=build/verif/bench_internal_16 scripts/bench_internal.sh
 
-# Formal proofs with sby: cfe_result's estimate_at_head, the removed holding register of commit 52345c4,
-# and the mutants that are equivalent at their units' outputs (104, 105, 108, 110); FORMAL_JOBS=6
-formal:
-	scripts/formal.sh
+# Formal proofs with sby on the patched sources: cfe_result's estimate_at_head, the removed holding
+# register of commit 52345c4, and the mutants that are equivalent at their units' outputs (104, 105,
+# 108 and 110 in the frozen RTL's draw, 103, 104, 107 and 109 in release 1.5's); FORMAL_JOBS=6
+formal: $(SRC)/source.md5
+	FORMAL_RTL=$(SRC)/rtl scripts/formal.sh
 
 # Own checks: four-state reset in Icarus, scan shift through every chain of a stitched database
 xcheck: $(SRC)/source.md5

@@ -131,8 +131,9 @@ figures come from::
 
    signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-which is ``make bench`` with six jobs in place of eight, and the formal figures
-from ``make formal``. The last column gives the figures of the RTL before the
+which was then ``make bench`` with six jobs in place of eight, when
+``signoff/cfe.toml`` read ``design.json`` (the checkout's own sources), and the
+formal figures from ``scripts/formal.sh`` on ``rtl/``. The last column gives the figures of the RTL before the
 removal (commit 52345c4, whose RTL is that of commit 5a03017).
 
 .. list-table::
@@ -168,7 +169,7 @@ removal (commit 52345c4, whose RTL is that of commit 5a03017).
        104, 105, 108 and 110
      - 17 of 20, 1 proved equivalent, 104 and 111 set aside, survivors 105,
        108 and 110
-   * - formal proofs (``make formal``)
+   * - formal proofs (``scripts/formal.sh`` on ``rtl/``)
      - 20 of 20 tasks with their expected verdict
      - 15 of 15
 
@@ -230,29 +231,41 @@ home folder.
 Mutants
 -------
 
-The mutant draw is the same on both RTLs: every mutant has the same number and
-change, and only the lines of three ``cfe_result`` mutants (4, 95 and 106)
-moved up with the removed lines. On the RTL of commit 52345c4 the command set
-mutant 104 aside and drew replacements for it (111, also set aside, and 112,
-caught). On the frozen RTL its analysis did not settle 104, which stays a
-survivor. Every survivor has a test that catches it or a proof that it changes
-no output of its unit.
+The mutant draw is the same on the frozen RTL and on that of commit 52345c4:
+every mutant has the same number and change, and only the lines of three
+``cfe_result`` mutants (4, 95 and 106) moved up with the removed lines. On the
+RTL of commit 52345c4 the command set mutant 104 aside and drew replacements
+for it (111, also set aside, and 112, caught). On the frozen RTL its analysis
+did not settle 104, which stays a survivor.
+
+Release 1.5's RTL (``build/src/rtl``) draws differently. There the control
+draw of ``make bench`` gave 17 of 20 caught, and the command proved mutant 100
+equivalent. It set 103 and 110 aside by its rule and drew 111 and 112 in their
+place, both caught. The survivors are 104, 107 and 109, which are the frozen
+RTL's 105, 108 and 110, and 103 is the frozen RTL's 104. Mutant 110
+(``cfe_lane.sv:77``, ``in_valid`` stuck at 1 in the ``advance`` of lane 4) is
+covered by no proof of ours. The files in ``formal/`` keep the frozen RTL's
+numbers. Every survivor on either RTL has a test that catches it or a proof
+that it changes no output of its unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 16 56
 
-   * - mutant
+   * - mutant, frozen RTL
+     - release 1.5
      - answer
    * - 92, ``cfe_partial_store.sv:49``: ``~stall`` stuck at 1 in
        ``write_issue``, a partial written in a stalled cycle
-     - caught by the stall-exact latency in run ``latency`` on both RTLs.
+     - 92, caught
+     - caught by the stall-exact latency in run ``latency`` on every RTL.
        The mutant writes the last partials of a buffer during the row-write
        stalls that fall on them, so an estimate alone in the pipeline finishes
        one or two cycles early (1,330 or 1,331 cycles with six row writes,
        where the rule asks 1,326 + 6). Rule: *Global stall*, nothing from the
        window sequencer to the peak unit works in a stalled cycle.
    * - 104, ``cfe_lane.sv:146``: ``twiddle_valid`` of lane 1 never reset
+     - 103, set aside
      - equivalent: ``formal/lane_m104.sby``, task ``prove``. The mutant's
        flag can differ from the lane's only up to the first unstalled cycle
        after a reset. In that cycle it can only let the accumulator load the
@@ -260,15 +273,18 @@ no output of its unit.
        accumulator holds, and the last flag is cleared, so no bin is presented.
    * - 105, ``cfe_result.sv:73``: ``order_count != '0`` stuck at 1 in
        ``head_estimate``
+     - 104, survivor
      - equivalent: ``formal/result_held.sby``, task ``m105``. The mutant
        differs only when an estimate arrives with the order queue empty,
        which task ``at_head`` proves never happens.
    * - 108, ``cfe_partial_store.sv:120``: ``lane_valid`` stuck at 1
+     - 107, survivor
      - equivalent: ``formal/lane_m108.sby``, tasks ``lane0`` to ``lane7``.
        The extra valid cycles carry no last flag and come only between
        passes, whose first partial restarts the phase, the increment and the
        accumulator.
    * - 110, ``cfe_aligner.sv:62``: ``row_valid`` stuck at 1
+     - 109, survivor
      - equivalent: ``formal/aligner_m110.sby``, task ``prove``. The extra
        loads of the previous rows fall outside a descriptor's reads, and the
        reads refill them before the first group is emitted.
@@ -302,15 +318,19 @@ Each check was seen to fail once on a bad input:
 Formal proofs
 -------------
 
-``make formal`` (``scripts/formal.sh``) writes mutants 104, 105 and 110 from
-the frozen RTL into ``build/formal/mutants`` and ``cfe_result`` of commit
-52345c4, read from git, into ``build/formal/previous``, and runs every task of
-the four ``.sby`` files in ``formal/`` with SymbiYosys, six at a time, in about
-fifteen minutes. It ends with ``formal: N passed, M failed``,
-counting tasks that gave their expected verdict. A task that must fail counts
-only if the assertion that it names is among the failed ones. A checkout
-without commit 52345c4 cannot write the earlier copy, and ``make formal`` then
-fails. The RTL is read by Yosys-slang as it stands; the kit's clock gate has a
+``make formal`` (``scripts/formal.sh``) reads the RTL from the folder in
+``FORMAL_RTL``, which the Makefile sets to release 1.5's ``build/src/rtl``
+after ``make source``. Run alone, the script reads ``rtl/``, the frozen RTL.
+It writes mutants 104, 105 and 110 of the frozen RTL's draw from that RTL into
+``build/formal/mutants`` and ``cfe_result`` of commit 52345c4, read from git,
+into ``build/formal/previous``. It then runs every task of the four ``.sby``
+files in ``formal/`` with SymbiYosys, six at a time unless ``FORMAL_JOBS``
+says otherwise. The ``.sby`` files name the RTL as ``$FORMAL_RTL/FILE``,
+which sby expands from the environment. The script ends with ``formal: N
+passed, M failed``, counting tasks that gave their expected verdict. A task
+that must fail counts only if the assertion that it names is among the failed
+ones. A checkout without commit 52345c4 cannot write the earlier copy, and
+``make formal`` then fails. The RTL is read by Yosys-slang as it stands; the kit's clock gate has a
 formal model after its Verilog model (``formal/sg13g2_slgcp_1.sv``), and the
 clock is modelled with both edges (``multiclock on``), so every clock-gated
 register keeps its gate. Each unit runs with the rest of the block replaced by
@@ -336,11 +356,13 @@ the RTL they come from.
   k-induction (depth 8), with the helper invariant that both copies hold the
   same state. Task ``m105`` proves that mutant 105 changes no output. Task
   ``previous`` proves that ``cfe_result`` of commit 52345c4 gives the same
-  outputs as the frozen one and never loads or holds its holding register, so
-  the removal changed no output. Tasks ``m105_without_e3`` and
-  ``previous_without_e3`` drop E3 and ``estimate_at_head`` and must fail, and
-  do: an estimate can then arrive with no entry of its own at the head, and
-  mutant 105 presents a beat for it that the frozen RTL drops
+  outputs as the RTL under test and never loads or holds its holding
+  register, so the removal changed no output. Bits 15:13 of ``res_data`` are
+  left out of that comparison, because they carry release 1.4's beat number,
+  which commit 52345c4 predates. On the frozen RTL they are 0 in both copies.
+  Tasks ``m105_without_e3`` and ``previous_without_e3`` drop E3 and
+  ``estimate_at_head`` and must fail, and do: an estimate can then arrive with no entry of its own at the head, and
+  mutant 105 presents a beat for it that the RTL under test drops
   (``same_res_valid``), and the earlier copy's holding register loads
   (``held_never_loads``).
 - ``lane_m104.sby``: lane 1 and mutant 104 side by side. Assumptions: the
@@ -364,6 +386,16 @@ the RTL they come from.
   the lane's outputs are equal; task ``bad_last`` must fail, and does: if the
   extra valid cycles carried a last flag, the mutant's lane would present a
   bin.
+
+On release 1.5's RTL, ``make formal FORMAL_JOBS=3`` gave ``formal: 20 passed,
+0 failed`` in 13 minutes, with every task that must fail failing on its named
+assertion. Before bits 15:13 were left out of task ``previous``, its induction
+failed there on ``same_res_data``, with a beat number of 1 in the RTL under
+test and 0 in the earlier copy. With the same harness, ``FORMAL_JOBS=3
+scripts/formal.sh`` on the frozen RTL also gave ``formal: 20 passed, 0
+failed``, in 17 minutes. On a copy of ``build/src/rtl`` with the two terms of
+``head_estimate`` swapped, the script stopped before any task, because the
+line of mutant 105 was not found.
 
 Own checks on the layout
 ------------------------

@@ -1,5 +1,5 @@
 // Mutant 110 (cfe_aligner's row_valid stuck at 1): the window sequencer as it drives the aligner in
-// cfe, an unmutated aligner and the mutant (scripts/formal.sh writes it from the frozen RTL) side by
+// cfe, an unmutated aligner and the mutant (scripts/formal.sh writes it from FORMAL_RTL) side by
 // side on the same reads, stall and row data. Read by Yosys-slang; aligner_m110.sv adds the checks.
 module aligner_probe (
   input  logic         clk,

@@ -1,6 +1,6 @@
 // Mutant 104 (cfe_lane's twiddle_valid never reset, in lane 1): the lane and the mutant side by side
 // on the same free inputs. SECOND names the mutant's module, which scripts/formal.sh writes from the
-// frozen RTL. Read by Yosys-slang; lane_m104.sv adds the checks.
+// RTL in FORMAL_RTL. Read by Yosys-slang; lane_m104.sv adds the checks.
 module lane_reset_probe (
   input  logic        clk,
   input  logic        rst_n,

@@ -208,12 +208,20 @@ module result_held (
   // the first copy under the same assumptions, is taken as given (the .sby file turns it into an
   // assumption, except in the tasks that must fail): it holds in every reachable state of that copy,
   // and the reachable states of the pair are pairs whose first half is one of those.
+`ifdef PREVIOUS_RTL
+  // Bits 15:13 of a beat are release 1.4's beat number, which commit 52345c4 predates, so the
+  // comparison leaves them out. On the frozen RTL both copies hold them at 0.
+  localparam logic [63:0] COMPARED = {48'hFFFF_FFFF_FFFF, 3'b000, 13'h1FFF};
+`else
+  localparam logic [63:0] COMPARED = {64{1'b1}};
+`endif
+
   always @(posedge clk) begin
     if (rst_n) begin
       same_order_full: assert (second_order_full == order_full);
       same_stall_full: assert (second_stall_full == stall_full);
       same_res_valid:  assert (second_res_valid == res_valid);
-      same_res_data:   assert (second_res_data == res_data);
+      same_res_data:   assert (((second_res_data ^ res_data) & COMPARED) == 64'd0);
 `ifdef SECOND_HELPERS
       // Helper invariant: both copies hold the same state. The induction proves it too, and in a
       // bounded test it keeps each step's check short.

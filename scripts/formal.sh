@@ -1,10 +1,18 @@
 #!/bin/bash
-# Formal checks of the frozen RTL (doc/verification.rst, Formal proofs)
+# Formal checks of the RTL in FORMAL_RTL, default rtl (doc/verification.rst, Formal proofs)
 set -u
 cd "$(dirname "$0")/.."
 out=build/formal
 previous=52345c4
 mkdir -p "$out/mutants" "$out/previous"
+
+# The .sby files name the RTL as $FORMAL_RTL/FILE, which sby expands from the environment, so the
+# path must not depend on the folder that sby runs in.
+rtl=${FORMAL_RTL:-rtl}
+[ -f "$rtl/cfe_result.sv" ] || { echo "formal: no RTL in $rtl"; exit 1; }
+FORMAL_RTL=$(realpath "$rtl")
+export FORMAL_RTL
+echo "formal: RTL from $rtl"
 
 # variant SOURCE TARGET NAME HEADER [FROM TO]...: SOURCE (a file, or REVISION:PATH read from git) written
 # to TARGET as module NAME, with each line FROM replaced by TO. The module line and each FROM must occur
@@ -33,19 +41,21 @@ open(sys.argv[1], 'w').write('\n'.join(changes.get(line, line) for line in lines
 PY
 }
 
+# Mutants, numbered as in the frozen RTL's draw
+
 # 104: twiddle_valid never reset, so it keeps its value through a reset; in the check's own test the
 # last flag does too
-variant rtl/cfe_lane.sv "$out/mutants/cfe_lane_m104.sv" cfe_lane_m104 "module cfe_lane #(" \
+variant "$rtl/cfe_lane.sv" "$out/mutants/cfe_lane_m104.sv" cfe_lane_m104 "module cfe_lane #(" \
   "      twiddle_valid <= 1'b0;" ""
-variant rtl/cfe_lane.sv "$out/mutants/cfe_lane_m104_last.sv" cfe_lane_m104_last "module cfe_lane #(" \
+variant "$rtl/cfe_lane.sv" "$out/mutants/cfe_lane_m104_last.sv" cfe_lane_m104_last "module cfe_lane #(" \
   "      twiddle_valid <= 1'b0;" "" \
   "      twiddle_last  <= 1'b0;" ""
 # 105: 'order_count != '0' stuck at 1 in head_estimate
-variant rtl/cfe_result.sv "$out/mutants/cfe_result_m105.sv" cfe_result_m105 "module cfe_result #(" \
+variant "$rtl/cfe_result.sv" "$out/mutants/cfe_result_m105.sv" cfe_result_m105 "module cfe_result #(" \
   "  assign head_estimate = order_count != '0 && head_status == 3'd0;" \
   "  assign head_estimate = 1'b1 && head_status == 3'd0;"
 # 110: row_valid stuck at 1, which only the previous-row clock gate reads
-variant rtl/cfe_aligner.sv "$out/mutants/cfe_aligner_m110.sv" cfe_aligner_m110 "module cfe_aligner (" \
+variant "$rtl/cfe_aligner.sv" "$out/mutants/cfe_aligner_m110.sv" cfe_aligner_m110 "module cfe_aligner (" \
   "    .enable      (row_valid & ~stall)," \
   "    .enable      (1'b1 & ~stall),"
 # 108 needs no copy: lane_valid reaches only the lanes' in_valid, which lane_probe.sv ties to 1
