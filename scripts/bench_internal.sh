@@ -32,7 +32,7 @@ passed=0
 failed=0
 while read -r run; do
   [ -n "$run" ] || continue
-  log="$work/$(echo "$run" | tr -d '+' | tr ' ' ',').log"
+  log="$work/$(echo "$run" | tr -d '+' | tr ' /' ',_').log"
   status=0
   # shellcheck disable=SC2086
   "$work/obj/bench" +verilator+seed+1 $run +period_ns=8.138 > "$log" 2>&1 || status=$?
