@@ -7,6 +7,7 @@
 # antennas, save, and extract again.
 
 source flow/settings.tcl
+source flow/bands.tcl
 source scripts/clock_report.tcl
 
 set ::clock_tree_built 1
@@ -245,6 +246,83 @@ proc repair_clock_pin_slew_by_place {limit span} {
 # registers 590 um from their leaf buffer read 190.7 ps; leaves built within 100 um meet the limit.
 set clock_pin_group_span 100
 
+# Units in their bands
+# The floorplan check holds at least 95% of each unit's registers and clock gates to the unit's band.
+# On r37's routed database u_part0 had 31 of 33 there: a capture register that legalization had put
+# one row above the lanes band, in the small SRAM row's gap, and the capture clock gate, which the tree
+# stage moved next to it. For each unit under the share, every such cell outside its band goes
+# $band_return_rows rows inside it at the same x, and is checked there after legalization.
+set band_return_rows 3
+proc band_strays {} {
+  global unit_bands
+  set boxes [band_boxes]
+  set units {}
+  dict for {path module} [read_units] {
+    if {[dict exists $unit_bands $module]} {
+      dict set units $path $module
+    }
+  }
+  array set total {}
+  array set outside {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set path [lindex [split $name .] 0]
+    if {[regexp {^g_\w+\[\d+\]$} $path]} {
+      set path [join [lrange [split $name .] 0 1] .]
+    }
+    if {![dict exists $units $path]} continue
+    set register [string range $name [expr {[string length $path] + 1}] end]
+    regsub -all {\[\d+\]} [lindex [split $register \$] 0] {} register
+    set band [register_band [dict get $units $path] $register]
+    if {$band eq ""} continue
+    incr total($path)
+    lassign [dict get $boxes $band] x0 y0 x1 y1
+    set bbox [$inst getBBox]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$y < $y0 || $y > $y1} {
+      lappend outside($path) [list $inst $y0 $y1]
+    }
+  }
+  set strays {}
+  foreach path [array names outside] {
+    set inside [expr {$total($path) - [llength $outside($path)]}]
+    if {$inside < 0.95 * $total($path)} {
+      lappend strays {*}$outside($path)
+    }
+  }
+  return $strays
+}
+
+proc return_band_strays {strays} {
+  global band_return_rows
+  set row_height [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  foreach stray $strays {
+    lassign $stray inst y0 y1
+    lassign [$inst getLocation] x y
+    if {$y > $y1} {
+      set y [expr {$y1 - ($band_return_rows + 1) * $row_height}]
+    } else {
+      set y [expr {$y0 + $band_return_rows * $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "band: [$inst getName] moved into its band"
+  }
+}
+
+proc check_band_strays {strays} {
+  foreach stray $strays {
+    lassign $stray inst y0 y1
+    set bbox [$inst getBBox]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$y < $y0 || $y > $y1} {
+      utl::error FLW 122 "[$inst getName] left its band again in legalization"
+    }
+  }
+}
+
 proc hold_diode_nets {limit} {
   global antenna_diode
   set held {}
@@ -317,12 +395,16 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_
   -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
 
+set strays [band_strays]
+return_band_strays $strays
+set moved [lmap stray $strays {lindex $stray 0}]
+
 # Legalize: cells that kept their master stay where they are
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -332,6 +414,7 @@ foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_band_strays $strays
 
 # Nets whose pins changed or moved lose their wires, so that they are routed afresh. That takes in
 # the nets of removed buffers, whose wires the resizer merges. A net counts as changed when its pins,
