@@ -1,22 +1,23 @@
 Integration notes
 =================
 
-Mulhouse-CFE is a hard block of 1,866.95 x 1,436.11 um for the demodulator top,
+Mulhouse-CFE is a hard block of 1,865.56 x 1,435.05 um for the demodulator top,
 which places four instances, one per beam channel, each directly south of its
 own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
 place, power, clock and time the instances.
 
-The figures are release 1.3's. They come from run r32, a clean
-``make signoff`` of commit 5185ff1 from an empty build folder, whose final
-database met every check of the sign-off command (README, *Sign-off*), and
-from ``make clock-report`` and ``make check-views`` in the same run. Release
-1.3 keeps release 1.2's outline, pins, supply, SRAM places and clock tree plan
-and adds the spare cells of the section *Spare cells*. Release 1.2's figures
-are those of run r26 (commit a3ddcbe); where a figure below is older, it names
-its run. Release 1.4 is release 1.3 with a metal-only change, and its last
-section gives what differs, from run r34 (commit 4274bef's inputs); every
-figure before it holds for release 1.4 too, within the changes it lists.
+These notes describe release 1.5, and the figures are run r38's. Run r38 is
+``make signoff`` of commit 74cc83f in the build folder of run r37, a clean
+``make signoff`` of commit a8998b0, whose build inputs are the same up to the
+routed database. r38 ran the ECO, the final stage and the views again, the
+sign-off command gave SIGNOFF PASS on its final database (README,
+*Sign-off*), and ``make clock-report``, ``make check-views`` and
+``make check-spares`` ran on the same database in that run. Figures of the
+floorplan and the scan chains are r37's, which r38 kept. Release 1.5 is a
+new layout, so its outline, pin positions and measured figures differ from
+those of releases 1.3 and 1.4 (*Release 1.5 change*). A figure that runs r37
+and r38 did not measure again names the run that measured it.
 
 Views
 -----
@@ -46,8 +47,8 @@ OpenROAD session of its own.
      - parasitics extracted by OpenRCX from the routed database, at the rules'
        nominal capacitance
    * - ``cfe_slow.spef``, ``cfe_fast.spef``
-     - the same parasitics for the slow and fast corners: ``*C_UNIT`` is 1.12 pF and
-       0.88 pF, so the capacitance is the nominal figure times 1.12 and 0.88
+     - the same parasitics for the slow and fast corners, with ``*C_UNIT`` at 1.12 pF
+       and 0.88 pF, so the capacitance is the nominal figure times 1.12 and 0.88
    * - ``cfe_slow.lib``, ``cfe_fast.lib``
      - timing models of mode ``func`` at 1.08 V, 125 C and at 1.32 V, -40 C (the
        SRAMs' fast view is the kit's 1.32 V, -55 C one, the only fast corner it has)
@@ -59,8 +60,8 @@ The platform has one extraction rules file, with a single process corner. The
 slow and fast corners take its capacitance times 1.12 and 0.88, as the
 sign-off extraction does, and the flow times and repairs each corner on that
 capacitance. The slow view is timed with ``cfe_slow.spef`` at the slow Liberty
-corner and the fast view with ``cfe_fast.spef`` at the fast one; the top should
-read the same file at each corner. The flow's finishing stage
+corner and the fast view with ``cfe_fast.spef`` at the fast one, and the top
+should read the same file at each corner. The flow's finishing stage
 places only filler cells, and the GDS carries no metal fill. The top's fill
 run must therefore cover the block's area.
 
@@ -80,10 +81,10 @@ Placement and pins
 
 The 167 stream pins are on the north edge in the canceller's pin order, west to
 east: ``smp_``, ``cmd_``, ``res_``, each bus least significant bit first, from
-``smp_data[0]`` at x = 52.8 um to ``res_ready`` at x = 1,813.9 um, about
+``smp_data[0]`` at x = 52.80 um to ``res_ready`` at x = 1,812.96 um, about
 10.6 um apart. Each pin is a Metal4 shape of 0.24 x 1.0 um at the die edge.
 
-The south edge holds ``clk`` in the middle (x = 933.6 um), the reset, test mode
+The south edge holds ``clk`` in the middle (x = 932.64 um), the reset, test mode
 and SRAM test pins west of it, and the sixteen scan pins east of it.
 
 Keep-outs and layers
@@ -110,7 +111,7 @@ Clock
 block's four logic bands, and the seven SRAM macros hang on a branch of their
 own that reaches them ahead of the registers, for their read-data setup and
 input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, one corner per session (``make clock-report``, run r32).
+database with its SPEF, one corner per session (``make clock-report``, run r38).
 
 .. list-table::
    :header-rows: 1
@@ -121,36 +122,34 @@ database with its SPEF, one corner per session (``make clock-report``, run r32).
      - SRAM clock pins
      - SRAM branch ahead of the register mean
    * - slow
-     - 2.012 / 2.238 / 2.680 ns
-     - 0.668 ns
-     - 1.672 to 1.851 ns
-     - 0.480 ns
+     - 1.961 / 2.271 / 2.704 ns
+     - 0.743 ns
+     - 1.698 to 1.748 ns
+     - 0.545 ns
    * - fast
-     - 0.816 / 0.912 / 1.078 ns
-     - 0.262 ns
-     - 0.653 to 0.758 ns
-     - 0.213 ns
+     - 0.775 / 0.918 / 1.078 ns
+     - 0.303 ns
+     - 0.657 to 0.709 ns
+     - 0.235 ns
 
-Release 1.2's tree (run r26) had 2.029 / 2.249 / 2.679 ns and 0.650 ns of
-skew at the slow corner, and 0.822 / 0.915 / 1.068 ns and 0.246 ns at the fast
-corner. Release 1.1's (run r20) had 2.728 / 2.927 / 3.206 ns and 0.478 ns,
-and 1.204 / 1.282 / 1.390 ns and 0.186 ns.
+The tree of releases 1.3 and 1.4 (run r32) had 2.012 / 2.238 / 2.680 ns and
+0.668 ns of skew at the slow corner, and 0.816 / 0.912 / 1.078 ns and
+0.262 ns at the fast corner.
 
 These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
 does. From the pin itself, with the 50 ps edge that the views are written with,
-the mean register arrival is 2.062 ns at the slow corner and 0.873 ns at the
-fast corner (``make check-views``, run r32; r26: 2.070 and 0.877 ns). The top's clock tree builder
+the mean register arrival is 2.082 ns at the slow corner and 0.875 ns at the
+fast corner (``make check-views``, run r38). The top's clock tree builder
 balances each instance's ``clk`` pin as a sink with that much insertion delay
 behind it.
 
 The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
 and already include the insertion delay. The views also carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
-tree builder: 1.492 to 2.505 ns at the slow corner and 0.614 to 1.040 ns at the
-fast corner (rise and fall, SRAM clock pins included, run r32; r26: 1.533 to
-2.500 and 0.629 to 1.030 ns). Time the views with propagated
-clocks, because with an ideal clock OpenSTA takes the block's own insertion
-delay out of its arcs.
+tree builder, which span 1.503 to 2.515 ns at the slow corner and 0.613 to
+1.035 ns at the fast corner (rise and fall, SRAM clock pins included, run r38).
+Time the views with propagated clocks, because with an ideal clock OpenSTA
+takes the block's own insertion delay out of its arcs.
 
 Port budgets
 ------------
@@ -229,7 +228,7 @@ clock, and holds its figures to these tables. An input's setup plus the mean
 register clock arrival, and an output's clock-to-output less that arrival, must
 fit the time inside the block, and the hold figures must meet the 0 ns minimum
 outside. The time that the views take inside the block, per port group and at
-its worst port (run r32):
+its worst port (run r38):
 
 .. list-table::
    :header-rows: 1
@@ -242,52 +241,50 @@ its worst port (run r32):
    * - ``smp_data``, ``smp_valid``
      - in
      - 4.588 ns
-     - 1.142 ns
-     - 0.453 ns
+     - 1.073 ns
+     - 0.418 ns
    * - ``smp_ready``
      - out
      - 4.588 ns
-     - 0.705 ns
-     - 0.299 ns
+     - 0.708 ns
+     - 0.296 ns
    * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
      - in
      - 4.188 ns
-     - 1.753 ns
-     - 0.683 ns
+     - 2.258 ns
+     - 0.902 ns
    * - ``cmd_ready``
      - out
      - 4.188 ns
-     - 1.072 ns
-     - 0.426 ns
+     - 0.913 ns
+     - 0.373 ns
    * - ``res_data``, ``res_valid``
      - out
      - 3.788 ns
-     - 1.394 ns
-     - 0.541 ns
+     - 1.190 ns
+     - 0.441 ns
    * - ``res_ready``
      - in
      - 3.788 ns
-     - 2.426 ns
-     - 0.883 ns
+     - 2.239 ns
+     - 0.803 ns
    * - ``bist_*``, ``scan_in_*``
      - in
      - 4.588 ns
-     - 1.468 ns
-     - 0.542 ns
+     - 1.503 ns
+     - 0.577 ns
    * - ``bist_fail``, ``scan_out_*``
      - out
      - 4.588 ns
-     - 1.512 ns
-     - 0.660 ns
+     - 1.172 ns
+     - 0.511 ns
 
 The check also holds the views' hold figures to the 0 ns minimum outside the
-block, and they met it at both corners (run r32). The margins by which they
-meet it were read in run r05 (inputs may change up to 0.478 ns before the mean
-register clock arrival at the slow corner and 0.243 ns at the fast corner,
-outputs change no earlier than 0.291 and 0.139 ns after it) and were not read
-again since. Each Liberty view agreed with flat timing of the same database
-within 80 ps at all 418 figures: worst 66.9 ps at the slow corner
-(``scan_in_2``) and 19.1 ps at the fast (``smp_data[26]``), run r32.
+block, and they met it at both corners (run r38). The margins by which they
+meet it were read in run r05 and were not measured again for release 1.5.
+In r05 the inputs could change up to 0.478 ns before the mean register clock
+arrival at the slow corner and 0.243 ns at the fast corner, and the outputs
+changed no earlier than 0.291 and 0.139 ns after it.
 
 Timing views
 ------------
@@ -314,11 +311,11 @@ constraints without port delays, derates and uncertainty. Each input's setup
 and hold and each output's latest and earliest clock-to-output must agree
 within 80 ps. The views were written with an ideal 50 ps edge at each input,
 while behind the SDC's ``sg13g2_buf_4`` the inputs reach their first cell with
-an edge of 0.028 to 0.262 ns at the slow corner and 0.011 to 0.086 ns at the
-fast corner (run r12). In run r05 a view of the other corner was off by 0.8 to
+an edge of 0.028 to 0.226 ns at the slow corner and 0.011 to 0.074 ns at the
+fast corner (run r38). In run r05 a view of the other corner was off by 0.8 to
 2.4 ns, which is how the check tells the corners apart.
 
-.. list-table:: Liberty against flat timing, 418 figures per corner (run r12)
+.. list-table:: Liberty against flat timing, 424 figures per corner (run r38)
    :header-rows: 1
 
    * - corner
@@ -326,24 +323,18 @@ fast corner (run r12). In run r05 a view of the other corner was off by 0.8 to
      - 95% within
      - largest
    * - slow
-     - 8.7 ps
-     - 20.3 ps
-     - 60.4 ps, the setup of ``scan_in_2``
+     - 7.4 ps
+     - 16.2 ps
+     - 52.5 ps, the setup of ``scan_in_5``
    * - fast
-     - 14.4 ps
+     - 15.0 ps
      - 19.1 ps
-     - 19.1 ps, the setup of ``smp_data[15]``
+     - 19.1 ps, the setup of ``smp_data[27]``
 
-In run r05 the outputs agreed within 5 ps and the sample inputs gave the larger
-differences (setup up to 78 ps shorter than flat timing's at the slow corner),
-so the top keeps 80 ps of its margin on the inputs' setup. In r12 the largest
-difference is 60.4 ps; which ports give the other large differences was not
-read. In r20 the largest are 63.1 ps at the slow corner (``scan_in_5``) and
-19.1 ps at the fast (``smp_data[58]``); the medians were not read. In r26
-they are 62.2 ps (``scan_in_5``) and 19.1 ps (``smp_data[58]``), with medians
-of 4.9 and 15.3 ps and 95% within 12.4 and 19.0 ps. In r32 they are 66.9 ps
-(``scan_in_2``) and 19.1 ps (``smp_data[26]``), with medians of 5.1 and
-15.2 ps and 95% within 12.3 and 19.0 ps.
+At both corners the largest difference is an input's setup. In run r05 the
+outputs agreed within 5 ps, and the sample inputs' setup was up to 78 ps
+shorter than flat timing's at the slow corner, so the top keeps 80 ps of its
+margin on the inputs' setup.
 
 Power
 -----
@@ -353,8 +344,7 @@ because their drops add. The block is held to its share
 (*Mulhouse-CFE specification*, section *Floorplan*), which is about six times
 its measured drop, and the top keeps 2.5% per rail from its supply to the
 block's TopMetal2 pins. The block's drops were measured at the workload's power
-of 41.81 mW (release 1.2: 41.74 mW), with every supply pin shape held at the
-supply along its length:
+of 42.28 mW, with every supply pin shape held at the supply along its length:
 
 .. list-table::
    :header-rows: 1
@@ -363,18 +353,16 @@ supply along its length:
      - drop
      - share of the 1.2 V supply
    * - ``VDD``
-     - 0.964 mV
-     - 0.080%
+     - 1.016 mV
+     - 0.085%
    * - ``VSS``
-     - 0.677 mV
-     - 0.056%
+     - 0.774 mV
+     - 0.065%
 
 The figures come from the sign-off command's ``power`` and ``ir`` checks on the
-final database of run r32, static and at the typical corner, with the ``VDD``
+final database of run r38, static and at the typical corner, with the ``VDD``
 and ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
-(865.2, 1164.8) um for ``VDD`` and (924.9, 1198.0) um for ``VSS``. Release
-1.2's (r26) were 1.02 mV and 0.69 mV, near (865.2, 1164.8) and
-(891.3, 1198.1) um.
+(966.7, 271.7) um for ``VDD`` and (996.9, 911.3) um for ``VSS``.
 
 TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
 east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends
@@ -402,12 +390,16 @@ In mission mode the top ties these inputs:
    * - ``bist_sel``, ``bist_addr``, ``bist_data``, ``bist_men``, ``bist_wen``, ``bist_ren``
      - low
 
-``scan_out_0`` to ``scan_out_7`` and ``bist_fail`` may be left open.
+``scan_out_0`` to ``scan_out_7`` and ``bist_fail`` may be left open. The
+clock must run while ``rst_n`` is released, and ``bist_en`` must be low during
+the power-up reset, because the SRAM test's mode registers have no
+asynchronous reset and are set by the clock edges of the reset
+(*Mulhouse-CFE interface*, section *SRAM test*).
 
 Full scan has eight chains, shifted at 25 MHz with ``scan_mode`` and
 ``scan_en`` high (mode ``scan``). Each runs from ``scan_in_N`` to
-``scan_out_N``. Chains 0 to 6 hold 539 flops and chain 7 holds 537, 4,310 in
-all (stitched at global placement, run r12).
+``scan_out_N``. Chains 0 to 6 hold 540 flops and chain 7 holds 533, 4,313 in
+all (stitched at global placement, run r37).
 
 The SRAM test is entered with ``rst_n`` high and ``scan_mode`` and ``scan_en``
 low by raising ``bist_en`` with ``bist_men`` low. Eight cycles later the
@@ -427,7 +419,7 @@ The block carries 70 spare modules for a metal-only change of its function
 once the top has taken its base layers. Each module holds two NAND2, two
 NOR2, two inverters, an AOI21, a 2:1 mux, an XOR2, a buffer, one scan flop
 with asynchronous reset (the design's register type) and five tie cells, 16
-cells in all; *Mulhouse-CFE specification*, section *Floorplan*, gives the
+cells in all. *Mulhouse-CFE specification*, section *Floorplan*, gives the
 cells, the rule that placed them and the measure that they meet.
 
 .. list-table::
@@ -458,10 +450,11 @@ cells, the rule that placed them and the measure that they meet.
 The last part of each name is the function (``nand2_0``, ``nand2_1``,
 ``nor2_0``, ``nor2_1``, ``inv_0``, ``inv_1``, ``aoi21``, ``mux2``, ``xor2``,
 ``buf``, ``flop``, ``tielo_0`` to ``tielo_3``, ``tiehi``), and each tie net
-carries its tie cell's name with ``_net`` added. Every register and gate of
-the final database has a module within 200 um (x plus y). The 1,120 spare
-cells take 15,368 um2, 1.8% of the cell area, and leak 0.19 uW at the typical
-corner; at the workload they draw no other power (run r32).
+carries its tie cell's name with ``_net`` added. Every module is free, and
+every register and gate of the final database has one within 200 um (x plus
+y), the farthest at 180.7 um. The 1,120 spare cells take 15,368 um2, 1.8% of
+the cell area, and leak 0.19 uW at the typical corner. At the workload they
+draw no other power (run r38).
 
 Every input of a spare is tied low through a tie cell of its own module, and
 no spare output reaches the design. The spare flops' clock pins are tied low
@@ -470,10 +463,10 @@ a flat timing run of the top lists their 70 clock pins as unclocked. They
 are in both netlist views and in the GDS like any other cell.
 
 A metal-only change wires spares in on the block's signal layers, Metal2 to
-Metal5, with Via1 to Via4: it cuts a spare's inputs from their tie net and
+Metal5, with Via1 to Via4. It cuts a spare's inputs from their tie net and
 routes new nets to its pins, which the cells carry on Metal1. The block's
 signal nets have no Metal1 wire of their own, only Via1 cuts down to the
-cells' pins (r32's final DEF), so Metal1 changes only by the landing pads of
+cells' pins (r38's final DEF), so Metal1 changes only by the landing pads of
 new Via1 cuts. Everything below it stays as it is (the wells, Activ,
 GatPoly, the implants and Cont), and so do the block's supply wires on
 TopMetal1 and TopMetal2.
@@ -481,100 +474,39 @@ The top must therefore keep the block's base layers as delivered and take the
 changed block's GDS, netlists and timing views in its place. The outline,
 the pins and the abstract do not change.
 
-Release 1.4 change
+Release 1.5 change
 ------------------
 
-Release 1.4 gives the result beat its sequence number in bits 15:13
-(*Mulhouse-CFE interface*, *Result beat*). It is release 1.3's final layout
-with a metal-only change: the base layers, the cells and their places, the
-outline, the pins and the abstract are release 1.3's, and so are the supply
-grid, the clock tree's cells and the scan chains. The change wires 15 spare
-cells of three modules in the lanes band, south of the small SRAM row, and
-routes 30 nets again; every other wire is release 1.3's
-(*Mulhouse-CFE specification*, *Release 1.4 change*).
+Release 1.5 is a new layout of release 1.4's function with two corrections,
+not a metal-only change. Every mask differs from release 1.4's, and so does
+every view. The top replaces all of them:
 
-.. list-table::
-   :header-rows: 1
+- the GDS
+- the LEF, with the new outline and pin positions (*Placement and pins*)
+- both netlists
+- the three SPEF files
+- both Liberty files
+- both SDC files
 
-   * - mask
-     - against release 1.3
-   * - below Metal1 (wells, Activ, GatPoly, implants, Cont)
-     - unchanged
-   * - Metal1
-     - only the pads of the Via1 cuts that the change adds or removes (44 cuts in one stream only)
-   * - Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - changed
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - unchanged
+The top's own timing, power, IR drop and LVS must then be run again.
 
-``make signoff`` writes release 1.4's views into ``build/eco/handoff`` and
-the layer report into ``build/eco/logs/mask_diff.txt`` (r34: differing
-shapes on Metal2, Metal3 and Metal4, and Via1, Via2 and Via3 cells in one
-stream only). The ``res_data[15:13]`` arcs of release 1.4's Liberty start from
-the counter flops, whose clocks arrive 0.13 ns after the registers' mean at
-the slow corner, and the three pins carry 0.056 to 0.088 pF of their own wire
-in it, because their buffers sit in the lanes band and their nets cross the
-small SRAM row. The SDC files name ``g_lane[0].u_lane.accumulator_q[19]`` as
-the port budgets' reference register, where release 1.3's named
-``accumulator_q[17]``; the budgets are the same.
+The sequence counter of ``res_data[15:13]`` is now synthesized with the rest
+of the result unit, and its three flops are in the scan chains. The chains
+and their lengths therefore differ from release 1.4's (*Reset and test*), and
+the top must generate its scan patterns again from the new netlist.
 
-A block already taped out on release 1.3's base layers can therefore take
-release 1.4 with new masks from Metal1 to Metal4 alone. The top replaces the
-block's GDS, both netlists, the SPEF and both Liberty files with release
-1.4's, and keeps the LEF, whose pins and obstructions are unchanged. Its own
-timing must be run again with the new Liberty, which now has arcs on
-``res_data[15:13]``. The scan chains, their lengths and order are unchanged,
-so the top's test patterns stay as they are. The three counter flops are
-outside the chains, and the top's functional test sees them through the
-result port. After the top's clock-domain crossing it compares each beat's
-number with its own count of received beats.
+Two behaviours at the ports change:
 
-.. list-table::
-   :header-rows: 1
+- The ``EXPIRED`` check counts the rows from the span's first row back to the
+  row being gathered as an unsigned number. In release 1.4 a span
+  2^19 + ``V`` + 1 to 2^19 + 256 rows back, with ``V`` below 257, was read
+  from rows written before a reset and returned ``OK``. It now returns
+  ``EXPIRED`` (*Mulhouse-CFE interface*, section *Result beat*).
+- A pulse of ``rst_n`` with ``bist_en`` high keeps the block in SRAM test.
+  ``smp_ready`` and ``cmd_ready`` stay low, and the collar takes accesses from
+  cycle 3, with the cycle in which ``rst_n`` rises counted as cycle 1
+  (*Mulhouse-CFE interface*, section *SRAM test*). In release 1.4 the readies
+  rose for one cycle and the accesses of the first four cycles were lost.
 
-   * - module
-     - cells used
-   * - ``spare_lanes_27``
-     - ``flop``, ``nand2_0``, ``inv_0``, ``mux2``, ``buf``
-   * - ``spare_lanes_21``
-     - ``flop``, ``nand2_0``, ``inv_1``, ``xor2``, ``buf``
-   * - ``spare_lanes_24``
-     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
-
-The tie cells ``cfe``, ``cfe_8889`` and ``cfe_8890`` held ``res_data[13]`` to
-``res_data[15]`` low in release 1.3. They stay in place with their outputs
-unconnected, so the SPEF has no net on them and a netlist reader sees three
-tie cells without a load. Of the 1,120 spare cells 1,105 are free, and 67
-modules are whole:
-
-.. list-table::
-   :header-rows: 1
-
-   * - location
-     - whole modules
-     - free cells
-   * - north band
-     - 8
-     - 128
-   * - lanes band
-     - 25
-     - 433
-   * - central channel
-     - 20
-     - 320
-   * - south band
-     - 6
-     - 96
-   * - gaps of window rows A and B
-     - 6
-     - 96
-   * - gaps of the small SRAM row
-     - 2
-     - 32
-
-Every register and gate still has free spare cells within 200 um, counted to
-the mean of a module's free cells. Counted to whole modules alone, 93 cells
-near the three used modules are farther, up to 239.1 um
-(``u_grid.u_mem_8922``), so the next change there that needs a flop or a
-``buf_4`` takes one from ``lanes_22``, ``lanes_20`` or farther.
-
+The counter uses no spare cell, so all 70 spare modules are free again
+(*Spare cells*).

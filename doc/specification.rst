@@ -274,7 +274,8 @@ no delivery can fall in the cycle of the release or the next. No clock gate of
 the result unit is enabled in every delivery cycle (a lone ``BAD_PACKET`` beat
 is delivered with every enable low), so the count runs on the free clock.
 
-Release 1.4 adds the number as a metal-only change of release 1.3's layout
+Release 1.4 added the number to release 1.3's layout as a metal-only change,
+and release 1.5 synthesizes the counter with the rest of the result unit
 (*Release 1.4 change*, under *Floorplan*). Release 1.3 and earlier give 0 in
 bits 15:13.
 
@@ -549,18 +550,21 @@ each despreader's group sum ahead of its accumulator. That RTL (commit 5a03017)
 synthesized to 88,831 cells, of which the floorplan removes 45,395 ABC buffers,
 leaving 43,436 cells: 4,361 flops, 101 clock gates and 611,513 um2 of standard
 cells. One change after freeze removed ``cfe_result``'s estimate holding
-register, which a formal proof showed could never load (commit 623cdf5). The
-RTL now synthesizes to 89,116 cells, of which 45,532 are ABC buffers, leaving
+register, which a formal proof showed could never load (commit 623cdf5). That
+RTL synthesized to 89,116 cells, of which 45,532 are ABC buffers, leaving
 43,584 cells: 4,310 flops, 100 clock gates and 614,561 um2 of standard cells.
-Logic synthesis mapped the smaller RTL to 0.5% more area.
+Logic synthesis mapped the smaller RTL to 0.5% more area. Release 1.5's RTL,
+with the sequence counter, synthesizes to 88,262 cells, of which 45,105 are ABC
+buffers, leaving 43,157 cells: 4,313 flops, 100 clock gates and 609,455 um2 of
+standard cells (run r37).
 
 Test
 ----
 
-Full scan is inserted after synthesis in eight chains. The 4,310 scan flops of
-release 1.3's final netlist form seven chains of 539 flops and one of 537 (run
-r32), shifted at 25 MHz with ``scan_en`` high and ``scan_mode`` high. Release
-1.4's three counter flops stay out of the chains (*Release 1.4 change*).
+Full scan is inserted after synthesis in eight chains. The 4,313 scan flops of
+release 1.5's final netlist form seven chains of 540 flops and one of 533 (run
+r37), shifted at 25 MHz with ``scan_en`` high and ``scan_mode`` high. The
+sequence counter's three flops are in the chains.
 
 Floorplan
 ---------
@@ -581,7 +585,10 @@ limits hold as the goal ``die_area_um2``. The RTL without the holding register
 gives ``Ac = 614,561 um2`` and a die of 1,869.0 x 1,437.7 um (2,687,028 um2),
 0.2% over the goal, so the floorplan script takes the goal's outline,
 1,866.95 x 1,436.12 um, where the derived one exceeds it, and the core starts
-at 53.2% instead of 53.0% (run r09 used the derived outline). (The first synthesis gave
+at 53.2% instead of 53.0% (run r09 used the derived outline). Release 1.5's RTL
+gives ``Ac = 609,455 um2``, under the goal, so its die is the derived one,
+1,865.56 x 1,435.05 um (2,677,172 um2), with a core of 1,830.24 x 1,398.60 um
+that starts at 53.1% (run r37). (The first synthesis gave
 ``Ac = 594,321 um2`` and a die of 1,855.4 x 1,427.2 um; the plan had estimated
 500,000 um2.)
 
@@ -797,7 +804,7 @@ The modules are placed after global placement and scan stitching, by
 
 That is 70 modules, 1,120 cells and 15,368 um2, about 1.8% of the cell area.
 They leak 0.19 uW at the typical corner and draw no other power, because no
-input of theirs switches (run r32).
+input of theirs switches (run r37).
 The lines are laid for a reach of 175 um, and the measure is 200 um: every
 register and gate of the final database has a module within 200 um, counted
 from the cell's origin to the module's centre (the mean of its cells'
@@ -825,84 +832,11 @@ counted to the mean of each module's free cells.
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the sequence number of the result beat (*Sequence number*)
-to release 1.3's final layout in metal only. Release 1.3's RTL, bench, vectors,
-model and scripts stay as they are, so that ``make`` still rebuilds its final
-database, and the ECO starts from that database only if it has run r32's MD5
-(``77f22f2319e0b94eb5085f2f47c401f0``). The changed RTL, model, vectors and
-bench are patches in ``eco/beat_number``, which ``make`` applies to a copy in
-``build/eco/src``. The ECO itself is ``eco/beat_number/eco.tcl`` (the netlist
-edit), ``route_nets.tcl`` (the routing of the changed nets) and ``finish.tcl``.
-
-The result unit sits at the north-east of the lanes band and its pins on the
-north edge, with the small SRAM row between them. The macros block Metal1 to
-Metal4, so wires in those layers cross the row only in its two gaps, and the
-other result bits use the east gap (x from 1,142 to 1,403 um). The counter
-takes three spare modules on the south side of the row, next to its inputs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - flop at (um)
-     - cells used
-     - function
-   * - ``lanes_27``
-     - (1553.8, 1186.9)
-     - ``flop``, ``nand2_0``, ``inv_0``, ``mux2``, ``buf``
-     - delivery term ``res_valid & res_ready``, bit 0, port buffer of ``res_data[13]``
-   * - ``lanes_21``
-     - (1447.7, 1111.3)
-     - ``flop``, ``nand2_0``, ``inv_1``, ``xor2``, ``buf``
-     - carry into bit 1, bit 1, port buffer of ``res_data[14]``
-   * - ``lanes_24``
-     - (1379.0, 1134.0)
-     - ``flop``, ``nand2_0``, ``inv_0``, ``xor2``, ``buf``
-     - carry into bit 2, bit 2, port buffer of ``res_data[15]``
-
-``lanes_27`` is the result unit's own module. Its flop lies 57 um from the
-``res_valid`` register and 96 um from the first gate on ``res_ready``, in x plus
-y. The other two lie on the way to the gap, so only the three port nets cross
-the row. On the north side the two taps would have run back about 400 um from
-the east end of the north band, and the gap's own module ``smallrow_1`` is a
-single module. Before the change the gap had 453 of its 542 Metal2 tracks and
-482 of its 542 Metal4 tracks free at the row's mid-height. The three port nets
-cross it on Metal4.
-
-Each bit toggles when its carry is high: bit 0 on a delivery, bit 1 on a
-delivery with bit 0 high, bit 2 on one with bits 0 and 1 high. A module ANDs its
-carry-in with its bit (``nand2_0`` and an inverter) and XORs its carry into the
-flop's next state. In ``lanes_27`` the XOR is the ``mux2``, which selects the
-delivery term or its complement by bit 0, and ``lanes_21`` uses ``inv_1``: the
-output pins of ``lanes_27``'s ``xor2`` and ``lanes_21``'s ``inv_0`` lie under
-Metal2 wires of other nets, and the router, which must leave those in place,
-ended with shorts there. ``res_valid`` is taken on its register's net, ahead of
-its port buffer, and ``res_ready`` after its port buffer, where the result
-unit's logic takes it. Each pin is driven by its module's ``buf``
-(``sg13g2_buf_4``) alone on the port net, as every switching port is buffered,
-and the tie cell that held the pin low stays in place with its output
-disconnected, because removing it would change the base layers.
-
-Each flop's clock comes from the nearest leaf of ``clk`` with no clock gate
-above it, fewer than eight loads (antenna diodes counted) and only flops as
-sinks. A gated leaf would not do, since a lone ``BAD_PACKET`` beat is delivered
-with every clock enable of the result unit low. A leaf that feeds clock gates
-sits higher in the tree: on one of them the flops of bits 1 and 2 were clocked
-0.3 ns early and missed hold at ``res_data[15:14]`` by up to 0.06 ns at the fast
-corner. All three flops take ``clknet_4_14__leaf_clk_band_lanes_regs``, which
-had five loads. Each clear comes from the nearest net of the result unit's reset
-tree with fewer than eight loads (``net2896``, ``rst_tree_2_lanes_0_177`` and
-``net2937``, with 6, 3 and 6 loads before). The flops stay out of the scan
-chains, so the chains and their lengths are those of release 1.3 and the top's
-test patterns still apply. Their scan input and enable stay tied low in their
-modules, and they are the only functional flops outside the chains.
-
-Only the changed nets are routed. A net that lost a pin, and every new net, is
-routed afresh on Metal2 to Metal4 with the pins' vias on Metal1. The
-``res_valid`` register's net, which only gains a load and runs partly on
-Metal5, keeps its wire, and a branch from the register's output joins the new
-load. Every other wire is held as it was (*Release 1.4 change* in the
-integration notes gives the masks).
+Release 1.4 added the sequence number (*Sequence number*) to release 1.3's
+final layout as a metal-only change, with three spare modules of the lanes
+band wired in by ``eco/beat_number``, which runs at commit ed0f95c. Release
+1.5 is a new layout, in which the counter is synthesized, placed and scanned
+with the rest of the result unit, and every spare module is free.
 
 References
 ----------

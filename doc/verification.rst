@@ -432,9 +432,9 @@ Release 1.4
 
 Release 1.4's RTL, model, vectors and bench are patches in ``eco/beat_number``
 (``rtl.patch``, ``model.patch``, ``vectors.patch``, ``bench.patch``).
-``eco/beat_number/source.sh`` (``make eco-source``) applies them to copies of
+``eco/beat_number/source.sh`` applies them to copies of
 release 1.3's ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` in
-``build/eco/src``, runs the patched model's own tests, and fails unless the
+``build/eco/src`` by default, runs the patched model's own tests, and fails unless the
 patched vectors are exactly what the patched ``gen_cases.py`` writes.
 ``eco/beat_number/make_patches.py`` writes the patches from an edited copy.
 The checkout's ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/`` stay release
@@ -467,7 +467,7 @@ case start between them (``+then=CASE``):
 
 Each new case fails if it does not reach what it is there for (wraps, hold
 lengths, lone beats, resets with the count away from 0).
-``eco/beat_number/mutants.sh`` (``make mutants-1.4``) runs the bench against
+``eco/beat_number/mutants.sh`` (``make mutants-1.4`` at commit ed0f95c) runs the bench against
 six mutants of the counter, each in its own copy of the patched RTL with the
 assertions compiled out, and passes only if the copy without a mutant passes
 every run and each mutant fails one: the count on ``res_valid`` alone, on

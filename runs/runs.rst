@@ -370,6 +370,33 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 866,762; 41.84 mW
+   * - :doc:`r36_r38_release_1_5` (r36)
+     - working tree of a8998b0 (release 1.5 sources)
+     - ``make finish`` and the sign-off command alone; every check passed but ``record`` (against release 1.3's record)
+     - +0.342 (sign-off)
+     - 0
+     - +0.0620 (sign-off)
+     - 0
+     - 0 markers
+     - 868,753; 42.25 mW
+   * - :doc:`r36_r38_release_1_5` (r37)
+     - a8998b0
+     - clean ``make signoff``; SIGNOFF PASS, 28 checks, but our floorplan check failed (``u_part0`` 31 of 33 in its band); not signed off
+     - +0.342 (sign-off)
+     - 0
+     - +0.0620 (sign-off)
+     - 0
+     - 0 markers
+     - 868,753; 42.25 mW
+   * - :doc:`r36_r38_release_1_5` (r38, release 1.5)
+     - 74cc83f (the ECO returns a unit's strays to its band)
+     - ``make signoff`` in r37's build folder, from the ECO on; SIGNOFF PASS, 28 checks, every own check passed
+     - +0.342 (sign-off)
+     - 0
+     - +0.0620 (sign-off)
+     - 0
+     - 0 markers
+     - 868,753; 42.28 mW
 
 Release records
 ---------------
@@ -378,3 +405,4 @@ Release records
 - :doc:`release_1_2`: release 1.2 (commit a3ddcbe, run r26), its hand-off views with sizes and MD5s.
 - :doc:`release_1_3`: release 1.3 (commit 5185ff1, run r32), its hand-off views with sizes and MD5s.
 - :doc:`release_1_4`: release 1.4 (commit 4274bef, runs r34 and r35), its hand-off views with sizes and MD5s.
+- :doc:`release_1_5`: release 1.5 (commit 74cc83f, run r38), its hand-off views with sizes and MD5s.
