@@ -6,7 +6,9 @@ the build folder of the clean run r37 of a8998b0 (23 December 2026, 19:22 to
 20:03), took r37's databases up to the routed one, whose build inputs are the
 same in both commits, ran the ECO, the final stage and the views again, and
 gave **SIGNOFF PASS** (28 checks) on ``signoff/cfe.toml``, with every own
-check passed (:doc:`r36_r38_release_1_5`). Its final database
+check passed (:doc:`r36_r39_release_1_5`). Run r39, a clean ``make signoff``
+of 74cc83f from an empty build folder (19:28 to 20:55), rebuilt every database
+with r38's MD5 and gave the same verdict and figures. Its final database
 ``build/cfe/8_final.odb`` has the MD5 ``674483fbda8a6922b38afd393dde6e67``.
 
 The sources are release 1.3's ``rtl/``, ``tb/``, ``model/`` and

@@ -370,7 +370,7 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 866,762; 41.84 mW
-   * - :doc:`r36_r38_release_1_5` (r36)
+   * - :doc:`r36_r39_release_1_5` (r36)
      - working tree of a8998b0 (release 1.5 sources)
      - ``make finish`` and the sign-off command alone; every check passed but ``record`` (against release 1.3's record)
      - +0.342 (sign-off)
@@ -379,7 +379,7 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 868,753; 42.25 mW
-   * - :doc:`r36_r38_release_1_5` (r37)
+   * - :doc:`r36_r39_release_1_5` (r37)
      - a8998b0
      - clean ``make signoff``; SIGNOFF PASS, 28 checks, but our floorplan check failed (``u_part0`` 31 of 33 in its band); not signed off
      - +0.342 (sign-off)
@@ -388,9 +388,18 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 868,753; 42.25 mW
-   * - :doc:`r36_r38_release_1_5` (r38, release 1.5)
+   * - :doc:`r36_r39_release_1_5` (r38, release 1.5)
      - 74cc83f (the ECO returns a unit's strays to its band)
      - ``make signoff`` in r37's build folder, from the ECO on; SIGNOFF PASS, 28 checks, every own check passed
+     - +0.342 (sign-off)
+     - 0
+     - +0.0620 (sign-off)
+     - 0
+     - 0 markers
+     - 868,753; 42.28 mW
+   * - :doc:`r36_r39_release_1_5` (r39)
+     - 74cc83f
+     - clean ``make signoff``, every database with r38's MD5; SIGNOFF PASS, 28 checks, every own check passed
      - +0.342 (sign-off)
      - 0
      - +0.0620 (sign-off)

@@ -1,4 +1,4 @@
-r36 to r38: release 1.5, a new layout with two faults mended
+r36 to r39: release 1.5, a new layout with two faults mended
 ============================================================
 
 Release 1.5 mends two faults of release 1.4 (design review G1 and G2): the
@@ -37,6 +37,12 @@ What ran
   final stage, the GDS, the views, our own checks and the sign-off command.
   **SIGNOFF PASS** (28 checks), every own check passed, ``make`` exited
   0. This is release 1.5.
+- **r39**, ``make signoff`` of 74cc83f in a clean clone with an empty build
+  folder (19:28 to 20:55, 1 hour 27 minutes, beside r38 and CI). Every
+  stage's database had r37's and r38's MD5s, the final one
+  ``674483fbda8a6922b38afd393dde6e67``; **SIGNOFF PASS** (28 checks), every
+  own check passed, ``make`` exited 0, and its ``runs/signoff.csv``, pictures,
+  LEF, netlists, Liberty and SDC files are byte for byte r38's.
 
 The floorplan check on r37
 --------------------------
@@ -155,8 +161,7 @@ What did not run or was not checked
 -----------------------------------
 
 - r38 reused r37's databases up to the routed one, by the build's content
-  stamps. A clean run of 74cc83f was started beside it and had not ended when
-  these records were written.
+  stamps; the clean run r39 rebuilt the same databases from 74cc83f.
 - The release 1.5 bench's weaknesses are listed in doc/verification.rst,
   *Release 1.5*; the pulse on ``rst_n_func`` of design review G3 cannot show
   in any simulation here.

@@ -34,8 +34,11 @@ checks passed on the same database; `make` exited 0. r37 was a clean `make
 signoff` of a8998b0 from an empty build folder; 74cc83f changes only the ECO
 script among the build's inputs, so r38 took r37's databases up to the routed
 one and ran the ECO and everything after it again. r37 itself had SIGNOFF PASS
-from the command but failed our floorplan check, which r38's ECO mended
-([runs/r36_r38_release_1_5.rst](runs/r36_r38_release_1_5.rst)).
+from the command but failed our floorplan check, which r38's ECO mended.
+Run r39, a clean `make signoff` of 74cc83f from an empty build folder (19:28
+to 20:55), rebuilt every database with r38's MD5 and gave the same SIGNOFF
+PASS, own checks and figures
+([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)).
 `runs/signoff.csv` is r38's `--record`. The commits after 74cc83f change
 documents and records only. The README's figures come from commit 74cc83f's
 run r38 (r38 column), commit 4274bef's run r34 (r34 column) and commit
@@ -136,7 +139,7 @@ limit of 3% per rail. The runs before them are in
   check did not: two of `u_part0`'s 33 registers and gates stood one row
   above the lanes band, in the small SRAM row's gap. The ECO now returns such
   cells to their band, and r38 reran r37's build from the ECO on
-  ([runs/r36_r38_release_1_5.rst](runs/r36_r38_release_1_5.rst)).
+  ([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)).
 
 Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
@@ -144,7 +147,7 @@ Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
 | release | commit | sign-off run | verdict | changed since the previous release |
 |---|---|---|---|---|---|
-| 1.5 | 74cc83f | r38, `make signoff` of 74cc83f in the build folder of r37, a clean `make signoff` of a8998b0 (the same build inputs up to the routed database) | SIGNOFF PASS, 28 checks | a new layout of release 1.4's design with two faults mended (RTL, model, vectors and bench as patches in `release/1_5`): `EXPIRED` when the rows back from the row being gathered, as an unsigned number, are `V` or more; a reset with `bist_en` high keeps the SRAM test; the block's IR-drop share of 0.5% per rail; the ECO returns a unit's strays to its band; die from 1,866.95 x 1,436.11 to 1,865.56 x 1,435.05 um; power from 41.84 to 42.28 mW |
+| 1.5 | 74cc83f | r38, `make signoff` of 74cc83f in the build folder of r37, a clean `make signoff` of a8998b0 (the same build inputs up to the routed database); r39, a clean `make signoff` of 74cc83f, byte for byte the same | SIGNOFF PASS, 28 checks | a new layout of release 1.4's design with two faults mended (RTL, model, vectors and bench as patches in `release/1_5`): `EXPIRED` when the rows back from the row being gathered, as an unsigned number, are `V` or more; a reset with `bist_en` high keeps the SRAM test; the block's IR-drop share of 0.5% per rail; the ECO returns a unit's strays to its band; die from 1,866.95 x 1,436.11 to 1,865.56 x 1,435.05 um; power from 41.84 to 42.28 mW |
 | 1.4 | 4274bef | r34, clean `make -j2 signoff` from an empty build folder (build inputs of 36df618) | SIGNOFF PASS on `cfe_1_4`, 29 checks | the result beat's sequence number in bits 15:13 (RTL, model, vectors and bench as patches in `eco/beat_number`); a metal-only ECO on release 1.3's rebuilt final database: 15 spare cells of `lanes_27`, `lanes_21` and `lanes_24`, 30 nets routed again, masks Metal1 (Via1 pads) to Metal4 changed, Via4 and up unchanged; power from 41.81 to 41.84 mW |
 | 1.3 | 5185ff1 | r32, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; 70 spare modules of 16 cells for a metal-only change of function, placed after scan stitching along every band and in every macro row gap, more at the command parser, result unit, control and window sequencer, kept from later repair (55efe73 to dd1fb45); the ECO reads its constraints again on the extracted wires, so that its port budgets count from sign-off's reference register (fast hold on `bist_en` from +0.0056 to +0.0265 ns); cell area from 851,191 to 866,762 um2, power from 41.74 to 41.81 mW |
 | 1.2 | a3ddcbe | r26, clean `make signoff` from an empty build folder (r25 before it, from the ECO on in r24's build folder) | SIGNOFF PASS, 28 checks | no RTL change; the clock tree built to its sinks' need: `sg13g2_buf_8` at root, tree and leaves, the kit's fanout of 8, buffers every 300 um, leaf drivers sized up at the tree stage (80af64c); the ECO buffers clock pins over slew in groups within 100 um (a3ddcbe); clock tree from 1,901 buffers and 22.64 mW to 1,177 and 9.47 mW; power from 55.55 to 41.74 mW; the goal `power_mw` at most 45.0 |
@@ -222,7 +225,7 @@ Closed:
   (`+test=smoke +then=bist_reset`). The specification's limits file with the
   block's IR-drop share of 0.5% per rail (r38: 0.0847% on `VDD`,
   0.0645% on `VSS`). r38: SIGNOFF PASS, 28 checks, and every own check
-  passed ([runs/r36_r38_release_1_5.rst](runs/r36_r38_release_1_5.rst)).
+  passed ([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)).
 - The formal proofs run on the patched sources (`FORMAL_RTL`): 20 of 20
   tasks with their expected verdicts; the sign-off command's survivors on
   release 1.5's RTL (104, 107, 109) are the frozen RTL's 105, 108 and 110,
@@ -370,7 +373,7 @@ cases again at sixteen lanes (`make bench-internal`), runs the four-state
 reset check in Icarus (`make xcheck`), takes the design through global
 placement with early sign-off and the floorplan check (`make flow-ci`), and
 shifts a pattern through every scan chain of the placed netlist
-(`make scan-shift`). CI on commit 0017f5e took 10 minutes 3 seconds.
+(`make scan-shift`). CI on commit 98b5fae took 8 minutes 53 seconds.
 
 The formal proofs run outside CI, in about thirteen minutes with three jobs
 (`FORMAL_JOBS`), and end with `formal: N passed, M failed`:
@@ -404,7 +407,8 @@ of the final netlist, the four-state check on the patched RTL and the spare
 check (`make check-spares`). Each stage reruns only when the content of its
 inputs changes. r37, a clean run on 15 cores beside other runs, took 1 hour
 54 minutes: 1 hour 10 minutes to the routed database, 17 minutes for the ECO,
-and 27 minutes for the views, our checks and the sign-off command.
+and 27 minutes for the views, our checks and the sign-off command. r39 took
+1 hour 27 minutes.
 
 `make rc-fit` fits each routing layer's resistance and capacitance, and the
 via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
