@@ -182,9 +182,9 @@ fault modes of `scripts/check_spares.tcl` (which 5185ff1's check could not
 apply to cells kept from change); `make signoff` does not use those modes.
 
 Release 1.2 is commit **a3ddcbe**, the commit that the clean run r26 built
-and signed off. The head's flow files are a3ddcbe's: commits 192d694 and
-7e2e20a changed the placement, the ECO and the antenna rounds for the trials
-r28 to r30 and were taken out again. Its record, [runs/release_1_2.rst](runs/release_1_2.rst),
+and signed off. Commits 192d694 and 7e2e20a changed the placement, the ECO
+and the antenna rounds for the trials r28 to r30 and were taken out again
+before release 1.3. Its record, [runs/release_1_2.rst](runs/release_1_2.rst),
 lists each hand-off view with its path, size, r26's MD5 and the command that
 rebuilds it, as release 1.1's record does. Git tags are not part of what this
 repository carries; the commit names each release.
@@ -209,7 +209,7 @@ power-aware netlist, SPEF and Liberty at the slow and fast corners, the
 standalone SDC of modes `func` and `scan`) are built by `make handoff` and
 read back by `make check-views`; doc/integration.rst gives the port budgets
 from both sides, the clock, IR and test access, now with the figures of
-release 1.3's run r32.
+release 1.5's run r38.
 
 ## Status
 
