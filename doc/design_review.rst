@@ -372,9 +372,13 @@ runs are those of ``release/1_5/design.json``.
        clears the collar's pin registers in the macro's setup window, so the
        word can be written wrongly and a later pass fails a good macro.
      - minor
-     - Interface, *SRAM test*: ``rst_n`` falls only after a cycle with
-       ``bist_men`` low.
-     - none (a rule for the test program)
+     - Interface, *SRAM test*: ``rst_n`` stays free at any time, and the
+       interface says that no access is made from the cycle before it falls
+       to cycle 2 after it rises, and that the first two may leave their words
+       undefined. A test program that reads such a word again first gives a
+       cycle with ``bist_men`` low.
+     - none (documented behaviour). The bench's ``bist_reset`` case pulses
+       ``rst_n`` only after two or more cycles with ``bist_men`` low.
    * - G5
      - After ``rst_n`` in SRAM test, ``bist_en`` falling in the second cycle
        or later keeps the functional logic in reset, but the collar returns

@@ -410,7 +410,8 @@ in cycle ``t`` sets the macro's bit of ``bist_fail`` from cycle ``t + 4``. A
 pulse of ``rst_n`` with ``bist_en`` high clears ``bist_fail`` and keeps the
 block in SRAM test. To leave, the top holds ``bist_men`` low for two cycles,
 drops ``bist_en`` and pulses ``rst_n``. *Mulhouse-CFE interface*, section
-*SRAM test*, gives the sequence in full, with the macro numbering.
+*SRAM test*, gives the sequence in full, with the macro numbering and the
+accesses that a reset drops.
 
 Spare cells
 -----------

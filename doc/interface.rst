@@ -366,14 +366,20 @@ switches the macros back only after the first cycle with ``bist_men`` low. The
 first access may be given in the ninth cycle after the one in which ``bist_en``
 rises.
 
-While ``bist_en`` is high, the block stays in SRAM test through ``rst_n``. The
-reset clears ``bist_fail`` and the collar's pin registers. The functional logic
-stays in reset, ``smp_ready``, ``cmd_ready`` and ``res_valid`` stay low, and
-the macros stay on their BIST ports. An access given in cycle 3 or later,
-counted as in *Reset*, is made and compared as in step 4. A test program can
-therefore clear ``bist_fail`` with ``rst_n`` between passes. ``rst_n`` must
-fall only after a cycle with ``bist_men`` low, because it clears the collar's
-registers at once and a word being accessed would be left undefined.
+While ``bist_en`` is high, the block stays in SRAM test through ``rst_n``,
+which may be asserted at any time. The reset clears ``bist_fail`` and the
+collar's pin registers at once. The functional logic stays in reset,
+``smp_ready``, ``cmd_ready`` and ``res_valid`` stay low, and the macros stay on
+their BIST ports. An access given in cycle 3 or later, counted as in *Reset*,
+is made and compared as in step 4. A test program can therefore clear
+``bist_fail`` with ``rst_n`` between passes.
+
+The accesses given from the cycle before the one in which ``rst_n`` falls up
+to cycle 2 are not made. The clear reaches the macros' inputs asynchronously,
+close to the clock edge that would take the first or the second of them, so
+the words those two address may be left undefined. A test program that reads
+such a word after the reset gives a cycle with ``bist_men`` low before
+``rst_n`` falls.
 
 The block leaves SRAM test only at a reset with ``bist_en`` low. The test's
 hold on the functional logic is cleared at a clock edge at which the
