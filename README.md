@@ -277,7 +277,10 @@ Open:
   (neither the pins nor the SRAM model show the ports switching during a
   reset with no access), its resets always span at least two clock edges,
   and the SRAM test exit with `bist_en` dropped in the cycle in which `rst_n`
-  rises, or later, was checked in a scratch bench only.
+  rises, or later, was checked in a scratch bench only. No bench case gives
+  an SRAM test access in the cycle in which `rst_n` falls or the one before,
+  so the accesses that the interface says such a reset drops are stated from
+  the RTL alone.
 - With `bist_en` first sampled high at the first edge after `rst_n` rises,
   `rst_n_func` can pulse for the difference of two clock-to-output delays
   at the second edge (design review G3). The pulse follows that edge's timed
