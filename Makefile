@@ -29,7 +29,8 @@ RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 endif
 FLOW_COMMON := flow/settings.tcl flow/bands.tcl flow/spares.tcl constraints/cfe_func.sdc constraints/cfe_scan_ports.sdc
 
-.PHONY: source rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views check-spares clock-report reset-report image image-route image-bands power-classes gate-duty flow-ci test bench bench-internal model xcheck scan-shift signoff formal
+.PHONY: source rc-fit synth floorplan scan pdn place place-global cts route route-global eco finish handoff check-views check-spares clock-report reset-report image image-route image-bands power-classes gate-duty flow-ci test bench bench-internal model xcheck scan-shift signoff formal \
+  antenna-strict antenna-fault
 
 source: $(SRC)/source.md5
 synth: $(BUILD)/1_synth.v
@@ -98,19 +99,19 @@ $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(BUILD)/5_1_global_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON)
 	$(call stage,PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_1_global_place.log)
 
-$(BUILD)/5_place.odb: $(BUILD)/5_1_global_place.odb flow/place.tcl $(FLOW_COMMON)
+$(BUILD)/5_place.odb: $(BUILD)/5_1_global_place.odb flow/place.tcl flow/diodes.tcl $(FLOW_COMMON)
 	$(call stage,PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log)
 
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log)
 
-$(BUILD)/7_1_global_route.odb: $(BUILD)/6_cts.odb flow/route.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(BUILD)/7_1_global_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/diodes.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,ROUTE_STEP=global $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_1_global_route.log)
 
-$(BUILD)/7_route.odb: $(BUILD)/7_1_global_route.odb flow/route.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(BUILD)/7_route.odb: $(BUILD)/7_1_global_route.odb flow/route.tcl flow/diodes.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log)
 
-$(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(BUILD)/7_2_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/diodes.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,ECO_STEP=extract $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_extract.log && \
 	  $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_eco.log)
 
@@ -215,9 +216,11 @@ else
 	@echo "the check fails on the $(SPARE_FAULT) fault, as it must"
 endif
 
-# Clock arrivals and utilization, one corner a session
+# Clock arrivals and utilization, one corner a session, on the hand-off SPEF, which make handoff
+# writes first
 CLOCK_DB ?= $(BUILD)/8_final.odb
 clock-report: $(CLOCK_DB)
+	@test -r $(HANDOFF)/cfe.spef || { echo "clock-report: no $(HANDOFF)/cfe.spef; run make handoff first"; exit 1; }
 	CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=slow \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(dir $(CLOCK_DB))logs/clock_report_slow.log
 	CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_SPEF=$(HANDOFF)/cfe.spef CLOCK_CORNER=fast \
@@ -250,7 +253,11 @@ reset-report:
 	@for entry in $(RESET_STAGES); do \
 	  stage=$${entry%%:*}; spef=$${entry#*:}; \
 	  test -e $(BUILD)/$$stage.odb || continue; \
-	  spef_path=$$(test -n "$$spef" && test -e $(BUILD)/$$spef && echo $(BUILD)/$$spef || true); \
+	  spef_path=; \
+	  if [ -n "$$spef" ]; then \
+	    test -e $(BUILD)/$$spef || { echo "reset-report: $$stage.odb without $(BUILD)/$$spef"; exit 1; }; \
+	    spef_path=$(BUILD)/$$spef; \
+	  fi; \
 	  for mode in func scan; do \
 	    RESET_DB=$(BUILD)/$$stage.odb RESET_MODE=$$mode RESET_SPEF=$$spef_path \
 	      $(OPENROAD) scripts/reset_report.tcl > $(LOGS)/reset_$${stage}_$$mode.log 2>&1 \
@@ -284,6 +291,28 @@ image-bands: $(BUILD)/8_final.odb
 	BAND_IMAGE_DB=$(BUILD)/8_final.odb BAND_IMAGE_OUT=$(BUILD)/bands.txt $(OPENROAD) flow/band_image.tcl \
 	  > $(LOGS)/band_image.log 2>&1
 	$(PYTHON_EXE) flow/band_image.py $(BUILD)/bands.txt runs/cfe_bands.png 800
+
+# Antennas by the strict count of scripts/antenna_strict.sh, on the final GDS, with the cells named
+# from the final DEF. It takes over half an hour.
+ANTENNA_GDS ?= $(BUILD)/8_final.gds
+antenna-strict: $(ANTENNA_GDS)
+	@mkdir -p $(LOGS)
+	ANTENNA_WORK=build/verif/antenna scripts/antenna_strict.sh $(ANTENNA_GDS) cfe $(ANTENNA_GDS:.gds=.def) 2>&1 \
+	  | tee $(LOGS)/antenna_strict.log
+
+# The strict count on the small GDS of scripts/antenna_fault_gds.py, which passes only when the count
+# fails there with its two gates over and one standing
+ANTENNA_FAULT_WORK := build/verif/antenna_fault
+antenna-fault:
+	@mkdir -p $(ANTENNA_FAULT_WORK) build/logs
+	$(PYTHON_EXE) scripts/antenna_fault_gds.py $(ANTENNA_FAULT_WORK)/fault.gds
+	! ANTENNA_WORK=$(ANTENNA_FAULT_WORK)/work scripts/antenna_strict.sh $(ANTENNA_FAULT_WORK)/fault.gds fault 2>&1 \
+	  | tee build/logs/antenna_fault.log
+	grep -F 'FAIL over 1.10 times the limit: gate at (1.00, 0.50): 298.0 on Metal2' build/logs/antenna_fault.log
+	grep -F 'FAIL over 1.10 times the limit: gate at (21.00, 0.50): 298.0 on Metal2' build/logs/antenna_fault.log
+	grep -F 'strict antenna count: 2 gates over 1.10 times the limit, 1 standing within it, 0 other markers' \
+	  build/logs/antenna_fault.log
+	@echo "the strict antenna count fails on the fault GDS, as it must"
 
 # Continuous integration: the flow through global placement, its early sign-off and the floorplan check
 flow-ci: $(BUILD)/5_1_global_place.odb
@@ -327,18 +356,22 @@ scan-shift: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
 # Everything CI runs
-test: model bench bench-internal xcheck flow-ci scan-shift
+test: model bench bench-internal xcheck antenna-fault flow-ci scan-shift
 
 # Sign-off: every result rebuilt to GDS from the patched sources, the sign-off command's every check,
 # and our own checks on the routed design. The sign-off command runs alongside the views, reports and
 # own checks, which read the same final database and GDS and write nothing that it reads; its DRC
-# alone took 54 minutes in run r09. Every step runs, and the target fails if any of them failed.
+# alone took 54 minutes in run r09. The strict antenna count runs alongside as well. The views come
+# before the clock and reset reports, which read their SPEF, so that make -j gives the same order.
+# Every step runs, and the target fails if any of them failed.
 signoff: $(BUILD)/8_final.gds $(SRC)/source.md5
 	@mkdir -p $(LOGS)
 	@status=0; \
 	echo "sign-off command started; its output goes to $(LOGS)/signoff.log"; \
 	signoff run signoff/cfe.toml -j 8 --record > $(LOGS)/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) handoff clock-report reset-report image-route image-bands || status=1; \
+	$(MAKE) antenna-strict > $(LOGS)/antenna_strict_make.log 2>&1 & antenna_pid=$$!; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) clock-report reset-report image-route image-bands || status=1; \
 	CFE_PLACED_DB=$(BUILD)/8_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(LOGS)/check_floorplan_final.log || status=1; \
 	SCAN_WORK=build/verif/scan_final scripts/scan_shift.sh $(BUILD)/8_final.odb 2>&1 \
@@ -346,10 +379,12 @@ signoff: $(BUILD)/8_final.gds $(SRC)/source.md5
 	XCHECK_WORK=build/verif/xcheck_final scripts/xcheck.sh 2>&1 | tee $(LOGS)/xcheck.log || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-spares || status=1; \
+	wait $$antenna_pid || status=1; \
+	tail -8 $(LOGS)/antenna_strict.log; \
 	wait $$signoff_pid || status=1; \
 	tail -40 $(LOGS)/signoff.log; \
 	echo "sign-off report: build/signoff/cfe/report.json"; \
 	echo "GDS and views: $(HANDOFF), read back in $(LOGS)/check_views.log"; \
 	echo "clock and utilization: $(LOGS)/clock_report_slow.log, $(LOGS)/clock_report_fast.log"; \
-	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log, $(LOGS)/check_spares.log"; \
+	echo "own checks: $(LOGS)/check_floorplan_final.log, $(LOGS)/scan_shift_final.log, $(LOGS)/xcheck.log, $(LOGS)/check_spares.log, $(LOGS)/antenna_strict.log"; \
 	exit $$status

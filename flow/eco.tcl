@@ -8,6 +8,7 @@
 
 source flow/settings.tcl
 source flow/bands.tcl
+source flow/diodes.tcl
 source scripts/clock_report.tcl
 
 set ::clock_tree_built 1
@@ -394,6 +395,9 @@ release_diode_nets $held
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint \
   -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
+# A diode at each SRAM pin and load that the repair put on a new net, such as an SRAM pin group
+# behind its new buffer
+add_macro_diodes sram_diode_eco
 
 set strays [band_strays]
 return_band_strays $strays
@@ -415,6 +419,7 @@ foreach inst $kept {
 }
 check_placement -verbose
 check_band_strays $strays
+check_macro_diodes "ECO" 0
 
 # Nets whose pins changed or moved lose their wires, so that they are routed afresh. That takes in
 # the nets of removed buffers, whose wires the resizer merges. A net counts as changed when its pins,

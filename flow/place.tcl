@@ -5,6 +5,7 @@ source flow/settings.tcl
 source flow/bands.tcl
 source flow/reset_tree.tcl
 source flow/spares.tcl
+source flow/diodes.tcl
 
 set step $::env(PLACE_STEP)
 
@@ -326,6 +327,16 @@ if {$step eq "global"} {
 load_stage $build_dir/5_1_global_place.odb
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
+
+# Antenna diodes at the SRAMs' inputs and at the gates that their outputs drive (flow/diodes.tcl),
+# before repair, the reset trees and the clock tree fill the rows beside the macros. Added on the tree
+# stage's database of release 1.5, 1,006 of 1,943 came to lie over 60 um from their pins or gates;
+# added here, every input's diode lay within 80 um of its pin and every gate's within 60 um.
+add_macro_diodes sram_diode
+detailed_placement
+add_supply_connections
+check_macro_diodes "placement"
+
 estimate_parasitics -placement
 report_reset_slack "before the reset trees"
 

@@ -2,6 +2,7 @@
 # (ROUTE_STEP=detail)
 
 source flow/settings.tcl
+source flow/diodes.tcl
 source scripts/clock_report.tcl
 
 set step $::env(ROUTE_STEP)
@@ -66,7 +67,19 @@ if {$step eq "global"} {
     if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] >= 0.0} break
   }
 
-  # Antenna diodes
+  # Antenna diodes at the SRAMs' inputs and at the gates that their outputs drive (flow/diodes.tcl),
+  # after the repair that changes those nets, and a fresh global route for the new cells
+  add_macro_diodes sram_diode
+  add_supply_connections
+  detailed_placement
+  check_placement -verbose
+  check_macro_diodes "global route" 0
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/logs/7_1_congestion_diodes.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack "after the SRAM diodes"
+
+  # Antenna diodes on the nets over the ratio
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
   check_placement -verbose
   check_antennas

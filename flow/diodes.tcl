@@ -1,0 +1,157 @@
+# Antenna diodes at the SRAMs
+#
+# The SRAM's abstract gives each pin's gate area and the metal of its own wire on Metal2, but the
+# router's antenna check does not add that wire, which takes up to 41% of the technology LEF's
+# cumulative ratio of 200, nor does it see the diffusion of an SRAM output, which joins the net
+# only through the macro's own metal. Release 1.5's GDS, read with the kit's antenna deck counting
+# a diode or a driver only from the metal that joins it, had three nets over the ratio where
+# check_antennas passed: u_win2's A_BIST_ADDR[5] and [7] and u_win0's A_BIST_ADDR[4], at 232 to
+# 240 on Metal4, with the pin's side of each net joined to its driver only over the window row on
+# Metal5. repair_antennas leaves such nets even with a margin of 45%, and a new route moves the
+# fault to other nets. So every SRAM input gets a diode of its own just outside the halo at its pin,
+# and every gate that an SRAM output drives one beside the gate, on their nets: at placement, ahead
+# of repair and the clock tree, and again at global route and in the ECO for the pins and gates that
+# repair has since put on new nets. The strict count of scripts/antenna_strict.sh judges the GDS.
+
+# A pin's diode counts as its own within this many um (Manhattan, centre to centre) of the pin. The
+# diode is put 2 um outside the halo, in rows that are 69 to 96% full over the next 40 um (the tree
+# stage of release 1.5), so legalization moves it up to 48 um farther. The rows there are the
+# channel on the pin's side of the macro, through which the pin's wires leave it on Metal2 to
+# Metal4, so the diode joins the pin's wires below Metal5.
+set macro_diode_reach [expr {$macro_halo + 50.0}]
+# A load's diode counts within this many um of the centre of the load's cell
+set load_diode_reach 60.0
+
+proc diode_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Whether the net holds a diode within reach (um) of the point x y (database units)
+proc diode_near {net x y reach} {
+  global antenna_diode
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    lassign [diode_centre $inst] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every SRAM pin that needs a diode, as a list of {net x y reach target kind}: the point is the pin's
+# centre for an input and the load cell's centre for a gate that an output drives, the target the
+# place to put a new diode
+proc macro_diode_sites {} {
+  global macro_halo macro_diode_reach load_diode_reach antenna_diode
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sites {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set io [$mterm getIoType]
+      if {$io eq "INPUT"} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          utl::error FLW 130 "no shape for [$inst getName]/[$mterm getName]"
+        }
+        # Just outside the halo, on the macro's edge nearest the pin
+        set margin [expr {round(($macro_halo + 2) * $dbu)}]
+        set edges [list \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]] \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] - tx ty
+        lappend sites [list $net $x $y $macro_diode_reach [list $tx $ty] input \
+          "[$inst getName]/[$mterm getName]"]
+      } elseif {$io eq "OUTPUT"} {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {$cell eq $inst || [[$cell getMaster] isBlock] || ![$load isInputSignal]} continue
+          if {[[$cell getMaster] getName] eq $antenna_diode} continue
+          lassign [diode_centre $cell] x y
+          lappend sites [list $net $x $y $load_diode_reach [list [expr {[[$cell getBBox] xMax]}] $y] load \
+            "[$cell getName]/[[$load getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  return $sites
+}
+
+# A diode on each site that has none within reach. Returns the number added.
+proc add_macro_diodes {prefix} {
+  global antenna_diode
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $antenna_diode]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set height [$master getHeight]
+  set count 0
+  array set kinds {input 0 load 0}
+  set n 0
+  foreach site [macro_diode_sites] {
+    lassign $site net x y reach target kind name
+    if {[diode_near $net $x $y $reach]} continue
+    while {[$block findInst ${prefix}_$n] ne "NULL"} {
+      incr n
+    }
+    set diode [odb::dbInst_create $block $master ${prefix}_$n]
+    [$diode findITerm A] connect $net
+    lassign $target tx ty
+    set tx [expr {min(max($tx, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set ty [expr {min(max($ty - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $diode setLocation $tx $ty
+    $diode setPlacementStatus PLACED
+    incr kinds($kind)
+    incr count
+  }
+  puts "SRAM diodes: $count added ($kinds(input) at inputs, $kinds(load) at gates that an output drives)"
+  return $count
+}
+
+# After legalization every site should hold a diode within reach. At placement the stage stops on
+# any that lacks one. At global route and in the ECO, where the rows are fuller and a new diode may
+# be legalized farther, each such site is listed with its nearest diode, and the strict count of the
+# GDS judges it.
+proc check_macro_diodes {label {stop 1}} {
+  global antenna_diode
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  array set total {input 0 load 0}
+  set missing {}
+  foreach site [macro_diode_sites] {
+    lassign $site net x y reach target kind name
+    incr total($kind)
+    if {[diode_near $net $x $y $reach]} continue
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $antenna_diode} continue
+      lassign [diode_centre $inst] dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    lappend missing "$name ([$net getName], nearest diode [expr {$nearest eq "" ? "none" : [format "%.1f um" $nearest]}])"
+  }
+  puts "SRAM diodes, $label: $total(input) inputs and $total(load) gates that an output drives,\
+    [llength $missing] without a diode within reach"
+  if {![llength $missing]} return
+  if {$stop} {
+    utl::error FLW 131 "[llength $missing] SRAM pins or loads without a diode: [join [lrange $missing 0 19] {, }]"
+  }
+  foreach line $missing {
+    utl::warn FLW 132 "SRAM diode beyond reach: $line"
+  }
+}
