@@ -42,11 +42,14 @@ proc diode_near {net x y reach} {
   return 0
 }
 
-# Every SRAM pin that needs a diode, as a list of {net x y reach target kind}: the point is the pin's
-# centre for an input and the load cell's centre for a gate that an output drives, the target the
-# place to put a new diode
-proc macro_diode_sites {} {
-  global macro_halo macro_diode_reach load_diode_reach antenna_diode
+# Every SRAM pin that needs a diode, as a list of {net x y reach target kind name}: the point is the
+# pin's centre for an input and the load cell's centre for a gate that an output drives, the target
+# the place to put a new diode. The clock pins join only once the clock tree is built (clocks 1): with
+# a diode on an SRAM's clock net the tree builder's latency balancing crashed (signal 11 in
+# cts::LatencyBalancer::buildGraph), since it takes each sink on a clock net for a register or a
+# buffer.
+proc macro_diode_sites {{clocks 1}} {
+  global macro_halo macro_diode_reach load_diode_reach antenna_diode sram_clock_pins
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sites {}
@@ -60,6 +63,7 @@ proc macro_diode_sites {} {
       if {[$mterm getSigType] in {POWER GROUND}} continue
       set io [$mterm getIoType]
       if {$io eq "INPUT"} {
+        if {!$clocks && [$mterm getName] in $sram_clock_pins} continue
         lassign [$iterm getAvgXY] ok x y
         if {!$ok} {
           utl::error FLW 130 "no shape for [$inst getName]/[$mterm getName]"
@@ -90,7 +94,7 @@ proc macro_diode_sites {} {
 }
 
 # A diode on each site that has none within reach. Returns the number added.
-proc add_macro_diodes {prefix} {
+proc add_macro_diodes {prefix {clocks 1}} {
   global antenna_diode
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $antenna_diode]
@@ -100,7 +104,7 @@ proc add_macro_diodes {prefix} {
   set count 0
   array set kinds {input 0 load 0}
   set n 0
-  foreach site [macro_diode_sites] {
+  foreach site [macro_diode_sites $clocks] {
     lassign $site net x y reach target kind name
     if {[diode_near $net $x $y $reach]} continue
     while {[$block findInst ${prefix}_$n] ne "NULL"} {
@@ -124,12 +128,12 @@ proc add_macro_diodes {prefix} {
 # any that lacks one. At global route and in the ECO, where the rows are fuller and a new diode may
 # be legalized farther, each such site is listed with its nearest diode, and the strict count of the
 # GDS judges it.
-proc check_macro_diodes {label {stop 1}} {
+proc check_macro_diodes {label {stop 1} {clocks 1}} {
   global antenna_diode
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   array set total {input 0 load 0}
   set missing {}
-  foreach site [macro_diode_sites] {
+  foreach site [macro_diode_sites $clocks] {
     lassign $site net x y reach target kind name
     incr total($kind)
     if {[diode_near $net $x $y $reach]} continue

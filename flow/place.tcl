@@ -331,11 +331,12 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
 # Antenna diodes at the SRAMs' inputs and at the gates that their outputs drive (flow/diodes.tcl),
 # before repair, the reset trees and the clock tree fill the rows beside the macros. Added on the tree
 # stage's database of release 1.5, 1,006 of 1,943 came to lie over 60 um from their pins or gates;
-# added here, every input's diode lay within 80 um of its pin and every gate's within 60 um.
-add_macro_diodes sram_diode
+# added here, every input's diode lay within 80 um of its pin and every gate's within 60 um. The SRAMs'
+# clock pins get theirs at global route, after the tree (flow/diodes.tcl).
+add_macro_diodes sram_diode 0
 detailed_placement
 add_supply_connections
-check_macro_diodes "placement"
+check_macro_diodes "placement" 1 0
 
 estimate_parasitics -placement
 report_reset_slack "before the reset trees"

@@ -68,7 +68,8 @@ if {$step eq "global"} {
   }
 
   # Antenna diodes at the SRAMs' inputs and at the gates that their outputs drive (flow/diodes.tcl),
-  # after the repair that changes those nets, and a fresh global route for the new cells
+  # after the repair that changes those nets (and the clock pins' now that the tree is built), and a
+  # fresh global route for the new cells
   add_macro_diodes sram_diode
   add_supply_connections
   detailed_placement
