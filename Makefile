@@ -102,7 +102,7 @@ $(BUILD)/5_1_global_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_COMMON)
 $(BUILD)/5_place.odb: $(BUILD)/5_1_global_place.odb flow/place.tcl flow/diodes.tcl $(FLOW_COMMON)
 	$(call stage,PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/diodes.tcl scripts/clock_report.tcl $(FLOW_COMMON)
 	$(call stage,$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log)
 
 $(BUILD)/7_1_global_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/diodes.tcl scripts/clock_report.tcl $(FLOW_COMMON)

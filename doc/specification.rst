@@ -691,6 +691,20 @@ each gap's crossings with its tracks, and fails if a gap falls short. Macros are
 R0 or MX only, because their Metal4 supply pins must run north-south under the
 Metal5 straps.
 
+Antenna diodes: an SRAM's abstract gives each pin's gate area and the area of
+the macro's own wire to it, which takes up to 41% of the technology's
+cumulative antenna ratio of 200, but the router's antenna check adds neither
+that wire nor the diffusion of an SRAM output, which joins the net only
+through the macro's own metal. A net whose SRAM side joins its driver only
+over the macro row, on Metal5, can then break the ratio in the GDS while the
+router's check passes. So every SRAM input has an ``sg13g2_antennanp`` on its
+net in the rows just outside the halo at its pin, and every gate that an SRAM
+output drives has one beside it (``flow/diodes.tcl``). They are placed ahead
+of repair and the clock tree, which fill those rows; the clock pins' diodes,
+and those of pins and gates that repair puts on new nets, follow at global
+route and in the ECO. The final GDS is read by the strict antenna count
+(*Verification*, section *Own checks on the layout*).
+
 Power grid: a core ring and stripes on TopMetal1 (vertical) and TopMetal2
 (horizontal), Metal1 followpins on the rows, and Metal5 straps across each
 SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The supply pins are on

@@ -400,7 +400,7 @@ line of mutant 105 was not found.
 Own checks on the layout
 ------------------------
 
-Four scripts of our own check what the sign-off command does not trace. Each
+Five scripts of our own check what the sign-off command does not trace. Each
 was seen to fail once on a bad input, as the README and the run records say.
 
 - ``scripts/scan_shift.sh DATABASE`` traces the eight chains in a stitched
@@ -426,6 +426,22 @@ was seen to fail once on a bad input, as the README and the run records say.
   check fails on that fault.
 - ``scripts/xcheck.sh`` simulates the RTL in Icarus with four-state values and
   checks that no control output is unknown after reset.
+- ``scripts/antenna_strict.sh GDS TOP [DEF]`` (``make antenna-strict``) reads
+  the final GDS, with the SRAMs' own layouts, through a copy of the kit's
+  antenna deck that it makes at run time, in which a diode or a driver
+  protects a gate only from the metal layer that joins it. The sign-off
+  command's antenna check reads the routed wires and does not see an SRAM's
+  own wire and gates, and the kit's deck as it stands counts a diode that
+  only a higher metal joins. ``scripts/antenna_report.py`` gives each marked
+  gate with its highest cumulative ratio, the layer and the cell that holds it;
+  a gate over 220, 1.1 times the limit of 200, fails, one from 200 to 220 is
+  listed as standing, and any other marker, an item that it cannot read or a
+  deck that does not run to its last rule fails. ``make signoff`` runs it
+  beside the sign-off command. ``make antenna-fault``, part of ``make test``,
+  passes only when the count fails on a GDS of four gates that
+  ``scripts/antenna_fault_gds.py`` draws: two over the ratio (one with a
+  diode joined only on Metal3, which the kit's deck as it stands passes), one
+  standing and one protected on Metal2.
 
 Release 1.4
 -----------

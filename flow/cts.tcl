@@ -3,9 +3,11 @@
 source flow/settings.tcl
 source scripts/clock_report.tcl
 source flow/spares.tcl
+source flow/diodes.tcl
 
 load_stage $build_dir/5_place.odb
 set block [ord::get_db_block]
+set diode_links [macro_diode_links]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
 
@@ -353,9 +355,13 @@ set hold_start [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 set hold_cells [expr {[llength [$block getInsts]] - $hold_start}]
 puts "hold repair: $hold_cells cells added"
+follow_macro_diodes $diode_links "after repair at the tree"
+add_macro_diodes sram_diode 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+lock_macro_diodes
+check_macro_diodes "after repair at the tree" 0 0
 
 add_supply_connections
 check_supplies

@@ -112,6 +112,7 @@ proc add_macro_diodes {prefix {clocks 1}} {
     }
     set diode [odb::dbInst_create $block $master ${prefix}_$n]
     [$diode findITerm A] connect $net
+    odb::dbStringProperty_create $diode cfe_diode_site $name
     lassign $target tx ty
     set tx [expr {min(max($tx, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set ty [expr {min(max($ty - $height / 2, [$core yMin]), [$core yMax] - $height)}]
@@ -122,6 +123,68 @@ proc add_macro_diodes {prefix {clocks 1}} {
   }
   puts "SRAM diodes: $count added ($kinds(input) at inputs, $kinds(load) at gates that an output drives)"
   return $count
+}
+
+# Diodes that follow their pins through repair
+# Fanout repair, tie-cell repair and buffering move an SRAM pin or a gate to a new net and may leave
+# its diode on the old one, or take the diode with other loads: in the placement stage's repair of
+# the first trial, 1,294 of 1,598 SRAM inputs lost their diode so. Each diode that add_macro_diodes
+# puts down carries the name of its pin or gate (the property cfe_diode_site), and
+# macro_diode_links reads them before a repair; follow_macro_diodes then puts each diode back on the
+# net of its pin or gate, and removes a diode whose gate repair removed.
+proc macro_diode_links {} {
+  global antenna_diode
+  set links [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    set property [odb::dbStringProperty_find $inst cfe_diode_site]
+    if {$property eq "NULL"} continue
+    dict set links [$inst getName] [$property getValue]
+  }
+  return $links
+}
+
+# Once legalized, the SRAM diodes are locked in place: legalization after the placement stage's
+# repair, with the diodes free, moved 266 of them up to 105 um from their pins, into the rows that
+# u_grid's pins face.
+proc lock_macro_diodes {} {
+  global antenna_diode
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_diode} continue
+    if {[odb::dbStringProperty_find $inst cfe_diode_site] eq "NULL"} continue
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+      incr count
+    }
+  }
+  puts "SRAM diodes: $count locked in place"
+}
+
+proc follow_macro_diodes {links label} {
+  set block [ord::get_db_block]
+  set moved 0
+  set removed 0
+  dict for {diode_name pin_name} $links {
+    set diode [$block findInst $diode_name]
+    if {$diode eq "NULL"} continue
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      odb::dbInst_destroy $diode
+      incr removed
+      continue
+    }
+    set diode_iterm [$diode findITerm A]
+    if {[$diode_iterm getNet] ne $net} {
+      $diode_iterm disconnect
+      $diode_iterm connect $net
+      incr moved
+    }
+  }
+  puts "SRAM diodes, $label: [dict size $links] linked, $moved back on their pin's or gate's net, $removed removed with their gate"
 }
 
 # After legalization every site should hold a diode within reach. At placement the stage stops on

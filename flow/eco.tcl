@@ -382,6 +382,8 @@ set nets_before [net_snapshot]
 repair_antennas $antenna_diode -ratio_margin 20 -diode_only
 global_route -start_incremental
 
+set diode_links [macro_diode_links]
+
 # Reset clears, port buffers and clock pins, where the routed stage lacks them
 delay_reset_clears
 buffer_switching_ports
@@ -395,8 +397,9 @@ release_diode_nets $held
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp -match_cell_footprint \
   -max_passes 5
 repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint
-# A diode at each SRAM pin and load that the repair put on a new net, such as an SRAM pin group
-# behind its new buffer
+# Each SRAM diode back on its pin's or gate's net, such as an SRAM pin group's new net behind its
+# buffer, and a new diode where a pin or gate has none
+follow_macro_diodes $diode_links "after the ECO's repair"
 add_macro_diodes sram_diode_eco
 
 set strays [band_strays]
@@ -420,6 +423,7 @@ foreach inst $kept {
 check_placement -verbose
 check_band_strays $strays
 check_macro_diodes "ECO" 0
+lock_macro_diodes
 
 # Nets whose pins changed or moved lose their wires, so that they are routed afresh. That takes in
 # the nets of removed buffers, whose wires the resizer merges. A net counts as changed when its pins,

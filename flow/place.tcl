@@ -337,6 +337,8 @@ add_macro_diodes sram_diode 0
 detailed_placement
 add_supply_connections
 check_macro_diodes "placement" 1 0
+lock_macro_diodes
+set diode_links [macro_diode_links]
 
 estimate_parasitics -placement
 report_reset_slack "before the reset trees"
@@ -376,9 +378,13 @@ if {[remove_buffer_chains]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -match_cell_footprint -skip_buffering
 }
+follow_macro_diodes $diode_links "after repair at placement"
+add_macro_diodes sram_diode 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+lock_macro_diodes
+check_macro_diodes "after repair at placement" 0 0
 
 add_supply_connections
 check_supplies

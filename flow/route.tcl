@@ -20,6 +20,7 @@ if {$step eq "global"} {
   load_stage $build_dir/6_cts.odb
   set_thread_count $route_threads
   set_route_layers
+  set diode_links [macro_diode_links]
 
   # Reset clears and port buffers
   # These went in with the ECO up to r12. The ECO's detailed route has not finished in any run since,
@@ -70,11 +71,13 @@ if {$step eq "global"} {
   # Antenna diodes at the SRAMs' inputs and at the gates that their outputs drive (flow/diodes.tcl),
   # after the repair that changes those nets (and the clock pins' now that the tree is built), and a
   # fresh global route for the new cells
+  follow_macro_diodes $diode_links "after repair at global route"
   add_macro_diodes sram_diode
   add_supply_connections
   detailed_placement
   check_placement -verbose
   check_macro_diodes "global route" 0
+  lock_macro_diodes
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/logs/7_1_congestion_diodes.rpt
   estimate_parasitics -global_routing
