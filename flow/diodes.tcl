@@ -185,6 +185,60 @@ proc follow_macro_diodes {links label} {
     }
   }
   puts "SRAM diodes, $label: [dict size $links] linked, $moved back on their pin's or gate's net, $removed removed with their gate"
+  remove_unloaded_buffers $label
+}
+
+# Fanout repair can give a group of diodes a buffer of their own; once the diodes are back on their
+# pins' nets that buffer drives nothing (in the second trial the global route's repair left
+# wire11802, an sg13g2_buf_16, on a net of its own, and the detailed route stopped with DRT-0222).
+# Every buffer, inverter or delay cell whose output net has no load and no port goes, until none is
+# left, and so does a net left with no pin.
+proc remove_unloaded_buffers {label} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} {
+          set loaded 1
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {$other ne $iterm && [$other isInputSignal]} {
+            set loaded 1
+            break
+          }
+        }
+      }
+      if {!$loaded} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} break
+    foreach inst $found {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      puts "SRAM diodes, $label: [$inst getName] ([[$inst getMaster] getName]) drives nothing and goes"
+      odb::dbInst_destroy $inst
+      incr removed
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  puts "SRAM diodes, $label: $removed cells that drove nothing removed"
 }
 
 # After legalization every site should hold a diode within reach. At placement the stage stops on
