@@ -295,22 +295,39 @@ proc band_strays {} {
   return $strays
 }
 
-proc return_band_strays {strays} {
+proc return_band_strays {strays {rows ""}} {
   global band_return_rows
+  if {$rows eq ""} {
+    set rows $band_return_rows
+  }
   set row_height [[lindex [[ord::get_db_block] getRows] 0] getSite]
   set row_height [$row_height getHeight]
   foreach stray $strays {
     lassign $stray inst y0 y1
     lassign [$inst getLocation] x y
     if {$y > $y1} {
-      set y [expr {$y1 - ($band_return_rows + 1) * $row_height}]
+      set y [expr {$y1 - ($rows + 1) * $row_height}]
     } else {
-      set y [expr {$y0 + $band_return_rows * $row_height}]
+      set y [expr {$y0 + $rows * $row_height}]
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts "band: [$inst getName] moved into its band"
+    puts "band: [$inst getName] moved $rows rows into its band"
   }
+}
+
+# The strays that legalization took out of their band again
+proc strays_out {strays} {
+  set out {}
+  foreach stray $strays {
+    lassign $stray inst y0 y1
+    set bbox [$inst getBBox]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    if {$y < $y0 || $y > $y1} {
+      lappend out $stray
+    }
+  }
+  return $out
 }
 
 proc check_band_strays {strays} {
@@ -417,6 +434,15 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+# A stray that legalization takes out of its band again goes twice as deep and is legalized again, up
+# to three times: in the trial of ba79126 (run r43) u_part0's capture clock gate, returned three rows
+# into the lanes band under u_part0, came back out, as the rows there also hold the SRAM diodes.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set out [strays_out $strays]
+  if {![llength $out]} break
+  return_band_strays $out [expr {$band_return_rows << $attempt}]
+  detailed_placement
+}
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
