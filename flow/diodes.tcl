@@ -191,15 +191,18 @@ proc follow_macro_diodes {links label} {
 # Fanout repair can give a group of diodes a buffer of their own; once the diodes are back on their
 # pins' nets that buffer drives nothing (in the second trial the global route's repair left
 # wire11802, an sg13g2_buf_16, on a net of its own, and the detailed route stopped with DRT-0222).
-# Every buffer, inverter or delay cell whose output net has no load and no port goes, until none is
-# left, and so does a net left with no pin.
+# Every buffer, inverter, delay or tie cell whose output net has no load and no port goes, until
+# none is left, and so does a net left with no pin. Tie cells: tie-cell repair gives each load of a
+# tie net a tie cell of its own, the diodes of tied SRAM inputs included, and once the diodes were
+# back on their pins' nets, r43's views held tie cells that drove nothing (the view check failed on
+# sram_diode_1002_9966/L_HI and others). Spare cells are kept from change and stay.
 proc remove_unloaded_buffers {label} {
   set block [ord::get_db_block]
   set removed 0
   while 1 {
     set found {}
     foreach inst [$block getInsts] {
-      if {[$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+      if {[$inst isDoNotTouch] || ![regexp {^sg13g2_(buf|inv|dlygate|tie)} [[$inst getMaster] getName]]} continue
       set loaded 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
