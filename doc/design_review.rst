@@ -404,3 +404,35 @@ runs are those of ``release/1_5/design.json``.
      - The specification gives the margin as one comparison for every ``V``,
        needed at ``V = 512``.
      - ``+test=window``
+
+Release 1.6 change
+------------------
+
+The antenna count of release 1.5's GDS was read against the technology's
+rules with the macros' layouts included (runs r40 to r43).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A net into an SRAM whose pins' side joins no diode or driver below
+       Metal5 counts the SRAM's own wire (a third of the ratio for an
+       ``A_BIST_ADDR`` pin, by the abstract's own figures) and the channel's
+       wire against the SRAM's gates alone. The router's antenna check adds
+       neither the macro's wire nor its gates' layout, so release 1.5 passed
+       it with 12 gates over 220 in ``u_win0`` and ``u_win2``.
+     - serious
+     - An antenna diode on every SRAM input, just outside the halo at its
+       pin, and beside every gate that an SRAM output drives, placed before
+       repair, following their pins through every repair and locked once
+       legalized (``flow/diodes.tcl``); the strict antenna count of the GDS
+       in ``make signoff``.
+     - the strict count: r40 fails (release 1.5), r43 passes with no marker;
+       release 1.6 is not signed off yet
+

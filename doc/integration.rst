@@ -475,6 +475,23 @@ The top must therefore keep the block's base layers as delivered and take the
 changed block's GDS, netlists and timing views in its place. The outline,
 the pins and the abstract do not change.
 
+Antennas in release 1.5
+-----------------------
+
+Release 1.5's GDS breaks the technology's cumulative antenna ratio on nets
+into two window SRAMs. Read by our strict antenna count (*Verification*,
+section *Own checks on the layout*), which counts a diode or a driver only
+from the metal layer that joins it, 12 gates inside ``u_win0`` and
+``u_win2`` reach 230.0 to 238.6 on Metal4 against the limit of 200 (run r40,
+a clean rebuild of release 1.5 with r38's databases byte for byte). The
+sign-off command's antenna check, which reads the routed wires and not the
+SRAMs' own wires and gates, passed it. The next release puts an antenna
+diode on every SRAM input and beside every gate that an SRAM output drives,
+and every view changes with it; it is not signed off yet (its trial r43
+passed the strict count with no marker and missed setup by 0.301 ns). A top
+that takes release 1.5 should hold its tape-out until that release, or run
+its own antenna check with the macros' layouts on the block's GDS.
+
 Release 1.5 change
 ------------------
 

@@ -692,8 +692,8 @@ R0 or MX only, because their Metal4 supply pins must run north-south under the
 Metal5 straps.
 
 Antenna diodes: an SRAM's abstract gives each pin's gate area and the area of
-the macro's own wire to it, which takes up to 41% of the technology's
-cumulative antenna ratio of 200, but the router's antenna check adds neither
+the macro's own wire to it, which alone reaches 68 of the technology's
+cumulative antenna ratio of 200 at a window SRAM's ``A_BIST_ADDR`` pins, but the router's antenna check adds neither
 that wire nor the diffusion of an SRAM output, which joins the net only
 through the macro's own metal. A net whose SRAM side joins its driver only
 over the macro row, on Metal5, can then break the ratio in the GDS while the

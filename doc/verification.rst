@@ -441,7 +441,9 @@ was seen to fail once on a bad input, as the README and the run records say.
   passes only when the count fails on a GDS of four gates that
   ``scripts/antenna_fault_gds.py`` draws: two over the ratio (one with a
   diode joined only on Metal3, which the kit's deck as it stands passes), one
-  standing and one protected on Metal2.
+  standing and one protected on Metal2. On release 1.5's GDS (run r40) it
+  failed with 12 gates over 220 inside ``u_win0`` and ``u_win2``; on the
+  trial r43, with the SRAM diodes, it passed with no marker.
 
 Release 1.4
 -----------

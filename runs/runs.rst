@@ -406,6 +406,42 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - 868,753; 42.28 mW
+   * - :doc:`r40_r43_release_1_6` (r40)
+     - ca8290e (release 1.5's build inputs)
+     - clean ``make signoff``, every database with r38's MD5; SIGNOFF PASS, 28 checks; the strict antenna count on its GDS failed (12 gates over 220 in ``u_win0`` and ``u_win2``)
+     - +0.342 (sign-off)
+     - 0
+     - +0.0620 (sign-off)
+     - 0
+     - 0 markers
+     - 868,753; 42.28 mW
+   * - :doc:`r40_r43_release_1_6` (r41)
+     - 3bbda7e, then a854b45
+     - ``make -j2 signoff`` from r40's power grid; the tree stage crashed on diodes on SRAM clock nets, then the detailed route's script was edited under the run (stopped at its end)
+     - +0.117 (global route)
+     - 0
+     - +0.181 (global route)
+     - 0
+     - not run
+     - not read
+   * - :doc:`r40_r43_release_1_6` (r42)
+     - c0d5d1e
+     - ``make -j2 signoff`` from r41's power grid; the detailed route stopped with DRT-0222 on a buffer that drove nothing
+     - -0.080 (global route)
+     - -0.100
+     - +0.177 (global route)
+     - 0
+     - not run
+     - not read
+   * - :doc:`r40_r43_release_1_6` (r43)
+     - ba79126 to the routed database, f0fc7ef from the ECO on
+     - ``make -j2 signoff``; SIGNOFF FAIL (setup), the strict antenna count passed with no marker, the view check failed on 740 tie cells that drove nothing
+     - -0.301 (sign-off)
+     - -3.474
+     - +0.0424 (sign-off)
+     - 0
+     - 0 markers
+     - about 886,300; 42.56 mW
 
 Release records
 ---------------

@@ -19,6 +19,26 @@ spare modules. The plain routed view is [runs/cfe_route.png](runs/cfe_route.png)
 
 ## Sign-off
 
+**Release 1.5's GDS breaks the antenna rule on nets into two window SRAMs,
+and release 1.6, which mends it, is not signed off yet.** The sign-off
+command's antenna check reads the routed wires with `check_antennas`, which
+does not add an SRAM's own wire to its pins nor see the diffusion behind an
+SRAM output. Our strict antenna count (`make antenna-strict`, a run-time copy
+of the kit's antenna deck in which a diode or driver counts only from the
+metal that joins it) read release 1.5's GDS, rebuilt byte for byte by the
+clean run r40 of ca8290e, and found 12 gates inside `u_win0` and `u_win2`
+over 220, at 230.0 to 238.6 on Metal4 against the limit of 200. The head's
+flow puts an antenna diode on every SRAM input and beside every gate that an
+SRAM output drives (`flow/diodes.tcl`). Its trial r43 (`make -j2 signoff`,
+ba79126 to the routed database, f0fc7ef from the ECO on) passed the strict
+count with no marker, but gave **SIGNOFF FAIL**: setup at the slow corner
+-0.301 ns after the ECO, on 19 registers of lane 3's accumulator and result,
+which the routed database missed by only 0.093 ns. Our view check failed on
+740 tie cells that drove nothing, which commit aeecb4f removes; no layout
+run has used aeecb4f yet. Until release 1.6 is signed off, release 1.5 below
+stands as the signed-off release with this antenna fault
+([runs/r40_r43_release_1_6.rst](runs/r40_r43_release_1_6.rst)).
+
 Release 1.5 (commit 74cc83f) is signed off. It is a new layout of release
 1.4's design with two faults mended: the `EXPIRED` check counts the rows back
 from the row being gathered as an unsigned number, where a signed margin
@@ -52,7 +72,8 @@ scripts in `eco/beat_number`. Release 1.3 (commit 5185ff1, r32), release 1.2
 off by a clean `make signoff` (28 checks); release 1.0 (b941349, r14) was not.
 The ECO of release 1.4 and release 1.3's own build run at commit ed0f95c
 (`make -j2 signoff` there gives release 1.4, `make signoff-1.3` release 1.3);
-the head's Makefile builds release 1.5 only.
+the Makefile of commits 74cc83f to ca8290e builds release 1.5, and the
+head's builds release 1.6's layout, with the SRAM diodes.
 
 ## Targets and results
 
@@ -215,6 +236,19 @@ release 1.5's run r38.
 
 Closed:
 
+- `make -j2 signoff` runs: the sign-off target writes the views before the
+  clock and reset reports that read their SPEF, where `make -j2` had started
+  the clock report first (`FLW-0007`); `make clock-report` stops without the
+  SPEF, and `make reset-report` no longer runs a stage without the SPEF that
+  it lists. r43 ran `make -j2 signoff` through the views, reports and every
+  own check.
+- A strict antenna count of the final GDS stands beside the sign-off
+  command's antenna check (`scripts/antenna_strict.sh`,
+  `scripts/antenna_report.py`; doc/verification.rst, *Own checks on the
+  layout*). It failed on release 1.5's GDS (r40: 12 gates over 220), passed
+  on r43's (no marker), and `make antenna-fault`, in `make test`, passes only
+  when it fails on a drawn fault layout (two gates over, one standing).
+
 - Release 1.5, a new layout with two faults mended, each with a bench case
   that fails on release 1.4's RTL and passes on release 1.5's, at eight and
   at sixteen lanes (design review G1, G2; doc/verification.rst, *Release
@@ -272,6 +306,29 @@ Closed:
   database. `signoff/pending` is empty.
 
 Open:
+
+- Release 1.6 (antenna diodes at the SRAMs) is not signed off. r43 missed
+  setup by 0.301 ns after the ECO (lane 3's accumulator; the ECO's own
+  estimate was +0.023 ns before it rerouted 50 nets, and the cause of the
+  0.2 ns lost in that route was not read), and its setup was already 0.4 ns
+  below release 1.5's from the tree stage on. The tie cells that drove
+  nothing are removed by aeecb4f, which no layout run has used.
+- Release 1.5, the signed-off release, has 12 gates over the antenna ratio
+  in the strict count (230.0 to 238.6 against 200, inside `u_win0` and
+  `u_win2`). The integration notes warn the top (*Antennas in release 1.5*).
+- tool: the sign-off command's `antenna` check is `check_antennas` on the
+  routed wires and cannot see an SRAM's own wire and gates; it passed release
+  1.5's layout. The strict count stands in for it. It has no row in
+  `signoff/pending`, because the command's check does not fail and the
+  command rejects a row under which nothing fails.
+- `flow/diodes.tcl`'s header names three `A_BIST_ADDR` nets with ratios of
+  232 to 240 in release 1.5's GDS; our count names the gates and their
+  cells, not the nets, and that statement was not checked here. The diodes'
+  reach of 80 um from an input and 60 um from a gate is the flow's own rule:
+  in r43 u_win2's clock pins have their diode 91 um away and one ECO buffer
+  on an SRAM output 85 um away, and the strict count is what judged them.
+- The strict count takes 14 minutes on four threads and runs only in
+  `make signoff`; the flow's stages do not run it.
 
 - Release 1.5's bench misses an asynchronous reset on `mem_bist_en` alone
   (neither the pins nor the SRAM model show the ports switching during a
@@ -373,10 +430,12 @@ whose vectors must equal what the patched model writes), runs the bench,
 coverage and mutants on them under the sign-off command (`make bench`), runs
 the bench again with its checks inside the design, and the two release 1.5
 cases again at sixteen lanes (`make bench-internal`), runs the four-state
-reset check in Icarus (`make xcheck`), takes the design through global
+reset check in Icarus (`make xcheck`), sees the strict antenna count fail
+on its drawn fault layout (`make antenna-fault`), takes the design through global
 placement with early sign-off and the floorplan check (`make flow-ci`), and
 shifts a pattern through every scan chain of the placed netlist
-(`make scan-shift`). CI on commit 98b5fae took 8 minutes 53 seconds.
+(`make scan-shift`). CI on commit ba79126, in a clean clone with an empty
+HOME, took 12 minutes 22 seconds.
 
 The formal proofs run outside CI, in about thirteen minutes with three jobs
 (`FORMAL_JOBS`), and end with `formal: N passed, M failed`:
@@ -407,7 +466,9 @@ and runs our own checks on the routed design, while `signoff run
 signoff/cfe.toml --record` runs beside them. The own checks are the
 floorplan, band-share and scan check, the scan shift through all eight chains
 of the final netlist, the four-state check on the patched RTL and the spare
-check (`make check-spares`). Each stage reruns only when the content of its
+check (`make check-spares`), and the strict antenna count of the final GDS
+(`make antenna-strict`, about 14 minutes on four threads, beside the sign-off
+command). `make -j2 signoff` gives the same order. Each stage reruns only when the content of its
 inputs changes. r37, a clean run on 15 cores beside other runs, took 1 hour
 54 minutes: 1 hour 10 minutes to the routed database, 17 minutes for the ECO,
 and 27 minutes for the views, our checks and the sign-off command. r39 took
@@ -443,7 +504,7 @@ committed.
 | `formal/` | SymbiYosys proofs (`make formal`) |
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages: bands, reset trees, spare modules, the ECO stage, the views |
-| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views, spares) and routing analyses |
+| `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views, spares, the strict antenna count and its fault layout) and routing analyses |
 | `signoff/` | sign-off configurations (`cfe.toml` for release 1.5, `cfe_1_4.toml` for release 1.4, which runs at ed0f95c), the specification's limits and the open items |
 | `eco/beat_number/` | release 1.4: the patches of the RTL, model, vectors and bench with their generator, which release 1.5's sources take in, and the metal-only ECO's scripts, which run at ed0f95c |
 | `release/1_5/` | release 1.5: the patches of the RTL, model, vectors and bench on top of release 1.4's, their generator, the script that writes the sources into `build/src`, and the bench's run list (`design.json`) |
