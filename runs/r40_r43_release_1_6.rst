@@ -1,4 +1,4 @@
-r40 to r43: release 1.6, antenna diodes at the SRAMs
+r40 to r44: release 1.6, antenna diodes at the SRAMs
 ====================================================
 
 Release 1.5's GDS breaks the technology's cumulative antenna ratio on nets
@@ -142,14 +142,28 @@ own, named after the load, so each diode of a tied SRAM input (``A_BM``,
 net, that tie cell drove nothing. r43's final database holds 740 such cells.
 aeecb4f removes tie cells that drive nothing with the buffers (on r43's final
 database in a scratch session it took exactly those 740 and no spare cell);
-no layout run has used it yet. The spare check's 200 um measure counted them
+r44 ran it to the global route. The spare check's 200 um measure counted them
 as gates (farthest 179.1 um, ``sram_diode_1776_10372``).
+
+r44: the head's flow to the global route
+----------------------------------------
+
+**r44**, ``make route-global`` of 3337b7e (aeecb4f's flow) in a clone, from
+r43's databases up to the global placement (24 December 2026, 23:04 to
+23:33), to see the tie-cell fix at work before the next full run. The
+placement stage removed 770 cells that drove nothing after the diodes'
+return (740 tie cells and 30 buffers), and every SRAM input and gate kept a
+diode within reach through the global route (28 added there). Worst setup
+at the slow corner: +0.274 ns after the tree stage's repair (r43: +0.091),
+-0.004 ns (TNS -0.004) at global route after the antenna repair (r43:
+-0.106); hold +0.048 ns there. The detailed route, the ECO and sign-off were
+not run.
 
 What did not run or was not checked
 -----------------------------------
 
 - Release 1.6 is not signed off: setup misses after the ECO (above), and the
-  fix of the tie cells has not been through a layout run.
+  fix of the tie cells has been through the global route only (r44).
 - The nets behind r40's failing gates are not named: the count reports the
   cell that holds a gate, and the routed wires of those nets were not read.
   ``flow/diodes.tcl``'s header names three ``A_BIST_ADDR`` nets with ratios

@@ -442,6 +442,15 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - 0 markers
      - about 886,300; 42.56 mW
+   * - :doc:`r40_r43_release_1_6` (r44)
+     - 3337b7e (aeecb4f's flow)
+     - ``make route-global`` from r43's global placement; 770 cells that drove nothing removed at placement
+     - -0.004 (global route)
+     - -0.004
+     - +0.048 (global route)
+     - 0
+     - not run
+     - not read
 
 Release records
 ---------------

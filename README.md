@@ -34,10 +34,12 @@ ba79126 to the routed database, f0fc7ef from the ECO on) passed the strict
 count with no marker, but gave **SIGNOFF FAIL**: setup at the slow corner
 -0.301 ns after the ECO, on 19 registers of lane 3's accumulator and result,
 which the routed database missed by only 0.093 ns. Our view check failed on
-740 tie cells that drove nothing, which commit aeecb4f removes; no layout
-run has used aeecb4f yet. Until release 1.6 is signed off, release 1.5 below
+740 tie cells that drove nothing, which commit aeecb4f removes. r44, the
+head's flow run to the global route only, removed them and reached -0.004 ns
+there (r43: -0.106 ns); the detailed route, ECO and sign-off of that flow
+have not run. Until release 1.6 is signed off, release 1.5 below
 stands as the signed-off release with this antenna fault
-([runs/r40_r43_release_1_6.rst](runs/r40_r43_release_1_6.rst)).
+([runs/r40_r43_release_1_6.rst](runs/r40_r43_release_1_6.rst), runs r40 to r44).
 
 Release 1.5 (commit 74cc83f) is signed off. It is a new layout of release
 1.4's design with two faults mended: the `EXPIRED` check counts the rows back
@@ -312,7 +314,8 @@ Open:
   estimate was +0.023 ns before it rerouted 50 nets, and the cause of the
   0.2 ns lost in that route was not read), and its setup was already 0.4 ns
   below release 1.5's from the tree stage on. The tie cells that drove
-  nothing are removed by aeecb4f, which no layout run has used.
+  nothing are removed by aeecb4f; r44 took that flow to the global route
+  only (-0.004 ns there), and the next step is a whole `make -j2 signoff`.
 - Release 1.5, the signed-off release, has 12 gates over the antenna ratio
   in the strict count (230.0 to 238.6 against 200, inside `u_win0` and
   `u_win2`). The integration notes warn the top (*Antennas in release 1.5*).
