@@ -173,6 +173,14 @@ What did not run or was not checked
   92 um away.
 - The ECO's rerouted nets were not compared with the routed database's.
 - r41's and r42's figures come from their logs up to where they stopped.
+- ``runs/signoff.csv``: a sign-off command run in the main checkout during
+  r41 (its log in that build folder: 24 December 2026, 18:55; what started it
+  is not in the log) found no final database and wrote three ``cfe`` figures (``bench_cycles_per_estimate``,
+  ``bench_latency_cycles``, ``synth_cells``) in place of r38's sixteen, as
+  ``--record`` replaces a design's rows with the figures that its run measured; commit
+  a854b45 carried that file. r38's rows are back; the file is written by
+  ``make signoff`` in every checkout, and is committed only from the run that
+  signs a release off.
 
 r40's strict count
 ------------------

@@ -61,10 +61,14 @@ Run r39, a clean `make signoff` of 74cc83f from an empty build folder (19:28
 to 20:55), rebuilt every database with r38's MD5 and gave the same SIGNOFF
 PASS, own checks and figures
 ([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)).
-`runs/signoff.csv` is r38's `--record`. The commits after 74cc83f change
-documents and records only. The README's figures come from commit 74cc83f's
-run r38 (r38 column), commit 4274bef's run r34 (r34 column) and commit
-5185ff1's run r32 (r32 column).
+`runs/signoff.csv` holds r38's `--record` (its sixteen `cfe` rows) beside
+r34's `cfe_1_4` rows. Of the commits after 74cc83f, up to ca8290e they change
+documents and records only; 3bbda7e, a854b45, c0d5d1e, ba79126, f0fc7ef and
+aeecb4f change the build's inputs (the Makefile, the placement, tree, route
+and ECO scripts, the new `flow/diodes.tcl` and the antenna scripts), and
+build release 1.6's layout, which no run has signed off. The README's figures
+come from commit 74cc83f's run r38 (r38 column), commit 4274bef's run r34
+(r34 column) and commit 5185ff1's run r32 (r32 column).
 
 Release 1.4 (commit 4274bef) was signed off by r34 (SIGNOFF PASS on
 `signoff/cfe_1_4.toml`, 29 checks): the result beat's sequence number as a
@@ -80,7 +84,8 @@ head's builds release 1.6's layout, with the SRAM diodes.
 ## Targets and results
 
 Slack, electrical, DRC and power figures are the sign-off command's, on its
-own extraction: r38's from its run with commit 74cc83f (`runs/signoff.csv`),
+own extraction: r38's from its run with commit 74cc83f (its `--record` is
+the `cfe` rows of `runs/signoff.csv`),
 r34's from its run with commit 4274bef's inputs, r32's from its run with
 commit 5185ff1. Release 1.4's and 1.3's IR drop passed against the earlier
 limit of 3% per rail. The runs before them are in
