@@ -409,7 +409,7 @@ Release 1.6 change
 ------------------
 
 The antenna count of release 1.5's GDS was read against the technology's
-rules with the macros' layouts included (runs r40 to r43).
+rules with the macros' layouts included (runs r40 to r45).
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +433,6 @@ rules with the macros' layouts included (runs r40 to r43).
        repair, following their pins through every repair and locked once
        legalized (``flow/diodes.tcl``); the strict antenna count of the GDS
        in ``make signoff``.
-     - the strict count: r40 fails (release 1.5), r43 passes with no marker;
-       release 1.6 is not signed off yet
+     - the strict count: r40 fails (release 1.5); r43 and r45 pass, and r45
+       signs off release 1.6
 

@@ -442,8 +442,10 @@ was seen to fail once on a bad input, as the README and the run records say.
   ``scripts/antenna_fault_gds.py`` draws: two over the ratio (one with a
   diode joined only on Metal3, which the kit's deck as it stands passes), one
   standing and one protected on Metal2. On release 1.5's GDS (run r40) it
-  failed with 12 gates over 220 inside ``u_win0`` and ``u_win2``; on the
-  trial r43, with the SRAM diodes, it passed with no marker.
+  failed with 12 gates over 220 inside ``u_win0`` and ``u_win2``. On the
+  trial r43, with the SRAM diodes, it passed with no marker, and on release
+  1.6's run r45 it passed with no gate over 220 and two hold delay cells
+  standing at 200.0 and 200.7.
 
 Release 1.4
 -----------

@@ -162,8 +162,9 @@ not run.
 What did not run or was not checked
 -----------------------------------
 
-- Release 1.6 is not signed off: setup misses after the ECO (above), and the
-  fix of the tie cells has been through the global route only (r44).
+- These runs did not sign release 1.6 off: r43 missed setup after the ECO
+  (above), and r44 took the fix of the tie cells to the global route only.
+  r45 signed it off (:doc:`r45_r47_release_1_6`).
 - The nets behind r40's failing gates are not named: the count reports the
   cell that holds a gate, and the routed wires of those nets were not read.
   ``flow/diodes.tcl``'s header names three ``A_BIST_ADDR`` nets with ratios

@@ -451,6 +451,24 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - not run
      - not read
+   * - :doc:`r45_r47_release_1_6` (r45)
+     - 30a7d77 (aeecb4f's flow)
+     - ``make -j2 signoff`` from r44's global route; SIGNOFF PASS, 28 checks, release 1.6; the strict antenna count passed (0 over 220, 4 standing)
+     - +0.0352 (sign-off)
+     - 0
+     - +0.0528 (sign-off)
+     - 0
+     - 0 markers
+     - 880,534; 42.44 mW
+   * - :doc:`r45_r47_release_1_6` (r46)
+     - aeecb4f's flow with a trial ECO that pushes neighbours aside
+     - the ECO alone, on r43's routed database; not adopted
+     - -0.112 (after the ECO)
+     - -0.287
+     - +0.038 (after the ECO)
+     - 0
+     - not run
+     - not read
 
 Release records
 ---------------
@@ -460,3 +478,4 @@ Release records
 - :doc:`release_1_3`: release 1.3 (commit 5185ff1, run r32), its hand-off views with sizes and MD5s.
 - :doc:`release_1_4`: release 1.4 (commit 4274bef, runs r34 and r35), its hand-off views with sizes and MD5s.
 - :doc:`release_1_5`: release 1.5 (commit 74cc83f, run r38), its hand-off views with sizes and MD5s.
+- :doc:`release_1_6`: release 1.6 (commit 30a7d77, run r45), its hand-off views with sizes and MD5s.

@@ -1,20 +1,20 @@
 name,figure,value
 cfe,bench_cycles_per_estimate,1026
 cfe,bench_latency_cycles,1333
-cfe,cell_area_um2,868753
+cfe,cell_area_um2,880534
 cfe,core_area_um2,2.55977e+06
 cfe,die_area_um2,2.67717e+06
 cfe,excepted_endpoints,712
 cfe,exceptions,8
-cfe,hold_slack_ns,0.062027
+cfe,hold_slack_ns,0.052764
 cfe,max_delays_ns,8.138
 cfe,multicycles,3
 cfe,period_ns,8.138
-cfe,power_mw,42.2804
-cfe,setup_slack_ns,0.315831
+cfe,power_mw,42.4406
+cfe,setup_slack_ns,0.035183
 cfe,synth_cells,88255
 cfe,timed_endpoints,27903
-cfe,wire_length_um,3.52003e+06
+cfe,wire_length_um,3.59658e+06
 cfe_1_4,bench_cycles_per_estimate,1026
 cfe_1_4,bench_latency_cycles,1333
 cfe_1_4,cell_area_um2,866762

@@ -7,9 +7,9 @@ a 32-bin zoomed spectrum for each delay in eight frequency lanes, and returns
 the interpolated peak as fine delay, fine frequency and amplitude. It is one flat
 block on IHP SG13G2 with seven SRAM macros, clocked at 122.88 MHz.
 
-![Floorplan of run r38](runs/cfe_bands.png)
+![Floorplan of run r45](runs/cfe_bands.png)
 
-The final layout of run r38 (release 1.5), with every standard cell coloured by its band:
+The final layout of run r45 (release 1.6), with every standard cell coloured by its band:
 north (green) for the sample and command ports, lanes (blue) for the lanes, the
 power, peak and result units and the partial buffers' read side, the central
 channel (red) between the window rows for the window sequencer, aligner, code
@@ -19,105 +19,88 @@ spare modules. The plain routed view is [runs/cfe_route.png](runs/cfe_route.png)
 
 ## Sign-off
 
-**Release 1.5's GDS breaks the antenna rule on nets into two window SRAMs,
-and release 1.6, which mends it, is not signed off yet.** The sign-off
-command's antenna check reads the routed wires with `check_antennas`, which
-does not add an SRAM's own wire to its pins nor see the diffusion behind an
-SRAM output. Our strict antenna count (`make antenna-strict`, a run-time copy
-of the kit's antenna deck in which a diode or driver counts only from the
-metal that joins it) read release 1.5's GDS, rebuilt byte for byte by the
-clean run r40 of ca8290e, and found 12 gates inside `u_win0` and `u_win2`
-over 220, at 230.0 to 238.6 on Metal4 against the limit of 200. The head's
-flow puts an antenna diode on every SRAM input and beside every gate that an
-SRAM output drives (`flow/diodes.tcl`). Its trial r43 (`make -j2 signoff`,
-ba79126 to the routed database, f0fc7ef from the ECO on) passed the strict
-count with no marker, but gave **SIGNOFF FAIL**: setup at the slow corner
--0.301 ns after the ECO, on 19 registers of lane 3's accumulator and result,
-which the routed database missed by only 0.093 ns. Our view check failed on
-740 tie cells that drove nothing, which commit aeecb4f removes. r44, the
-head's flow run to the global route only, removed them and reached -0.004 ns
-there (r43: -0.106 ns); the detailed route, ECO and sign-off of that flow
-have not run. Until release 1.6 is signed off, release 1.5 below
-stands as the signed-off release with this antenna fault
-([runs/r40_r43_release_1_6.rst](runs/r40_r43_release_1_6.rst), runs r40 to r44).
+Release 1.6 (commit 30a7d77) is signed off. It is release 1.5's design laid
+out again with an antenna diode on every SRAM input and beside every gate that
+an SRAM output drives (`flow/diodes.tcl`), because release 1.5's GDS breaks
+the technology's cumulative antenna ratio on nets into two window SRAMs. Run
+r45, `make -j2 signoff` of 30a7d77 in a clone whose build folder held r44's
+databases up to the global route, gave **SIGNOFF PASS** on `signoff/cfe.toml`
+(28 checks passed) at 01:14 on 25 December 2026, with setup +0.035 ns, hold
++0.0528 ns and `power_mw` 42.44 mW against the goal of at most 45.0. Our own
+floorplan, scan-shift, four-state, view and spare checks passed on the same
+database, the strict antenna count of its GDS passed with no gate over 220
+and four standing within it (two hold delay cells at 200.0 and 200.7), and
+`make` exited 0
+([runs/r45_r47_release_1_6.rst](runs/r45_r47_release_1_6.rst)).
 
-Release 1.5 (commit 74cc83f) is signed off. It is a new layout of release
-1.4's design with two faults mended: the `EXPIRED` check counts the rows back
-from the row being gathered as an unsigned number, where a signed margin
-wrapped and accepted spans of rows never received after a reset, and a reset
-with `bist_en` high keeps the block in SRAM test, where it raised the stream
-readies for a cycle and lost the SRAM test accesses of four cycles. The
-sign-off limits are the specification's, with the block's static IR-drop
-share of 0.5% per rail. Run r38, `make signoff` of 74cc83f in the build folder
-of run r37, gave **SIGNOFF PASS** on `signoff/cfe.toml` (28 checks passed) at
-20:03 on 23 December 2026, with `power_mw` 42.28 mW against the goal of at
-most 45.0, and our own floorplan, scan-shift, four-state, view and spare
-checks passed on the same database; `make` exited 0. r37 was a clean `make
-signoff` of a8998b0 from an empty build folder; 74cc83f changes only the ECO
-script among the build's inputs, so r38 took r37's databases up to the routed
-one and ran the ECO and everything after it again. r37 itself had SIGNOFF PASS
-from the command but failed our floorplan check, which r38's ECO mended.
-Run r39, a clean `make signoff` of 74cc83f from an empty build folder (19:28
-to 20:55), rebuilt every database with r38's MD5 and gave the same SIGNOFF
-PASS, own checks and figures
-([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)).
-`runs/signoff.csv` holds r38's `--record` (its sixteen `cfe` rows) beside
-r34's `cfe_1_4` rows. Of the commits after 74cc83f, up to ca8290e they change
-documents and records only; 3bbda7e, a854b45, c0d5d1e, ba79126, f0fc7ef and
-aeecb4f change the build's inputs (the Makefile, the placement, tree, route
-and ECO scripts, the new `flow/diodes.tcl` and the antenna scripts), and
-build release 1.6's layout, which no run has signed off. The README's figures
-come from commit 74cc83f's run r38 (r38 column), commit 4274bef's run r34
-(r34 column) and commit 5185ff1's run r32 (r32 column).
+The sign-off command's antenna check reads the routed wires with
+`check_antennas`, which does not add an SRAM's own wire to its pins nor see
+the diffusion behind an SRAM output, and it passed release 1.5. Our strict
+antenna count (`make antenna-strict`, a run-time copy of the kit's antenna
+deck in which a diode or driver counts only from the metal that joins it)
+read release 1.5's GDS, rebuilt byte for byte by the clean run r40, and found
+12 gates inside `u_win0` and `u_win2` over 220, at 230.0 to 238.6 on Metal4
+against the limit of 200
+([runs/r40_r43_release_1_6.rst](runs/r40_r43_release_1_6.rst)). A top that
+took release 1.5 should take release 1.6 in its place (doc/integration.rst,
+*Antennas in release 1.5*).
 
-Release 1.4 (commit 4274bef) was signed off by r34 (SIGNOFF PASS on
+`runs/signoff.csv` holds r45's `--record` (its sixteen `cfe` rows) beside
+r34's `cfe_1_4` rows. The commits after 30a7d77 change documents and records
+only. The README's figures come from commit 30a7d77's run r45 (r45 column),
+commit 74cc83f's run r38 (r38 column) and commit 4274bef's run r34 (r34
+column).
+
+Release 1.5 (commit 74cc83f) was signed off by r38 (SIGNOFF PASS, 28 checks)
+and rebuilt byte for byte by the clean run r39
+([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)). Release 1.4
+(commit 4274bef) was signed off by r34 (SIGNOFF PASS on
 `signoff/cfe_1_4.toml`, 29 checks): the result beat's sequence number as a
 metal-only change of release 1.3's final layout, with the patches and ECO
 scripts in `eco/beat_number`. Release 1.3 (commit 5185ff1, r32), release 1.2
 (commit a3ddcbe, r26) and release 1.1 (commit 76aadce, r22) were each signed
 off by a clean `make signoff` (28 checks); release 1.0 (b941349, r14) was not.
 The ECO of release 1.4 and release 1.3's own build run at commit ed0f95c
-(`make -j2 signoff` there gives release 1.4, `make signoff-1.3` release 1.3);
-the Makefile of commits 74cc83f to ca8290e builds release 1.5, and the
-head's builds release 1.6's layout, with the SRAM diodes.
+(`make -j2 signoff` there gives release 1.4, `make signoff-1.3` release 1.3),
+the Makefile of commits 74cc83f to ca8290e builds release 1.5, and the head's
+builds release 1.6.
 
 ## Targets and results
 
 Slack, electrical, DRC and power figures are the sign-off command's, on its
-own extraction: r38's from its run with commit 74cc83f (its `--record` is
-the `cfe` rows of `runs/signoff.csv`),
-r34's from its run with commit 4274bef's inputs, r32's from its run with
-commit 5185ff1. Release 1.4's and 1.3's IR drop passed against the earlier
-limit of 3% per rail. The runs before them are in
+own extraction: r45's from its run with commit 30a7d77 (its `--record` is
+the `cfe` rows of `runs/signoff.csv`), r38's from its run with commit
+74cc83f, r34's from its run with commit 4274bef's inputs. Release 1.4's IR
+drop passed against the earlier limit of 3% per rail. The runs before them are in
 [runs/runs.rst](runs/runs.rst).
 
-| target | limit | r38 (74cc83f, `make signoff` in r37's build folder, release 1.5) | r34 (4274bef's inputs, clean `make -j2 signoff`, release 1.4, `cfe_1_4`) | r32 (5185ff1, clean `make signoff`, release 1.3) |
-|---|---|---|---|---|
-| setup, mode `func`, slow corner | 0 | +0.342 ns (`u_code_gen.chips[8]` to `g_despreader[1].u_despreader.group_sum_q[7]`), TNS 0 | +0.186 ns (the same path as r32), TNS 0 | +0.186 ns (`g_lane[3].u_lane.twiddle_first` to `g_lane[1].u_lane.result_q[9]`), TNS 0 |
-| setup, other modes and corners | 0 | `func` +2.287 (typical), +2.873 (fast); `scan` +21.167, +22.164, +22.727 ns | `func` +2.115 (typical), +2.755 (fast); `scan` +20.926, +22.077, +22.717 ns | `func` +2.155 (typical), +2.784 (fast); `scan` +20.994, +22.117, +22.746 ns |
-| hold, both modes, every corner | 0 | +0.184 slow, +0.106 typical, +0.0620 ns fast (`u_sample_in.row_data[8]` to `u_win0.u_mem/A_DIN[8]`) | +0.131 slow, +0.089 typical, +0.0267 ns fast (`bist_en` to `u_bist.enable_pin`); counter paths at least +0.13 ns fast (the flow's timer) | +0.131 slow, +0.089 typical, +0.0265 ns fast (`bist_en` to `u_bist.enable_pin`) |
-| recovery | 0 | `func` +0.316 ns slow (`rst_n` to the synchronizer), `scan` +18.945 ns | `func` +0.382 ns slow, `scan` +19.019 ns; the counter's clears +4.24 ns (the flow's timer) | `func` +0.383 ns slow, `scan` +19.020 ns |
-| removal | 0 | `func` +0.524 ns fast, `scan` +0.416 ns fast | `func` +0.493 ns fast, `scan` +0.431 ns fast | `func` +0.493 ns fast, `scan` +0.431 ns fast |
+| target | limit | r45 (30a7d77, `make -j2 signoff` from r44's global route, release 1.6) | r38 (74cc83f, `make signoff` in r37's build folder, release 1.5) | r34 (4274bef's inputs, clean `make -j2 signoff`, release 1.4, `cfe_1_4`) |
+| --- | --- | --- | --- | --- |
+| setup, mode `func`, slow corner | 0 | +0.035 ns (`g_lane[3].u_lane.sine_one_reg[2]` to `g_lane[3].u_lane.accumulator_q[22]`), TNS 0 | +0.342 ns (`u_code_gen.chips[8]` to `g_despreader[1].u_despreader.group_sum_q[7]`), TNS 0 | +0.186 ns (`g_lane[3].u_lane.twiddle_first` to `g_lane[1].u_lane.result_q[9]`), TNS 0 |
+| setup, other modes and corners | 0 | `func` +2.418 (typical), +2.952 (fast); `scan` +21.286, +22.265, +22.810 ns | `func` +2.287 (typical), +2.873 (fast); `scan` +21.167, +22.164, +22.727 ns | `func` +2.115 (typical), +2.755 (fast); `scan` +20.926, +22.077, +22.717 ns |
+| hold, both modes, every corner | 0 | +0.123 slow, +0.083 typical, +0.0528 ns fast (`u_sample_in.row_data[135]` to `u_win2.u_mem/A_DIN[7]`) | +0.184 slow, +0.106 typical, +0.0620 ns fast (`u_sample_in.row_data[8]` to `u_win0.u_mem/A_DIN[8]`) | +0.131 slow, +0.089 typical, +0.0267 ns fast (`bist_en` to `u_bist.enable_pin`); counter paths at least +0.13 ns fast (the flow's timer) |
+| recovery | 0 | `func` +0.283 ns slow (`rst_n` to the synchronizer), `scan` +18.760 ns | `func` +0.316 ns slow (`rst_n` to the synchronizer), `scan` +18.945 ns | `func` +0.382 ns slow, `scan` +19.019 ns; the counter's clears +4.24 ns (the flow's timer) |
+| removal | 0 | `func` +0.530 ns fast, `scan` +0.429 ns fast | `func` +0.524 ns fast, `scan` +0.416 ns fast | `func` +0.493 ns fast, `scan` +0.431 ns fast |
 | cycles per estimate | at most 1,088 | 1,026 | 1,026 | 1,026 |
 | descriptor to result | at most 1,400 cycles | 1,333 | 1,333 | 1,333 |
-| bench, coverage, mutants | as in the specification | pass (15 of 15, 3 of 3, 2 of 2) on release 1.5's patched bench, with the two new cases | pass (15 of 15, 3 of 3, 2 of 2) on the patched bench; the counter's 6 mutants killed | pass (15 of 15, 3 of 3, 2 of 2) |
-| gate simulation, equivalence | all runs, proved | 24 of 24, pass (4,313 registers) | 24 of 24, pass (4,313 registers against the resynthesized RTL) | 24 of 24, pass |
+| bench, coverage, mutants | as in the specification | pass (15 of 15, 3 of 3, 2 of 2) on release 1.5's patched bench | pass (15 of 15, 3 of 3, 2 of 2) on release 1.5's patched bench, with the two new cases | pass (15 of 15, 3 of 3, 2 of 2) on the patched bench; the counter's 6 mutants killed |
+| gate simulation, equivalence | all runs, proved | 24 of 24, pass (4,313 registers) | 24 of 24, pass (4,313 registers) | 24 of 24, pass (4,313 registers against the resynthesized RTL) |
 | routing, LVS | clean | 0 router violations, LVS pass | 0 router violations, LVS pass | 0 router violations, LVS pass |
 | DRC, the kit's deck with the extra rules | no marker | 0 markers (3 of 3 items) | 0 markers (3 of 3 items) | 0 markers (3 of 3 items) |
-| antennas | none | 0 nets | 0 nets | 0 nets |
+| antennas | none | 0 nets; strict count of the GDS: 0 gates over 220, 4 standing (two hold delay cells at 200.0 and 200.7) | 0 nets; strict count of r40's rebuild: 12 gates over 220, inside `u_win0` and `u_win2` | 0 nets |
 | slew, capacitance, fanout | Liberty limits | met at every corner in both modes | met at every corner in both modes | met at every corner in both modes |
-| clock-pin slew, typical corner | 150 ps | 100.1 ps | 106.1 ps | 106.1 ps |
-| register clock skew (`scripts/clock_report.tcl`) |  | 0.743 ns slow, 0.303 ns fast, 4,313 registers; SRAM branch 0.545 and 0.235 ns ahead | 0.668 ns slow, 0.262 ns fast, 4,313 registers; SRAM branch 0.480 and 0.213 ns ahead | 0.668 ns slow, 0.262 ns fast; SRAM branch 0.480 and 0.213 ns ahead |
-| static IR drop | 0.5% per rail (the block's share of the chip's 3%) | 0.0847% (1.016 mV) on `VDD`, 0.0645% (0.774 mV) on `VSS` | 0.0803% (0.964 mV) | 0.0803% (0.964 mV) |
-| power |  | 42.28 mW at the workload's activity (goal at most 45.0); clock 10.07 mW by the sign-off command's figure | 41.84 mW at the workload's activity (goal at most 45.0); clock 9.83 mW by the sign-off command's figure, 9.82 for r32 | 41.81 mW at the workload's activity (goal at most 45.0); clock tree 9.50 mW; spares 0.19 uW of leakage |
-| outline | at most 2,681,199 um2 | die 1,865.56 x 1,435.05 um, 2,677,172 um2, derived from the synthesized area; 63.2% utilization | the same die | the same die |
-| cells | planned 43,584 logic cells at eight lanes (limit: at most 66,000) | 43,148 logic cells, 4,313 registers; 868,753 um2 of cells, 15,368 um2 of them spares | release 1.3's cells in their places; 15 spare cells wired in; `files.synth` 43,667 logic cells | 43,575 logic cells, 4,310 registers; 866,762 um2 of cells, 15,368 um2 of them spares; 1,176 clock tree buffers, 28,299 um2 |
-| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers and gates | pass: `u_bist` 63 of 64, `u_result` 178 of 180, `u_part0` 33 of 33 (31 of 33 in r37, before the ECO returned two cells) | pass: `u_bist` 63 of 64, `u_result` 173 of 177 | pass: `u_bist` 63 of 64, `u_result` 173 of 177 |
-| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed | 39 passed, 0 failed (the three released tie cells named) | 39 passed, 0 failed |
-| scan shift, final netlist | every chain | 16 passed, 0 failed (4,313 flops, seven chains of 540 and one of 533) | 16 passed, 0 failed (the three counter flops outside the chains) | 16 passed, 0 failed |
-| no unknown control output after reset | none | 3 passed, 0 failed, on the patched RTL | 3 passed, 0 failed, `res_data[15:13]` included | 3 passed, 0 failed |
-| spare modules (`scripts/check_spares.tcl`) | every register and gate within 200 um of a module | 70 modules, 1,120 cells, all free; every register and gate within 180.7 um of a module | 15 cells of 3 modules used, 1,105 free, 67 modules whole; every register and gate within 179.0 um of a module's free cells | 70 modules, 1,120 cells, 15,368 um2; farthest cell 179.0 um; all tied off and kept from change |
-| `[frozen]` against release 1.3 | ports, placement, base layers, pins, order, outline and Via4 to TopMetal2 unchanged | none (a new layout) | 12 of 12 items; 0 cells added, resized or moved, 3 counted as removed (the disconnected tie cells), 30 nets rerouted | none |
+| clock-pin slew, typical corner | 150 ps | 105.0 ps | 100.1 ps | 106.1 ps |
+| register clock skew (`scripts/clock_report.tcl`) |  | 0.726 ns slow, 0.299 ns fast, 4,313 registers; SRAM branch 0.354 and 0.160 ns ahead | 0.743 ns slow, 0.303 ns fast, 4,313 registers; SRAM branch 0.545 and 0.235 ns ahead | 0.668 ns slow, 0.262 ns fast, 4,313 registers; SRAM branch 0.480 and 0.213 ns ahead |
+| static IR drop | 0.5% per rail (the block's share of the chip's 3%) | 0.0725% (0.870 mV) on `VDD`, 0.0649% (0.779 mV) on `VSS` | 0.0847% (1.016 mV) on `VDD`, 0.0645% (0.774 mV) on `VSS` | 0.0803% (0.964 mV) |
+| power |  | 42.44 mW at the workload's activity (goal at most 45.0); clock 10.16 mW by the sign-off command's figure | 42.28 mW at the workload's activity (goal at most 45.0); clock 10.07 mW by the sign-off command's figure | 41.84 mW at the workload's activity (goal at most 45.0); clock 9.83 mW by the sign-off command's figure, 9.82 for r32 |
+| outline | at most 2,681,199 um2 | the same die; 63.7% utilization | die 1,865.56 x 1,435.05 um, 2,677,172 um2, derived from the synthesized area; 63.2% utilization | the same die |
+| cells | planned 43,584 logic cells at eight lanes (limit: at most 66,000) | 43,148 logic cells, 4,313 registers; 880,534 um2 of cells with 2,034 SRAM diodes, 15,368 um2 of them spares | 43,148 logic cells, 4,313 registers; 868,753 um2 of cells, 15,368 um2 of them spares | release 1.3's cells in their places; 15 spare cells wired in; `files.synth` 43,667 logic cells |
+| units in their bands (`scripts/check_floorplan.tcl`) | 95% of each unit's registers and gates | pass: `u_bist` 63 of 64, `u_result` 178 of 180, `u_part0` 33 of 33 | pass: `u_bist` 63 of 64, `u_result` 178 of 180, `u_part0` 33 of 33 (31 of 33 in r37, before the ECO returned two cells) | pass: `u_bist` 63 of 64, `u_result` 173 of 177 |
+| hand-off views read back (`make check-views`) | all | 39 passed, 0 failed | 39 passed, 0 failed | 39 passed, 0 failed (the three released tie cells named) |
+| scan shift, final netlist | every chain | 16 passed, 0 failed (release 1.5's chains) | 16 passed, 0 failed (4,313 flops, seven chains of 540 and one of 533) | 16 passed, 0 failed (the three counter flops outside the chains) |
+| no unknown control output after reset | none | 3 passed, 0 failed, on the patched RTL | 3 passed, 0 failed, on the patched RTL | 3 passed, 0 failed, `res_data[15:13]` included |
+| spare modules (`scripts/check_spares.tcl`) | every register and gate within 200 um of a module | 70 modules, 1,120 cells, all free; every register and gate within 180.0 um of a module | 70 modules, 1,120 cells, all free; every register and gate within 180.7 um of a module | 15 cells of 3 modules used, 1,105 free, 67 modules whole; every register and gate within 179.0 um of a module's free cells |
+| `[frozen]` against release 1.3 | ports, placement, base layers, pins, order, outline and Via4 to TopMetal2 unchanged | none (a new layout) | none (a new layout) | 12 of 12 items; 0 cells added, resized or moved, 3 counted as removed (the disconnected tie cells), 30 nets rerouted |
 
 ## How closure went
 
@@ -169,18 +152,38 @@ limit of 3% per rail. The runs before them are in
   cells to their band, and r38 reran r37's build from the ECO on
   ([runs/r36_r39_release_1_5.rst](runs/r36_r39_release_1_5.rst)).
 
+- Release 1.6 puts an antenna diode at every SRAM input and beside every gate
+  that an SRAM output drives. Repair moved pins away from their diodes (r41
+  left 605 without one within reach), so each diode now carries its pin's
+  name and goes back to its net after every repair. Diodes on the SRAM clock
+  nets crashed the tree builder, so those come at global route. The buffers
+  and tie cells that repair gave to diodes drove nothing once the diodes were
+  back, and r43's view check failed on 740 of them, so they are removed. r43
+  also missed setup by 0.301 ns after an ECO that took a resized gate 57 um
+  away. r45, with every one of these fixes, met setup with +0.035 ns
+  ([runs/r40_r43_release_1_6.rst](runs/r40_r43_release_1_6.rst),
+  [runs/r45_r47_release_1_6.rst](runs/r45_r47_release_1_6.rst)).
+
 Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Releases
 
 | release | commit | sign-off run | verdict | changed since the previous release |
 |---|---|---|---|---|---|
+| 1.6 | 30a7d77 | r45, `make -j2 signoff` of 30a7d77 from r44's databases up to the global route, whose input stamps matched | SIGNOFF PASS, 28 checks; strict antenna count passed | release 1.5's design and sources laid out again with 2,034 antenna diodes at the SRAMs' inputs and at the gates that SRAM outputs drive, and a strict antenna count of the GDS in `make signoff`; outline, pins and scan chains unchanged; setup from +0.342 to +0.035 ns, power from 42.28 to 42.44 mW |
 | 1.5 | 74cc83f | r38, `make signoff` of 74cc83f in the build folder of r37, a clean `make signoff` of a8998b0 (the same build inputs up to the routed database); r39, a clean `make signoff` of 74cc83f, byte for byte the same | SIGNOFF PASS, 28 checks | a new layout of release 1.4's design with two faults mended (RTL, model, vectors and bench as patches in `release/1_5`): `EXPIRED` when the rows back from the row being gathered, as an unsigned number, are `V` or more; a reset with `bist_en` high keeps the SRAM test; the block's IR-drop share of 0.5% per rail; the ECO returns a unit's strays to its band; die from 1,866.95 x 1,436.11 to 1,865.56 x 1,435.05 um; power from 41.84 to 42.28 mW |
 | 1.4 | 4274bef | r34, clean `make -j2 signoff` from an empty build folder (build inputs of 36df618) | SIGNOFF PASS on `cfe_1_4`, 29 checks | the result beat's sequence number in bits 15:13 (RTL, model, vectors and bench as patches in `eco/beat_number`); a metal-only ECO on release 1.3's rebuilt final database: 15 spare cells of `lanes_27`, `lanes_21` and `lanes_24`, 30 nets routed again, masks Metal1 (Via1 pads) to Metal4 changed, Via4 and up unchanged; power from 41.81 to 41.84 mW |
 | 1.3 | 5185ff1 | r32, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; 70 spare modules of 16 cells for a metal-only change of function, placed after scan stitching along every band and in every macro row gap, more at the command parser, result unit, control and window sequencer, kept from later repair (55efe73 to dd1fb45); the ECO reads its constraints again on the extracted wires, so that its port budgets count from sign-off's reference register (fast hold on `bist_en` from +0.0056 to +0.0265 ns); cell area from 851,191 to 866,762 um2, power from 41.74 to 41.81 mW |
 | 1.2 | a3ddcbe | r26, clean `make signoff` from an empty build folder (r25 before it, from the ECO on in r24's build folder) | SIGNOFF PASS, 28 checks | no RTL change; the clock tree built to its sinks' need: `sg13g2_buf_8` at root, tree and leaves, the kit's fanout of 8, buffers every 300 um, leaf drivers sized up at the tree stage (80af64c); the ECO buffers clock pins over slew in groups within 100 um (a3ddcbe); clock tree from 1,901 buffers and 22.64 mW to 1,177 and 9.47 mW; power from 55.55 to 41.74 mW; the goal `power_mw` at most 45.0 |
 | 1.1 | 76aadce | r22, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; mode `func` gives the aligner's used flags two cycles after its shift, with the bench check that holds them (88bc5ad); reset delay cell, port buffers and clock-pin buffers at global route (7aeff4f); the central channel 12% higher and placed at its own density (a9060b6); the trim ECO on the routed database, with SRAM pins buffered against their slew and capacitance limits (00e5e80 to e6e3bca); setup from -3.075 to +0.079 ns |
 | 1.0 | b941349 | r14, clean `make signoff` finished without the ECO stage | SIGNOFF FAIL, not signed off | first release |
+
+Release 1.6 is commit **30a7d77**. Its record,
+[runs/release_1_6.rst](runs/release_1_6.rst), lists each hand-off view of
+`build/cfe/handoff/` with r45's size and MD5. doc/integration.rst, *Release
+1.6 change*, gives what the top must replace: every view but the LEF, which
+is byte for byte release 1.5's. The sources are release 1.5's, written into
+`build/src` by `make source` as below.
 
 Release 1.5 is commit **74cc83f**. Its record,
 [runs/release_1_5.rst](runs/release_1_5.rst), lists each hand-off view of
@@ -237,24 +240,28 @@ power-aware netlist, SPEF and Liberty at the slow and fast corners, the
 standalone SDC of modes `func` and `scan`) are built by `make handoff` and
 read back by `make check-views`; doc/integration.rst gives the port budgets
 from both sides, the clock, IR and test access, now with the figures of
-release 1.5's run r38.
+release 1.6's run r45.
 
 ## Status
 
 Closed:
 
-- `make -j2 signoff` runs: the sign-off target writes the views before the
-  clock and reset reports that read their SPEF, where `make -j2` had started
-  the clock report first (`FLW-0007`); `make clock-report` stops without the
-  SPEF, and `make reset-report` no longer runs a stage without the SPEF that
-  it lists. r43 ran `make -j2 signoff` through the views, reports and every
-  own check.
+- Release 1.6, with an antenna diode at every SRAM input and beside every
+  gate that an SRAM output drives (design review H1). r45: SIGNOFF PASS, 28
+  checks, every own check passed, and the strict antenna count of the GDS
+  found no gate over 220 and no marked gate at an SRAM
+  ([runs/r45_r47_release_1_6.rst](runs/r45_r47_release_1_6.rst)).
 - A strict antenna count of the final GDS stands beside the sign-off
   command's antenna check (`scripts/antenna_strict.sh`,
   `scripts/antenna_report.py`; doc/verification.rst, *Own checks on the
   layout*). It failed on release 1.5's GDS (r40: 12 gates over 220), passed
-  on r43's (no marker), and `make antenna-fault`, in `make test`, passes only
+  on r43's and r45's, and `make antenna-fault`, in `make test`, passes only
   when it fails on a drawn fault layout (two gates over, one standing).
+- `make -j2 signoff` runs: the sign-off target writes the views before the
+  clock and reset reports that read their SPEF, `make clock-report` stops
+  without the SPEF, and `make reset-report` no longer runs a stage without
+  the SPEF that it lists. r43 and r45 ran `make -j2 signoff` through the
+  views, reports and every own check.
 
 - Release 1.5, a new layout with two faults mended, each with a bench case
   that fails on release 1.4's RTL and passes on release 1.5's, at eight and
@@ -314,29 +321,32 @@ Closed:
 
 Open:
 
-- Release 1.6 (antenna diodes at the SRAMs) is not signed off. r43 missed
-  setup by 0.301 ns after the ECO (lane 3's accumulator; the ECO's own
-  estimate was +0.023 ns before it rerouted 50 nets, and the cause of the
-  0.2 ns lost in that route was not read), and its setup was already 0.4 ns
-  below release 1.5's from the tree stage on. The tie cells that drove
-  nothing are removed by aeecb4f; r44 took that flow to the global route
-  only (-0.004 ns there), and the next step is a whole `make -j2 signoff`.
-- Release 1.5, the signed-off release, has 12 gates over the antenna ratio
-  in the strict count (230.0 to 238.6 against 200, inside `u_win0` and
-  `u_win2`). The integration notes warn the top (*Antennas in release 1.5*).
+- Release 1.5 has 12 gates over the antenna ratio in the strict count
+  (230.0 to 238.6 against 200, inside `u_win0` and `u_win2`). Release 1.6
+  replaces it, and the integration notes tell the top (*Antennas in release
+  1.5*).
 - tool: the sign-off command's `antenna` check is `check_antennas` on the
   routed wires and cannot see an SRAM's own wire and gates; it passed release
   1.5's layout. The strict count stands in for it. It has no row in
   `signoff/pending`, because the command's check does not fail and the
   command rejects a row under which nothing fails.
+- The strict count lets a gate up to 1.1 times the limit stand. In r45 two
+  hold delay cells stand at 200.0 (`hold11408`, Metal2) and 200.7
+  (`hold11469`, Metal3) against 200; the sign-off command's check passed
+  their nets.
 - `flow/diodes.tcl`'s header names three `A_BIST_ADDR` nets with ratios of
   232 to 240 in release 1.5's GDS; our count names the gates and their
   cells, not the nets, and that statement was not checked here. The diodes'
-  reach of 80 um from an input and 60 um from a gate is the flow's own rule:
-  in r43 u_win2's clock pins have their diode 91 um away and one ECO buffer
-  on an SRAM output 85 um away, and the strict count is what judged them.
-- The strict count takes 14 minutes on four threads and runs only in
+  reach of 80 um from an input and 60 um from a gate is the flow's own rule.
+  r45 had every site within it; in r43 three sites were 85 to 92 um from
+  their diode, and the strict count is what judged them.
+- The strict count takes 13 to 14 minutes on four threads and runs only in
   `make signoff`; the flow's stages do not run it.
+- The ECO's legalization moves a new, resized or returned cell to the nearest
+  free site, however far. In r45 it moved `u_part0.q[5]` 427.6 um along the
+  lanes band and a resized gate 19.9 um, and both met timing; in r43 a
+  resized gate went 57 um and setup failed. A trial that pushes neighbours
+  aside (r46) kept the resized gate in place but was not adopted.
 
 - Release 1.5's bench misses an asynchronous reset on `mem_bist_en` alone
   (neither the pins nor the SRAM model show the ports switching during a
@@ -372,12 +382,13 @@ Open:
 - The placement stage can still leave a register in a macro row's gap, next
   to its band, and the tree stage can move a clock gate beside it; only the
   ECO returns such cells, and only for a unit under its 95% share.
-- The 200 um measure holds for the cells of r38's final database (farthest
-  180.7 um). A cell that
+- The 200 um measure holds for the cells of r45's final database (farthest
+  180.0 um). A cell that
   a later change puts at an empty row end may lie farther from every module.
   `scripts/check_spares.tcl` reads the module content from
   `flow/spares.tcl`, the table that placed the spares, so an error in that
-  table passes the check.
+  table passes the check. Its measure counts antenna diodes and tie cells as
+  gates.
 - The flow's timer counts antenna diodes as loads: 9 nets of r22 reach 9 or
   10 loads with their diodes against the views' limit of 8, which the
   sign-off command, counting no diodes, passes.
@@ -513,7 +524,7 @@ committed.
 | `constraints/` | SDC for modes `func` and `scan`, and the scan ports |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages: bands, reset trees, spare modules, the ECO stage, the views |
 | `scripts/` | our own checks (floorplan and bands, scan shift, four-state, clock, reset, views, spares, the strict antenna count and its fault layout) and routing analyses |
-| `signoff/` | sign-off configurations (`cfe.toml` for release 1.5, `cfe_1_4.toml` for release 1.4, which runs at ed0f95c), the specification's limits and the open items |
+| `signoff/` | sign-off configurations (`cfe.toml` for releases 1.5 and 1.6, `cfe_1_4.toml` for release 1.4, which runs at ed0f95c), the specification's limits and the open items |
 | `eco/beat_number/` | release 1.4: the patches of the RTL, model, vectors and bench with their generator, which release 1.5's sources take in, and the metal-only ECO's scripts, which run at ed0f95c |
 | `release/1_5/` | release 1.5: the patches of the RTL, model, vectors and bench on top of release 1.4's, their generator, the script that writes the sources into `build/src`, and the bench's run list (`design.json`) |
 | `runs/` | run table, run records, the layout pictures and `signoff.csv` |
