@@ -7,17 +7,17 @@ own cancellation engine. The block has one clock, ``clk``, at 122.88 MHz, and
 one supply pair, ``VDD`` and ``VSS``. These notes give what the top needs to
 place, power, clock and time the instances.
 
-These notes describe release 1.5, and the figures are run r38's. Run r38 is
-``make signoff`` of commit 74cc83f in the build folder of run r37, a clean
-``make signoff`` of commit a8998b0, whose build inputs are the same up to the
-routed database. r38 ran the ECO, the final stage and the views again, the
-sign-off command gave SIGNOFF PASS on its final database (README,
+These notes describe release 1.6, and the figures are run r45's. Run r45 is
+``make -j2 signoff`` of commit 30a7d77. Its build folder held the databases
+of run r44 up to the global route, whose input stamps matched, so r45 ran the
+detailed route, the ECO, the final stage, the views, the sign-off command and
+our own checks. The sign-off command gave SIGNOFF PASS on 28 checks (README,
 *Sign-off*), and ``make clock-report``, ``make check-views`` and
-``make check-spares`` ran on the same database in that run. Figures of the
-floorplan and the scan chains are r37's, which r38 kept. Release 1.5 is a
-new layout, so its outline, pin positions and measured figures differ from
-those of releases 1.3 and 1.4 (*Release 1.5 change*). A figure that runs r37
-and r38 did not measure again names the run that measured it.
+``make check-spares`` ran on the same final database. Release 1.6 is release
+1.5's function laid out again with antenna diodes at the SRAMs. Its outline
+and pin positions are release 1.5's, and its measured figures are new
+(*Release 1.6 change*). A figure that run r45 did not measure again names the
+run that measured it.
 
 Views
 -----
@@ -111,7 +111,7 @@ Clock
 block's four logic bands, and the seven SRAM macros hang on a branch of their
 own that reaches them ahead of the registers, for their read-data setup and
 input hold. The figures below are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, one corner per session (``make clock-report``, run r38).
+database with its SPEF, one corner per session (``make clock-report``, run r45).
 
 .. list-table::
    :header-rows: 1
@@ -122,32 +122,32 @@ database with its SPEF, one corner per session (``make clock-report``, run r38).
      - SRAM clock pins
      - SRAM branch ahead of the register mean
    * - slow
-     - 1.961 / 2.271 / 2.704 ns
-     - 0.743 ns
-     - 1.698 to 1.748 ns
-     - 0.545 ns
+     - 1.959 / 2.259 / 2.686 ns
+     - 0.726 ns
+     - 1.877 to 1.934 ns
+     - 0.354 ns
    * - fast
-     - 0.775 / 0.918 / 1.078 ns
-     - 0.303 ns
-     - 0.657 to 0.709 ns
-     - 0.235 ns
+     - 0.781 / 0.914 / 1.080 ns
+     - 0.299 ns
+     - 0.735 to 0.784 ns
+     - 0.160 ns
 
-The tree of releases 1.3 and 1.4 (run r32) had 2.012 / 2.238 / 2.680 ns and
-0.668 ns of skew at the slow corner, and 0.816 / 0.912 / 1.078 ns and
-0.262 ns at the fast corner.
+The tree of release 1.5 (run r38) had 1.961 / 2.271 / 2.704 ns and 0.743 ns
+of skew at the slow corner, and 0.775 / 0.918 / 1.078 ns and 0.303 ns at the
+fast corner, and its SRAM branch led the register mean by 0.545 and 0.235 ns.
 
 These figures count the SDC's ``sg13g2_buf_4`` driving ``clk``, as sign-off
 does. From the pin itself, with the 50 ps edge that the views are written with,
-the mean register arrival is 2.082 ns at the slow corner and 0.875 ns at the
-fast corner (``make check-views``, run r38). The top's clock tree builder
+the mean register arrival is 2.082 ns at the slow corner and 0.874 ns at the
+fast corner (``make check-views``, run r45). The top's clock tree builder
 balances each instance's ``clk`` pin as a sink with that much insertion delay
 behind it.
 
 The Liberty's setup, hold and clock-to-output arcs count from the ``clk`` pin
 and already include the insertion delay. The views also carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for the top's clock
-tree builder, which span 1.503 to 2.515 ns at the slow corner and 0.613 to
-1.035 ns at the fast corner (rise and fall, SRAM clock pins included, run r38).
+tree builder, which span 1.697 to 2.509 ns at the slow corner and 0.694 to
+1.040 ns at the fast corner (rise and fall, SRAM clock pins included, run r45).
 Time the views with propagated clocks, because with an ideal clock OpenSTA
 takes the block's own insertion delay out of its arcs.
 
@@ -228,7 +228,7 @@ clock, and holds its figures to these tables. An input's setup plus the mean
 register clock arrival, and an output's clock-to-output less that arrival, must
 fit the time inside the block, and the hold figures must meet the 0 ns minimum
 outside. The time that the views take inside the block, per port group and at
-its worst port (run r38):
+its worst port (run r45):
 
 .. list-table::
    :header-rows: 1
@@ -241,47 +241,48 @@ its worst port (run r38):
    * - ``smp_data``, ``smp_valid``
      - in
      - 4.588 ns
-     - 1.073 ns
-     - 0.418 ns
+     - 1.098 ns
+     - 0.428 ns
    * - ``smp_ready``
      - out
      - 4.588 ns
-     - 0.708 ns
-     - 0.296 ns
+     - 0.684 ns
+     - 0.286 ns
    * - ``cmd_data``, ``cmd_last``, ``cmd_valid``
      - in
      - 4.188 ns
-     - 2.258 ns
-     - 0.902 ns
+     - 1.616 ns
+     - 0.632 ns
    * - ``cmd_ready``
      - out
      - 4.188 ns
-     - 0.913 ns
-     - 0.373 ns
+     - 0.925 ns
+     - 0.378 ns
    * - ``res_data``, ``res_valid``
      - out
      - 3.788 ns
-     - 1.190 ns
-     - 0.441 ns
+     - 1.209 ns
+     - 0.446 ns
    * - ``res_ready``
      - in
      - 3.788 ns
-     - 2.239 ns
-     - 0.803 ns
+     - 2.011 ns
+     - 0.728 ns
    * - ``bist_*``, ``scan_in_*``
      - in
      - 4.588 ns
-     - 1.503 ns
-     - 0.577 ns
+     - 1.607 ns
+     - 0.679 ns
    * - ``bist_fail``, ``scan_out_*``
      - out
      - 4.588 ns
-     - 1.172 ns
-     - 0.511 ns
+     - 1.194 ns
+     - 0.513 ns
 
 The check also holds the views' hold figures to the 0 ns minimum outside the
-block, and they met it at both corners (run r38). The margins by which they
-meet it were read in run r05 and were not measured again for release 1.5.
+block, and they met it at both corners (run r45). The margins by which they
+meet it were read in run r05 and were not measured again for releases 1.5
+and 1.6.
 In r05 the inputs could change up to 0.478 ns before the mean register clock
 arrival at the slow corner and 0.243 ns at the fast corner, and the outputs
 changed no earlier than 0.291 and 0.139 ns after it.
@@ -311,11 +312,11 @@ constraints without port delays, derates and uncertainty. Each input's setup
 and hold and each output's latest and earliest clock-to-output must agree
 within 80 ps. The views were written with an ideal 50 ps edge at each input,
 while behind the SDC's ``sg13g2_buf_4`` the inputs reach their first cell with
-an edge of 0.028 to 0.226 ns at the slow corner and 0.011 to 0.074 ns at the
-fast corner (run r38). In run r05 a view of the other corner was off by 0.8 to
+an edge of 0.028 to 0.131 ns at the slow corner and 0.011 to 0.049 ns at the
+fast corner (run r45). In run r05 a view of the other corner was off by 0.8 to
 2.4 ns, which is how the check tells the corners apart.
 
-.. list-table:: Liberty against flat timing, 424 figures per corner (run r38)
+.. list-table:: Liberty against flat timing, 424 figures per corner (run r45)
    :header-rows: 1
 
    * - corner
@@ -323,13 +324,13 @@ fast corner (run r38). In run r05 a view of the other corner was off by 0.8 to
      - 95% within
      - largest
    * - slow
-     - 7.4 ps
-     - 16.2 ps
-     - 52.5 ps, the setup of ``scan_in_5``
+     - 6.9 ps
+     - 14.2 ps
+     - 29.3 ps, the setup of ``scan_in_2``
    * - fast
      - 15.0 ps
      - 19.1 ps
-     - 19.1 ps, the setup of ``smp_data[27]``
+     - 19.1 ps, the setup of ``smp_data[57]``
 
 At both corners the largest difference is an input's setup. In run r05 the
 outputs agreed within 5 ps, and the sample inputs' setup was up to 78 ps
@@ -341,10 +342,10 @@ Power
 
 The chip's static IR drop limit is shared between the block and the top,
 because their drops add. The block is held to its share
-(*Mulhouse-CFE specification*, section *Floorplan*), which is about six times
+(*Mulhouse-CFE specification*, section *Floorplan*), which is about seven times
 its measured drop, and the top keeps 2.5% per rail from its supply to the
 block's TopMetal2 pins. The block's drops were measured at the workload's power
-of 42.28 mW, with every supply pin shape held at the supply along its length:
+of 42.44 mW, with every supply pin shape held at the supply along its length:
 
 .. list-table::
    :header-rows: 1
@@ -353,16 +354,16 @@ of 42.28 mW, with every supply pin shape held at the supply along its length:
      - drop
      - share of the 1.2 V supply
    * - ``VDD``
-     - 1.016 mV
-     - 0.085%
+     - 0.870 mV
+     - 0.073%
    * - ``VSS``
-     - 0.774 mV
+     - 0.779 mV
      - 0.065%
 
 The figures come from the sign-off command's ``power`` and ``ir`` checks on the
-final database of run r38, static and at the typical corner, with the ``VDD``
+final database of run r45, static and at the typical corner, with the ``VDD``
 and ``VSS`` pin shapes on TopMetal2 as the feed. The worst drops lie near
-(966.7, 271.7) um for ``VDD`` and (996.9, 911.3) um for ``VSS``.
+(966.7, 271.7) um for ``VDD`` and (994.3, 911.0) um for ``VSS``.
 
 TopMetal2 is the kit's top layer. The top reaches the block's stripes at their
 east and west ends, where its own TopMetal2 stripes meet them. Fed at the ends
@@ -399,7 +400,8 @@ asynchronous reset and are set by the clock edges of the reset
 Full scan has eight chains, shifted at 25 MHz with ``scan_mode`` and
 ``scan_en`` high (mode ``scan``). Each runs from ``scan_in_N`` to
 ``scan_out_N``. Chains 0 to 6 hold 540 flops and chain 7 holds 533, 4,313 in
-all (stitched at global placement, run r37).
+all, in release 1.5's order (*Release 1.6 change*), and the scan shift
+simulation of run r45's final netlist passed through every chain.
 
 The SRAM test is entered with ``rst_n`` high and ``scan_mode`` and ``scan_en``
 low by raising ``bist_en`` with ``bist_men`` low. Eight cycles later the
@@ -453,9 +455,9 @@ The last part of each name is the function (``nand2_0``, ``nand2_1``,
 ``buf``, ``flop``, ``tielo_0`` to ``tielo_3``, ``tiehi``), and each tie net
 carries its tie cell's name with ``_net`` added. Every module is free, and
 every register and gate of the final database has one within 200 um (x plus
-y), the farthest at 180.7 um. The 1,120 spare cells take 15,368 um2, 1.8% of
+y), the farthest at 180.0 um. The 1,120 spare cells take 15,368 um2, 1.7% of
 the cell area, and leak 0.19 uW at the typical corner. At the workload they
-draw no other power (run r38).
+draw no other power (run r45).
 
 Every input of a spare is tied low through a tie cell of its own module, and
 no spare output reaches the design. The spare flops' clock pins are tied low
@@ -467,13 +469,46 @@ A metal-only change wires spares in on the block's signal layers, Metal2 to
 Metal5, with Via1 to Via4. It cuts a spare's inputs from their tie net and
 routes new nets to its pins, which the cells carry on Metal1. The block's
 signal nets have no Metal1 wire of their own, only Via1 cuts down to the
-cells' pins (r38's final DEF), so Metal1 changes only by the landing pads of
+cells' pins (r45's final DEF), so Metal1 changes only by the landing pads of
 new Via1 cuts. Everything below it stays as it is (the wells, Activ,
 GatPoly, the implants and Cont), and so do the block's supply wires on
 TopMetal1 and TopMetal2.
 The top must therefore keep the block's base layers as delivered and take the
 changed block's GDS, netlists and timing views in its place. The outline,
 the pins and the abstract do not change.
+
+Release 1.6 change
+------------------
+
+Release 1.6 is release 1.5's function, built from the same patched sources
+and laid out again. An ``sg13g2_antennanp`` diode is placed on every SRAM
+input, just outside the macro halo at its pin, and beside every gate that an
+SRAM output drives, 2,034 in run r45's final database. The outline and the
+pin positions do not change, and the LEF is release 1.5's byte for byte. The
+top replaces every other view:
+
+- the GDS
+- both netlists, which carry the diodes and new buffers
+- the three SPEF files
+- both Liberty files
+- both SDC files, which name new instances
+
+The top's own timing, power, IR drop, LVS and antenna checks must then be run
+again. The diodes change no function, but they add load at the SRAM pins and
+at the gates that the SRAMs drive. The port budgets keep their form, and only
+the time that the views take inside the block is new (*Port budgets*).
+
+The scan chains keep release 1.5's order. Each of the 4,383 flops (4,313
+scan flops and the 70 spare flops) has the same predecessor on its scan
+input, traced through buffers, in r45's final database as in that of run r40,
+a rebuild of release 1.5. The netlist's gates differ from release 1.5's, so
+the top must run its ATPG again on the new netlist.
+
+Our strict antenna count (*Verification*, section *Own checks on the
+layout*) passed on r45's GDS with no gate over 1.1 times the limit. Four
+gates stand within that allowance, in two hold delay cells (``hold11469`` at
+200.7 on Metal3 and ``hold11408`` at 200.0 on Metal2, against 200). No SRAM
+pin and no gate that an SRAM drives is marked.
 
 Antennas in release 1.5
 -----------------------
@@ -485,12 +520,9 @@ from the metal layer that joins it, 12 gates inside ``u_win0`` and
 ``u_win2`` reach 230.0 to 238.6 on Metal4 against the limit of 200 (run r40,
 a clean rebuild of release 1.5 with r38's databases byte for byte). The
 sign-off command's antenna check, which reads the routed wires and not the
-SRAMs' own wires and gates, passed it. The next release puts an antenna
-diode on every SRAM input and beside every gate that an SRAM output drives,
-and every view changes with it; it is not signed off yet (its trial r43
-passed the strict count with no marker and missed setup by 0.301 ns). A top
-that takes release 1.5 should hold its tape-out until that release, or run
-its own antenna check with the macros' layouts on the block's GDS.
+SRAMs' own wires and gates, passed it. Release 1.6 mends the fault with its
+SRAM diodes and is signed off (run r45, *Release 1.6 change*). A top that
+took release 1.5 should take release 1.6 in its place.
 
 Release 1.5 change
 ------------------

@@ -100,7 +100,10 @@ The strict antenna count of the final GDS (763 s on four threads):
    antenna (strict count): PASS
 
 No SRAM and no gate that an SRAM drives is marked. The four standing gates
-are the two inputs of each of two hold delay cells, at 200.7 and 200.0.
+lie in two hold delay cells, two in each, at 200.7 and 200.0. The final
+stage's own report read 0.040 ns of hold at the fast corner, where the ECO's
+last report and the sign-off command read 0.053 ns; that difference was not
+read further.
 
 Own checks on r45's final database: floorplan passed (``u_bist`` 63 of 64,
 ``u_result`` 178 of 180, ``u_part0`` 33 of 33), scan shift 16 of 16 (4,313
@@ -148,3 +151,7 @@ What did not run or was not checked
   its 1.1 allowance and are not SRAM nets. The sign-off command's antenna
   check passed their nets.
 - The strict count runs only in ``make signoff``.
+- r45 ran in a clone outside the project's own tree, where the sign-off
+  command found no lock to compare and reported its ``lock`` check as not
+  applicable. ``signoff lock`` in the main checkout, whose ``signoff/`` is
+  30a7d77's, gave LOCK PASS (51 locked files, 0 missing or changed).
