@@ -21,7 +21,8 @@ What ran
 - **r46**, a trial of a change to the ECO's legalization on r43's routed
   database, in a clone (below). It was not adopted.
 - **r47**, a clean ``make -j2 signoff`` of 0311d9b, whose build inputs are
-  30a7d77's, from an empty build folder (below).
+  30a7d77's, from an empty build folder. It rebuilt r45's databases byte for
+  byte and gave SIGNOFF PASS with 29 checks (below).
 
 r45
 ---
@@ -139,7 +140,17 @@ and release 1.6 is built by the flow that r45 ran.
 r47: a clean rebuild
 --------------------
 
-Not finished when this record was written.
+r47 ran ``make -j2 signoff`` of 0311d9b in a fresh clone with an empty build
+folder, on 25 December 2026 from 01:14 to 02:50 (1 hour 36 minutes). Every
+database from the floorplan on has r45's MD5, the final one
+``f44d20f8fe37c7a0a0a504d51f7a23e0`` included. The synthesized netlist's
+file differs from r45's in its text, and the floorplan built from it is the
+same. The sign-off command gave SIGNOFF PASS with 29 checks, since its lock
+was within reach this time (``lock``, 3 of 3 items). Its ``--record`` holds
+r45's sixteen figures, and of the report's figures only the bench's run time
+differs. The views other than the GDS and the SPEF files, which carry dates,
+have r45's MD5s. Every own check passed again, and the strict count gave the
+same four standing gates and no other marker (835 s).
 
 What did not run or was not checked
 -----------------------------------
@@ -154,4 +165,5 @@ What did not run or was not checked
 - r45 ran in a clone outside the project's own tree, where the sign-off
   command found no lock to compare and reported its ``lock`` check as not
   applicable. ``signoff lock`` in the main checkout, whose ``signoff/`` is
-  30a7d77's, gave LOCK PASS (51 locked files, 0 missing or changed).
+  30a7d77's, gave LOCK PASS (51 locked files, 0 missing or changed), and
+  r47's sign-off passed its ``lock`` check on the same database.

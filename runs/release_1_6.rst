@@ -5,8 +5,11 @@ Release 1.6 is commit **30a7d77**. Run r45, ``make -j2 signoff`` of 30a7d77
 in a clone whose build folder held r44's databases up to the global route
 (25 December 2026, 00:02 to 01:14), gave **SIGNOFF PASS** (28 checks) on
 ``signoff/cfe.toml``, passed the strict antenna count and every own check
-(:doc:`r45_r47_release_1_6`). Its final database ``build/cfe/8_final.odb``
-has the MD5 ``f44d20f8fe37c7a0a0a504d51f7a23e0``.
+(:doc:`r45_r47_release_1_6`). Run r47, a clean ``make -j2 signoff`` of
+0311d9b (the same build inputs) from an empty build folder, rebuilt every
+database with r45's MD5 and gave SIGNOFF PASS with 29 checks, the ``lock``
+check included. The final database ``build/cfe/8_final.odb`` has the MD5
+``f44d20f8fe37c7a0a0a504d51f7a23e0``.
 
 The function is release 1.5's, built from the same patched sources. The
 layout is new: an ``sg13g2_antennanp`` stands on every SRAM input, just

@@ -469,6 +469,15 @@ parasitics). Hold is the worse of the two corners. Area is standard-cell area.
      - 0
      - not run
      - not read
+   * - :doc:`r45_r47_release_1_6` (r47)
+     - 0311d9b (30a7d77's build inputs)
+     - clean ``make -j2 signoff`` from an empty build folder; SIGNOFF PASS, 29 checks (the lock compared); every database byte for byte r45's
+     - +0.0352 (sign-off)
+     - 0
+     - +0.0528 (sign-off)
+     - 0
+     - 0 markers
+     - 880,534; 42.44 mW
 
 Release records
 ---------------
@@ -478,4 +487,4 @@ Release records
 - :doc:`release_1_3`: release 1.3 (commit 5185ff1, run r32), its hand-off views with sizes and MD5s.
 - :doc:`release_1_4`: release 1.4 (commit 4274bef, runs r34 and r35), its hand-off views with sizes and MD5s.
 - :doc:`release_1_5`: release 1.5 (commit 74cc83f, run r38), its hand-off views with sizes and MD5s.
-- :doc:`release_1_6`: release 1.6 (commit 30a7d77, run r45), its hand-off views with sizes and MD5s.
+- :doc:`release_1_6`: release 1.6 (commit 30a7d77, runs r45 and r47), its hand-off views with sizes and MD5s.

@@ -30,7 +30,10 @@ databases up to the global route, gave **SIGNOFF PASS** on `signoff/cfe.toml`
 floorplan, scan-shift, four-state, view and spare checks passed on the same
 database, the strict antenna count of its GDS passed with no gate over 220
 and four standing within it (two hold delay cells at 200.0 and 200.7), and
-`make` exited 0
+`make` exited 0. Run r47, a clean `make -j2 signoff` of 0311d9b (the same
+build inputs) from an empty build folder, rebuilt every database with r45's
+MD5 and gave SIGNOFF PASS with 29 checks, its lock check included, and the
+same figures and own checks
 ([runs/r45_r47_release_1_6.rst](runs/r45_r47_release_1_6.rst)).
 
 The sign-off command's antenna check reads the routed wires with
@@ -170,7 +173,7 @@ Earlier runs are in [runs/runs.rst](runs/runs.rst).
 
 | release | commit | sign-off run | verdict | changed since the previous release |
 |---|---|---|---|---|---|
-| 1.6 | 30a7d77 | r45, `make -j2 signoff` of 30a7d77 from r44's databases up to the global route, whose input stamps matched | SIGNOFF PASS, 28 checks; strict antenna count passed | release 1.5's design and sources laid out again with 2,034 antenna diodes at the SRAMs' inputs and at the gates that SRAM outputs drive, and a strict antenna count of the GDS in `make signoff`; outline, pins and scan chains unchanged; setup from +0.342 to +0.035 ns, power from 42.28 to 42.44 mW |
+| 1.6 | 30a7d77 | r45, `make -j2 signoff` of 30a7d77 from r44's databases up to the global route, whose input stamps matched; r47, a clean `make -j2 signoff` of 0311d9b (the same build inputs), byte for byte the same | SIGNOFF PASS, 28 checks (r47: 29, the lock compared); strict antenna count passed | release 1.5's design and sources laid out again with 2,034 antenna diodes at the SRAMs' inputs and at the gates that SRAM outputs drive, and a strict antenna count of the GDS in `make signoff`; outline, pins and scan chains unchanged; setup from +0.342 to +0.035 ns, power from 42.28 to 42.44 mW |
 | 1.5 | 74cc83f | r38, `make signoff` of 74cc83f in the build folder of r37, a clean `make signoff` of a8998b0 (the same build inputs up to the routed database); r39, a clean `make signoff` of 74cc83f, byte for byte the same | SIGNOFF PASS, 28 checks | a new layout of release 1.4's design with two faults mended (RTL, model, vectors and bench as patches in `release/1_5`): `EXPIRED` when the rows back from the row being gathered, as an unsigned number, are `V` or more; a reset with `bist_en` high keeps the SRAM test; the block's IR-drop share of 0.5% per rail; the ECO returns a unit's strays to its band; die from 1,866.95 x 1,436.11 to 1,865.56 x 1,435.05 um; power from 41.84 to 42.28 mW |
 | 1.4 | 4274bef | r34, clean `make -j2 signoff` from an empty build folder (build inputs of 36df618) | SIGNOFF PASS on `cfe_1_4`, 29 checks | the result beat's sequence number in bits 15:13 (RTL, model, vectors and bench as patches in `eco/beat_number`); a metal-only ECO on release 1.3's rebuilt final database: 15 spare cells of `lanes_27`, `lanes_21` and `lanes_24`, 30 nets routed again, masks Metal1 (Via1 pads) to Metal4 changed, Via4 and up unchanged; power from 41.81 to 41.84 mW |
 | 1.3 | 5185ff1 | r32, clean `make signoff` from an empty build folder | SIGNOFF PASS, 28 checks | no RTL change; 70 spare modules of 16 cells for a metal-only change of function, placed after scan stitching along every band and in every macro row gap, more at the command parser, result unit, control and window sequencer, kept from later repair (55efe73 to dd1fb45); the ECO reads its constraints again on the extracted wires, so that its port budgets count from sign-off's reference register (fast hold on `bist_en` from +0.0056 to +0.0265 ns); cell area from 851,191 to 866,762 um2, power from 41.74 to 41.81 mW |
@@ -491,7 +494,8 @@ command). `make -j2 signoff` gives the same order. Each stage reruns only when t
 inputs changes. r37, a clean run on 15 cores beside other runs, took 1 hour
 54 minutes: 1 hour 10 minutes to the routed database, 17 minutes for the ECO,
 and 27 minutes for the views, our checks and the sign-off command. r39 took
-1 hour 27 minutes.
+1 hour 27 minutes, and r47 (`make -j2 signoff`, release 1.6) 1 hour 36
+minutes.
 
 `make rc-fit` fits each routing layer's resistance and capacitance, and the
 via's, to the flow's own extraction of a routed database (`RC_FIT_DB`,
